@@ -24,12 +24,13 @@ checkout of commit 0c81126 (run `release2` in runs/index.rst), unless the run co
 | scan | 8 chains equal within one flop | 429 x 5, 428 x 3; shift simulation through all chains passes on the final netlist | release2 |
 | BIST | passes on all ten macros | passes on the final netlist, and the inverted run flags all ten | release2 |
 | clocks | port skew and clock-pin slew within the specification's limits | port skew within limits; one clock pin at 155 ps at typical (limit 150) | release2 |
-| routing | no violation, signals on Metal2 to Metal5 | 0 violations; signal routing on Metal2 to Metal5 (own check; the command's item is a `tool:` row) | release2 |
+| routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) | release2 |
+| die area | at most 4,650,000 um2 | 5,171,933 um2 (2,562.24 x 2,018.52 um) | release2 |
 | hold buffers | under 8% of cell area | 2.44% | release2 |
 | static IR drop | 2% per rail at 1.25 x power | func 1.00% / 1.67%, shift 0.20% / 0.40% (VDD / VSS), six pads a rail; 0.28% in sign-off | release2 |
 | SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | weight RAMs 0 and 1 at 0.40 to 0.49 ns at slow and -0.05 to 0.04 ns at fast; five other pins 1.10 to 1.17 ns at slow | release2 |
 | DRC, LVS | clean | clean (the kit's decks, with Activ and GatPoly fill and density); LVS clean | release2 |
-| sign-off | SIGNOFF PASS in four modes, two corners | SIGNOFF OPEN, not signed off: 23 checks pass; slack, electrical, one clock-slew pin, mutants and the top-layer item stay open | release2 |
+| sign-off | SIGNOFF PASS in four modes, two corners | SIGNOFF OPEN, not signed off: 23 checks pass; slack, electrical, one clock-slew pin and mutants stay open, and the die-area goal fails | release2 |
 
 ## Status
 
@@ -61,10 +62,9 @@ Open (each in signoff/pending with its figure and cause):
 - Own checks that miss: utilization (the die is pad-limited, design review S4) and the SRAM clock taps of the
   south weight pair.
 
-The sign-off command's top-layer item counts the bond pads' own TopMetal2 pins as signal nets above Metal5,
-which every padded chip has, so it is a pending row with a `tool:` reason, and `make check-signal-layers`
-stands in for it (every routed signal wire and via is on Metal2 to Metal5, and signal shapes above Metal5
-lie only inside pad and bond pad cells).
+Signals on Metal2 to Metal5 are measured by the project's own check, `make check-signal-layers`, which
+runs inside `make signoff`: every routed signal wire and via is on Metal2 to Metal5, and signal shapes
+above Metal5 lie only inside pad and bond pad cells. The sign-off command has no item for it.
 
 ## Building
 
