@@ -136,8 +136,8 @@ the specification added the S rows. The plan and the specification were correcte
      - The 17 west pads set the core height at 1,338 um whatever the cell area, and the design has about
        24,600 cells against the plan's 31,000 with ``LANES`` already at 4. The free area is then too large
        for 52% utilization.
-     - None without adding logic, which the requirements forbid. The target stands and the miss is listed
-       with its figure.
+     - The die is no longer pad-limited in width: after the host read paths were narrowed, the core
+       width follows from the 52% rule at the pad-limited height (Core and die).
      - floorplan check; utilization of the final layout
    * - S5
      - medium
@@ -147,3 +147,53 @@ the specification added the S rows. The plan and the specification were correcte
        one-hot select. The pipeline keeps its 8 cycles.
      - placement timing (+0.61 ns on the plan's floorplan); bench run ``test=latency`` and the RTL
        assertion on the 8-cycle bound
+   * - N1
+     - high
+     - With the transport register, three words are past the weight read enable when the registered
+       stall takes effect. Words whose four synapses all go to bank 0: W1 enters, W2 enters and raises
+       the stall, and W3, W4 and W5 each find too little room, so the skid buffer needs a third entry.
+       The crossbar model, rerun with three words in flight and a skid buffer of two, reported a word
+       arriving at a full skid buffer within five words.
+     - The skid buffer holds three words. The model has three stages between the fetch and the room
+       check, a negative run at a skid depth of two, and a five-word stream.
+     - ``make model`` (positive and negative runs); bench run ``test=conflicts``; the skid overflow
+       assertion in the RTL
+   * - N2
+     - medium
+     - Host reads of the weight RAMs pass the word select and the transport register. If a host read set
+       the word valid flag, its synapses would enter the bank FIFOs and change membranes while the engine
+       is stopped.
+     - A host read loads the select and the transport register, never the valid flag.
+     - bench run ``test=spi``: every weight word of a loaded network read back while stopped, then the
+       neuron states and ``SYNAPSE_COUNT`` are unchanged
+   * - N3
+     - medium
+     - In the cycle after a pop the entry lives only in the pointer SRAM's read. An idle flag that misses
+       that cycle lets the sweep start before the last event's synapses reach the banks.
+     - The engine is busy while any of these holds: a pointer read in flight, an entry in the expansion
+       register, a row in the row buffer or streaming, a weight read in flight, the transport register,
+       the skid buffer, a bank FIFO or a bank pipeline stage. The specification lists them.
+     - bench runs with the last event's row followed directly by an end-of-step code (``test=dense``,
+       ``test=latency``)
+   * - N4
+     - medium
+     - The row buffer's depth and its credit were not stated. With two pointer reads in flight and one
+       free entry, a mask of two bits would land a pointer with nowhere to go.
+     - The row buffer holds three rows. A pointer read, of a popped entry or of the expansion register,
+       goes ahead only while the buffered rows plus the reads in flight are fewer than three. A landing
+       pointer goes straight to the stream when the buffer is empty.
+     - bench run ``test=conflicts`` (entries with four mask bits during same-bank stalls); fetch
+       assertions on the pop-to-read timing
+   * - N5
+     - low
+     - A literal reading of the 8-cycle bound fails for an entry whose first row is empty or whose first
+       word holds only null synapses.
+     - The bound is stated for an entry popped into an empty pipeline whose first source has a row with
+       a live synapse in its first word: that synapse is written in cycle 8.
+     - RTL assertion ``pop_to_membrane_write``; bench run ``test=latency``
+   * - N6
+     - low
+     - The transport register and the third skid entry add about 129 flops to group 1, which would take it
+       outside 10% of the other groups' flop counts.
+     - The flop counts are taken again from the synthesized netlist and units reassigned where needed.
+     - CI chain and group check on the placed design

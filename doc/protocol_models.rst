@@ -14,20 +14,22 @@ Crossbar conflict replay
 
 The model follows the weight words from the fetch into the bank FIFOs. Each cycle
 the fetch issues a word (any mix of synapses and null synapses) or a bubble,
-unless the registered stall is high. Two pipeline stages lie between the fetch
-and the crossbar input: the weight SRAM read (cycle 4 of the latency table) and
-the DOUT register, which is the crossbar input in cycle 5. Each bank takes at
-most one synapse a cycle from the head of its FIFO. In the design a bank takes
-one every cycle during propagation, because its read-modify-write pipeline never
-stalls, but the model also lets any bank hold for any number of cycles.
+unless the registered stall is high. The issue is the weight SRAM address in
+cycle 2 of the latency table. Three pipeline stages lie between it and the room
+check: the weight SRAM read, the DOUT register beside the weight SRAM, and the
+transport register at the crossbar input, which the room check reads in cycle 5.
+Each bank takes at most one synapse a cycle from the head of its FIFO. In the
+design a bank takes one every cycle during propagation, because its
+read-modify-write pipeline never stalls, but the model also lets any bank hold
+for any number of cycles.
 
 A message that the receiving state does not expect is an error: a word arriving
 while the skid buffer is full, a write to a full bank FIFO, or a synapse at a bank
 that the scoreboard does not expect. The scoreboard keeps, for each bank, the
 queue of synapses sent to it in stream order, and checks every synapse that the
 bank takes against the head of that queue. This covers ownership (nothing lost
-or duplicated), order (stream order within each bank) and data (neuron and
-weight intact). When the stream has drained, every queue must be empty.
+or duplicated), order (stream order within each bank) and data (each synapse
+intact). When the stream has drained, every queue must be empty.
 
 Two further checks close the model:
 
@@ -48,12 +50,12 @@ Crossbar rules
 
 These are the rules that the models check and that ``hs_xbar`` implements.
 
-- The stall flop drives the read enable of the weight SRAM in cycle 3. While it
+- The stall flop drives the read enable of the weight SRAM in cycle 2. While it
   is high, the fetch holds its address and issues nothing. When the flop is set
-  at the end of a cycle, the words then in cycles 3 and 4 are already past the
-  gate and arrive at the crossbar in the next two cycles.
+  at the end of a cycle, the words then in cycles 2, 3 and 4 are already past the
+  gate and arrive at the crossbar in the next three cycles.
 - The candidate to enter the bank FIFOs is the head of the skid buffer, or the
-  word in the DOUT register when the skid buffer is empty. At most one word
+  word in the transport register when the skid buffer is empty. At most one word
   enters in a cycle. A word never passes a word in the skid buffer, even when it
   would fit.
 - Room. A word enters only whole, and only when, for every bank, the number of
@@ -73,15 +75,14 @@ These are the rules that the models check and that ``hs_xbar`` implements.
 With the stall high whenever the next word might not fit, a word can only go
 into the skid buffer after the stall has taken effect. The words that reach the
 skid buffer are then only the words already in flight, so the skid buffer never
-holds more than two words. This argument does not depend on the number of banks,
+holds more than three words. This argument does not depend on the number of banks,
 the word width, the FIFO depth or whether banks hold. The runs confirm it at three
-sizes and show that one entry overflows.
+sizes and show that two entries overflow.
 
 We considered stalling on skid buffer occupancy alone. The blocked word then joins
-the two in flight, so that rule needs three entries. At four synapses a word a
-blocked word can wait three cycles for room. Five back-to-back words to bank 0
-overflow a two-entry buffer, as in finding DR7 of the design review. We kept two
-entries and the room term.
+the three in flight, so that rule needs four entries. In the model five words
+overflow a three-entry buffer under that rule. We kept three entries and the room
+term.
 
 The FIFO depth must be at least ``SYNAPSES_PER_WORD``, or a word with all its
 synapses in one bank never fits, and the progress check fails. Full rate needs
@@ -139,8 +140,8 @@ Recommended sizes
 =============================  ======  ======  ==========================================
 Parameter                      Model   Design  Reason
 =============================  ======  ======  ==========================================
-Words past the stall           2       2       Weight SRAM read and DOUT register
-Skid buffer depth              2       2       Equal to the words past the stall
+Words past the stall           3       3       SRAM read, DOUT and transport registers
+Skid buffer depth              3       3       Equal to the words past the stall
 Bank FIFO depth                3       8       At least synapses a word plus one for rate
 Stall threshold (occupancy)    > 1     > 4     FIFO depth less synapses a word
 Forwarding depth               2       2       Writes of the read and DOUT cycles
@@ -149,13 +150,19 @@ Forwarding priority            newest  newest  Later writes hold later sums
 
 The small models cover the design's sizes for these reasons:
 
-- The crossbar never reads a synapse's neuron or weight, so two values of each
-  expose any loss, duplication, reordering or mixing of fields.
+- The crossbar never reads a synapse's neuron or weight and moves a synapse
+  whole, so two data values in each bank expose any loss, duplication or
+  reordering. The runs use two neurons and one weight.
 - Two banks give the only interaction between banks, a word that one bank blocks
   while the other has room. Two synapses a word give a conflict inside a word,
   and the run with three synapses a word confirms the depth rules at a wider word.
-  Banks that hold make a blocked word wait any number of cycles, which covers the
+  That run has one neuron a bank, so it checks counts, room and the stall but not
+  order, which the two-synapse runs check.
+- Banks that hold make a blocked word wait any number of cycles, which covers the
   waits of up to three cycles that four synapses a word cause at full size.
+- A stream must be one word longer than the skid buffer before the buffer can
+  fill, because the first word always enters. The shortest stream is therefore
+  four words.
 - The skid depth rests on the general argument above, and the runs confirm it.
 - The forwarding hazard depends only on the distance in cycles between two
   accesses to one address and on the order of the writes. Five synapses with any
@@ -171,27 +178,28 @@ violation, misses an expected one, times out or crashes fails the target. The
 negative runs reuse a model with one constant changed. They stop at the first
 violation, so their state counts vary with the thread schedule. ``xbar_fifo_1``
 also fails the rate check and is therefore explored to the end. The figures below
-are from one full ``make model``, which took 5 min 47 s.
+are from one full ``make model``, which took 8 min 4 s.
 
-==============================  ==================================================  =========  ====  ===============================
-Run                             Size and change                                     States     Time  Result
-==============================  ==================================================  =========  ====  ===============================
-xbar_replay                     2 banks, 2 synapses a word, 2 neurons a bank,       997,675    28 s  no violation
-                                2 weights, 3 words, FIFO 3, skid 2, banks may hold
-xbar_replay_long                as above, 1 weight, 6 words                         573,631    17 s  no violation
-xbar_replay_wide                3 synapses a word, FIFO 4, 1 weight, 3 words        1,466,191  61 s  no violation
-bank_rmw                        2 neurons, 3-bit membrane, 2-bit weight,            2,148,864  53 s  no violation
+==============================  ==================================================  =========  =====  ===============================
+Run                             Size and change                                     States     Time   Result
+==============================  ==================================================  =========  =====  ===============================
+xbar_replay                     2 banks, 2 synapses a word, 2 neurons a bank,       1,048,017  23 s   no violation
+                                1 weight, 4 words, FIFO 3, skid 3, 3 stages,
+                                banks may hold
+xbar_replay_long                as above, 5 words                                   6,515,761  160 s  no violation
+xbar_replay_wide                3 synapses a word, FIFO 4, 1 neuron a bank          548,881    16 s   no violation
+bank_rmw                        2 neurons, 3-bit membrane, 2-bit weight,            2,148,864  50 s   no violation
                                 5 synapses, forwarding depth 2, sweep
-xbar_skid_1                     skid 1                                              188,714    3 s   skid buffer overflow
-xbar_fifo_2                     FIFO 2                                              492        0 s   stall on a conflict-free stream
-xbar_fifo_1                     FIFO 1                                              161        0 s   stream does not drain
-xbar_stall_on_skid_only         stall on skid occupancy only, as xbar_replay_long   4,648,887  75 s  skid buffer overflow
-xbar_word_passes_skid           a fitting word may pass the skid buffer             140,559    2 s   out of order in a bank
-bank_forward_1                  forwarding depth 1                                  409,980    3 s   wrong membrane write
-bank_oldest_write_wins          oldest matching write wins                          951,954    3 s   wrong membrane write
-bank_sweep_ignores_write_stage  sweep may start with a synapse in cycle 8           2,076,301  38 s  port used twice
-bank_sweep_ignores_read_stage   sweep may start with a synapse in cycle 7           2,049,411  39 s  stale membrane read
-==============================  ==================================================  =========  ====  ===============================
+xbar_skid_2                     skid 2                                              501,717    8 s    skid buffer overflow
+xbar_fifo_2                     FIFO 2                                              2,288      0 s    stall on a conflict-free stream
+xbar_fifo_1                     FIFO 1                                              41         0 s    stream does not drain
+xbar_stall_on_skid_only         stall on skid occupancy only, as xbar_replay_long   5,173,652  110 s  skid buffer overflow
+xbar_word_passes_skid           a fitting word may pass the skid buffer             449,476    6 s    out of order in a bank
+bank_forward_1                  forwarding depth 1                                  424,985    3 s    wrong membrane write
+bank_oldest_write_wins          oldest matching write wins                          933,343    3 s    wrong membrane write
+bank_sweep_ignores_write_stage  sweep may start with a synapse in cycle 8           2,113,546  40 s   port used twice
+bank_sweep_ignores_read_stage   sweep may start with a synapse in cycle 7           2,086,986  41 s   stale membrane read
+==============================  ==================================================  =========  =====  ===============================
 
 Counterexamples and tests
 -------------------------
@@ -200,11 +208,18 @@ Each counterexample, and each corner that we had to decide, is a directed case i
 ``tests/cases/model_counterexamples.txt``, written at full size for the testbench
 to replay. The cases are listed below with the run they come from.
 
-- xbar_skid_1 and xbar_stall_on_skid_only. Back-to-back words with all four
-  synapses in bank 0. A word misses room, the stall takes effect, and the two
-  words in flight fill the skid buffer. Cases ``xbar_same_bank_burst`` (five
-  words, enough to overflow two entries under the skid-only rule) and
-  ``xbar_same_bank_long_burst`` (32 words, repeated stall and resume).
+- xbar_skid_2 and xbar_stall_on_skid_only. Back-to-back words with all their
+  synapses in bank 0. At full size the second word enters and raises the stall,
+  and the three words in flight behind it find too little room and fill the skid
+  buffer. Cases ``xbar_same_bank_burst`` (five words, the last three filling all
+  three entries) and ``xbar_same_bank_long_burst`` (32 words, repeated stall and
+  resume).
+- xbar_skid_2. Behind a blocked word, a word that would fit and an all-null word
+  also wait in the skid buffer, so they fill it as well. Case
+  ``xbar_skid_full_mixed`` blocks the third of three bank 0 words and sends a word
+  with one synapse each to banks 0 and 1 and an all-null word behind it. The
+  blocked word brings neuron 0 to saturation, so a word that passed it would
+  change the sum.
 - xbar_word_passes_skid. A word with room passes a held word, and bank 0 takes
   their synapses to one neuron out of order. Case ``xbar_skid_order`` puts the
   two synapses near saturation, so the wrong order changes the sum.
@@ -246,11 +261,13 @@ What the models leave out
 
 - The fetch beyond its issue. Queue pops, pointer reads and row boundaries appear
   only as bubbles.
-- The weight channels' 2:1 select. Both stages between the fetch and the crossbar
-  are plain registers.
+- The weight channels' 2:1 select and the crossbar's word select. The three
+  stages between the fetch and the room check are plain registers.
+- Host reads of the weight RAMs, which pass the word select and the transport
+  register only while the engine is stopped and never set the word valid flag.
 - Resets in mid-stream, and SPI or BIST access to the banks.
-- Streams longer than three words with two weight values (six with one). The
-  words interact only within the two-word flight and the FIFO depth, which these
-  streams cover.
+- Streams longer than five words, and more than one weight value. A word interacts
+  only with the three words in flight behind it and with the FIFO contents, which
+  a five-word stream covers.
 - The lane datapath and the next step. The bank model ends after one sweep.
 - The adaptation half of the state word, since only the membrane accumulates.

@@ -161,17 +161,18 @@ period). A popped entry reaches its first membrane write in 8 cycles, uncontende
    * - cycle
      - stage
    * - 0
-     - pop: the entry moves from the queue head register into the fetch, mask priority-encoded
+     - pop and pointer read: the entry leaves the queue head register, its lowest mask bit gives the
+       source, and the source's pointer word address goes to the pointer SRAM
    * - 1
-     - pointer SRAM address
-   * - 2
      - pointer DOUT registered
-   * - 3
+   * - 2
      - weight SRAM address
-   * - 4
+   * - 3
      - weight DOUT registered beside each weight SRAM
+   * - 4
+     - word select, registered at the crossbar input (transport register)
    * - 5
-     - word select, null drop, bank decode, room check, bank FIFO write
+     - null drop, bank decode, room check, bank FIFO write
    * - 6
      - bank port A read address (FIFO head)
    * - 7
@@ -179,8 +180,25 @@ period). A popped entry reaches its first membrane write in 8 cycles, uncontende
    * - 8
      - forward, saturating add, port B write
 
-The queue head registers are filled ahead of time, since the queue's own read cannot share cycle 0. No
-stage can be added on this path, and a testbench assertion holds the 8-cycle bound.
+The queue head registers are filled ahead of time, since the queue's own read cannot share cycle 0. The
+pointer address is formed from the head register in the pop cycle itself, which leaves cycle 4 free for
+the wire from the weight capture registers to the crossbar. No stage can be added on this path. The bound
+holds for an entry popped while the fetch, crossbar and banks are empty and whose first source has a row
+with a live synapse in its first word: that synapse is written into its bank in cycle 8. A testbench
+assertion checks it.
+
+A spike entry with several mask bits gives its first source in the pop cycle and the others from the
+fetch's expansion register, one a cycle, before the next entry is taken. Landing pointers wait in a row
+buffer of three rows, and a landing pointer goes straight to the weight stream when the buffer is empty
+and the stream is idle. A pointer read, of a popped entry or of the expansion register, goes ahead only
+while the buffered rows plus the pointer reads in flight are fewer than three. An entry is popped only in a
+cycle in which its pointer read goes ahead, so an entry that the row buffer cannot take stays in the head
+register.
+
+The engine counts as busy, and the sequencer does not start the sweep, while any of these holds: a pointer
+read in flight, an entry in the expansion register, a row in the row buffer or streaming, a weight read in
+flight, a valid word in the transport register, a word in the skid buffer, a synapse in a bank FIFO or in a
+bank's pipeline.
 
 The fetch reads the next pointer while a row streams, so rows of consecutive sources follow without a
 bubble. A zero-length row costs one pointer read and no weight cycle.
@@ -194,9 +212,16 @@ in one cycle, in synapse order. Each bank FIFO gives one synapse a cycle to its 
 fetch is registered, so a skid buffer at the crossbar input holds every word already in flight when the
 stall takes effect. The depths are settled by the protocol model (Hearthstone-SNE protocol models).
 
-The fetch sends the read flag and the weight RAM number across the die in cycle 4, and the crossbar
-registers them beside its word select, so the one-hot select of cycle 5 starts next to the weight data
-that it picks. The room check and the FIFO writes then fit in cycle 5 after placement.
+The fetch sends the read flag and the weight RAM number across the die in cycle 3, and the crossbar
+registers them beside its word select. In cycle 4 the selected word travels from the capture registers
+beside the weight RAMs to the transport register at the crossbar input, up to a millimetre of wire with
+only the one-hot select in series. The null drop, bank decode, room check and FIFO writes of cycle 5 then
+start at the transport register or the skid buffer, both next to the FIFOs.
+
+The registered stall gates the weight read enable in cycle 2. When it takes effect, three words are past
+that gate (in cycles 2, 3 and 4), so the skid buffer holds three words. Host reads of the weight RAMs take
+their data from the transport register, one cycle later than the word select. A host read loads the select
+and the transport register but never the word valid flag, so no host word reaches the bank FIFOs.
 
 Bank read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -335,8 +360,9 @@ Resets
      - ``spi_cs_n`` high for at least 50 ns
 
 ``rst_n`` asserts asynchronously in every domain. ``clk``, ``evt_clk`` and ``test_clk`` release it through
-their own two-flop synchronizers, so each domain leaves reset within two of its clock cycles after
-``rst_n`` rises. The 100 ns minimum covers the asynchronous assertion in every domain with margin and lets
+their own two-flop synchronizers, so each domain leaves reset at the second rising edge of its clock after
+``rst_n`` rises, or at the third when ``rst_n`` rises within the recovery time of the first, and never
+earlier. The 100 ns minimum covers the asynchronous assertion in every domain with margin and lets
 every synchronizer see the reset. The host must raise ``rst_n`` while ``spi_cs_n`` is high, so no SPI
 frame starts mid-reset, and must not start a frame until 100 ns after ``rst_n`` rises.
 
@@ -398,7 +424,7 @@ group ``k / 2``. Each group is a region of the floorplan and has its own shift c
      - 0 ns
    * - 1
      - weight tower and crossbar
-     - fetch, weight RAM wrappers, crossbar
+     - weight RAM wrappers, crossbar
      - 10 ns
    * - 2
      - channel C3
@@ -406,14 +432,14 @@ group ``k / 2``. Each group is a region of the floorplan and has its own shift c
      - 20 ns
    * - 3
      - channel C4
-     - banks 2 and 3, their lanes and RAM wrappers, readout, pointer RAM wrapper
+     - banks 2 and 3, their lanes and RAM wrappers, readout, pointer RAM wrapper, fetch
      - 30 ns
 
 Each clock domain has one clock mux (``hs_clock_mux``) for every group it reaches, which selects the
 group's shift clock when ``test_mode`` is 1. Units are given to groups by flop count, so that the four
-groups hold within 10% of the same number of scan flops (903, 905, 814 and 805 at the first synthesis).
-The sequencer and the pointer RAM wrapper therefore take the clocks of groups 2 and 3 although they sit in
-the north-west. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on the test
+groups hold within 10% of the same number of scan flops (905, 943, 822 and 905 after the pipeline change
+of the RTL freeze section; 903, 905, 814 and 805 at the first synthesis). The sequencer, the pointer RAM
+wrapper and the fetch therefore take the clocks of groups 2 and 3 although they sit in the north-west. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on the test
 enable. The scan flops' scan enable is ``scan_en`` and ``test_mode`` together, so ``scan_en`` shifts
 nothing in normal operation. The test clock divider is not scanned. ``rst_n`` bypasses the reset synchronizers in test mode, and
 the ``spi_cs_n`` clear is gated off. ``scan_out`` is gated by ``test_mode``, and in test mode ``spi_miso``
@@ -423,12 +449,18 @@ A flop's phase is the instant in the 40 ns shift cycle at which it clocks: its g
 20 ns on an inverted clock (the MISO launch flop). Along a chain the phase never increases. Where it
 falls, the capturing flop has already clocked in that shift cycle, so hold has at least 10 ns of margin.
 Chains are equal within one flop, ordered by placement after global placement, and never end on a
-synchronizer's first stage.
+synchronizer's first stage or on an inverted clock.
 
 ``scan_en`` changes only while ``test_clk`` is paused after the group 3 edge, and ``test_clk`` resumes at
 least 10 ns after ``scan_en`` settles. The constraints time ``scan_en`` against the group 3 and the group 0
-edges. ``scan_in[k]`` and ``scan_out[k]`` are timed on the shift clock of chain k's group, and the tester
-samples ``scan_out[k]`` at that clock's next rising edge.
+edges. ``scan_in[k]`` is timed on the shift clock of chain k's group, which clocks the chain's head.
+
+A chain that borrows flops from a lower group ends on one of them, because the phase never rises along it.
+Its last flop can therefore clock up to 30 ns before the chain's own group edge (a group 0 tail in a group 3
+chain). ``scan_out[k]`` is timed on the shift clock of the chain's last flop, its tail group, and the
+tester samples it at that clock's next rising edge, which leaves every output the full 40 ns cycle less the
+tester's 10 ns. The constraints find each tail through its ``test_mode`` gate in the netlist, and the
+stitching step reports each chain's tail group (``tail_group`` in ``scan_chains.rpt``).
 
 In test mode the event and SPI domains of group 0 run on ``shift_clk0`` through their own clock muxes,
 whose trees are shorter than the core clock's. The layout delays those two muxes' test inputs so that
@@ -571,8 +603,15 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit bf971c3, the RTL of the first routed pass. Later RTL changes need a reason
-from a report, a review or a failing test, and are listed with it in the run records. One change followed:
+from a report, a review or a failing test, and are listed with it in the run records. These changes followed:
 
+- The accumulate pipeline moves the pointer read into the pop cycle and gives cycle 4 to a transport
+  register at the crossbar input (Accumulate pipeline, Crossbar). In the first complete release run the
+  worst setup paths, 396 endpoints at -1.98 ns at the slow corner, ran from the weight capture registers
+  through the word select, null drop, bank decode and room check into the bank FIFO entries in one cycle,
+  with up to a millimetre of wire. The ECO stage repaired them to +0.11 ns on extracted parasitics, and
+  the reroute that followed moved them back by about 1 ns, so the path is split in the RTL. The 8-cycle
+  pop-to-write bound is unchanged, and the skid buffer is sized again by the crossbar model.
 - Host reads of the weight RAMs take the word that the crossbar's word select picks, since the fetch
   sets that select from the host address while the host owns the RAMs, and host reads of the banks take
   a word picked among the four bank outputs. The second routed pass had 256 bits of weight read data and

@@ -13,22 +13,22 @@ PASS_RUNS := xbar_replay xbar_replay_long xbar_replay_wide bank_rmw
 xbar_replay: MODEL := xbar_replay
 
 xbar_replay_long: MODEL := xbar_replay
-xbar_replay_long: SET := STREAM_WORDS=6 WEIGHTS=1
+xbar_replay_long: SET := STREAM_WORDS=5
 
 xbar_replay_wide: MODEL := xbar_replay
-xbar_replay_wide: SET := SYNAPSES_PER_WORD=3 FIFO_DEPTH=4 WEIGHTS=1 WORD_CODES=SYNAPSE_CODES*SYNAPSE_CODES*SYNAPSE_CODES
+xbar_replay_wide: SET := SYNAPSES_PER_WORD=3 FIFO_DEPTH=4 NEURONS_PER_BANK=1 WORD_CODES=SYNAPSE_CODES*SYNAPSE_CODES*SYNAPSE_CODES
 
 bank_rmw: MODEL := bank_rmw
 
 # NEGATIVE RUNS
 # Each must report the violation named in EXPECT, or the run fails.
-FAIL_RUNS := xbar_skid_1 xbar_fifo_2 xbar_fifo_1 xbar_stall_on_skid_only \
+FAIL_RUNS := xbar_skid_2 xbar_fifo_2 xbar_fifo_1 xbar_stall_on_skid_only \
 	xbar_word_passes_skid bank_forward_1 bank_oldest_write_wins \
 	bank_sweep_ignores_write_stage bank_sweep_ignores_read_stage
 
-xbar_skid_1: MODEL := xbar_replay
-xbar_skid_1: SET := SKID_DEPTH=1
-xbar_skid_1: EXPECT := word arrived while the skid buffer was full
+xbar_skid_2: MODEL := xbar_replay
+xbar_skid_2: SET := SKID_DEPTH=2
+xbar_skid_2: EXPECT := word arrived while the skid buffer was full
 
 xbar_fifo_2: MODEL := xbar_replay
 xbar_fifo_2: SET := FIFO_DEPTH=2
@@ -42,7 +42,7 @@ xbar_fifo_1: EXTRA := --max-errors 1000000 --counterexample-trace off
 xbar_fifo_1: EXPECT := invariant "stream does not drain" failed
 
 xbar_stall_on_skid_only: MODEL := xbar_replay
-xbar_stall_on_skid_only: SET := STREAM_WORDS=6 WEIGHTS=1 STALL_ON_FIFO_ROOM=false
+xbar_stall_on_skid_only: SET := STREAM_WORDS=5 STALL_ON_FIFO_ROOM=false
 xbar_stall_on_skid_only: EXPECT := word arrived while the skid buffer was full
 
 xbar_word_passes_skid: MODEL := xbar_replay

@@ -3,12 +3,12 @@ const
   BANKS : 2;
   SYNAPSES_PER_WORD : 2;
   NEURONS_PER_BANK : 2;
-  WEIGHTS : 2;
-  STREAM_WORDS : 3;
+  WEIGHTS : 1;
+  STREAM_WORDS : 4;
   PROGRESS_BOUND : 4;                  -- cycles without progress while work is pending
-  IN_FLIGHT : 2;                       -- weight SRAM read and DOUT register
+  IN_FLIGHT : 3;                       -- weight SRAM read, DOUT register, transport register
   FIFO_DEPTH : 3;
-  SKID_DEPTH : 2;
+  SKID_DEPTH : 3;
 
 -- RULE CHOICES
   STALL_ON_FIFO_ROOM : true;

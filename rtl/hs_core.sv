@@ -67,6 +67,7 @@ module hs_core #(
   logic        event_phase;
   logic        stall;
   logic        read_valid;
+  logic        read_load;
   logic [1:0]  read_select;
   logic        fetch_busy;
   logic        xbar_busy;
@@ -354,9 +355,11 @@ module hs_core #(
     .rst_n        (rst_n_clk)
   );
 
-  // GROUP 1: FETCH
+  // GROUP 3: FETCH
+  // The fetch sits in the north-west beside the pointer RAM and takes the clock of group 3 with it, so
+  // that group 1 (weight RAMs and crossbar) stays within 10% of the other groups' flop counts.
   hs_fetch u_fetch (
-    .clk                  (clk_group1),
+    .clk                  (clk_group3),
     .rst_n                (rst_n_clk),
     .clear                (engine_reset),
     .spike_phase          (spike_phase),
@@ -378,6 +381,7 @@ module hs_core #(
     .weight_wdata         (weight_wdata),
     .stall                (stall),
     .read_valid           (read_valid),
+    .read_load            (read_load),
     .read_select          (read_select),
     .busy                 (fetch_busy),
     .host_active          (host_active),
@@ -630,6 +634,7 @@ module hs_core #(
     .clear          (engine_reset),
     .scan_en        (scan_en),
     .read_valid     (read_valid),
+    .read_load      (read_load),
     .read_select    (read_select),
     .weight_rdata_0 (weight_rdata[0]),
     .weight_rdata_1 (weight_rdata[1]),
@@ -992,15 +997,16 @@ module hs_core #(
 
   // LATENCY CHECK
   // An entry popped into an empty pipeline in cycle 0 writes the first live synapse of its first
-  // word into that synapse's bank in cycle 8.
+  // word into that synapse's bank in cycle 8. The word is read at the crossbar's word select in
+  // cycle 4, ahead of the transport register, so a word lost there fails the check.
   logic        latency_pop;
-  logic [5:1]  latency_probe;
+  logic [4:1]  latency_probe;
   logic [63:0] latency_word;
   logic [3:0]  latency_live;
   logic [1:0]  latency_first;
-  logic [8:6]  latency_expect;
-  logic [1:0]  latency_bank [6:8];
-  logic        word_valid;                // the crossbar's word register, copied for the check
+  logic [8:5]  latency_expect;
+  logic [1:0]  latency_bank [5:8];
+  logic        word_valid;                // the crossbar's select register, copied for the check
   logic [1:0]  word_select;
 
   assign latency_pop = (spike_pop | fetch_event_pop)
@@ -1028,19 +1034,21 @@ module hs_core #(
     if (!rst_n_clk) begin
       word_valid     <= 1'b0;
       word_select    <= 2'd0;
-      latency_probe  <= 5'd0;
-      latency_expect <= 3'd0;
-      for (int i = 6; i <= 8; i++) begin
+      latency_probe  <= 4'd0;
+      latency_expect <= 4'd0;
+      for (int i = 5; i <= 8; i++) begin
         latency_bank[i] <= 2'd0;
       end
     end else begin
       word_valid        <= read_valid & ~engine_reset;
       word_select       <= read_select;
-      latency_probe     <= {latency_probe[4:1], latency_pop};
-      latency_expect[6] <= latency_probe[5] & word_valid & (latency_live != 4'd0);
+      latency_probe     <= {latency_probe[3:1], latency_pop};
+      latency_expect[5] <= latency_probe[4] & word_valid & (latency_live != 4'd0);
+      latency_expect[6] <= latency_expect[5];
       latency_expect[7] <= latency_expect[6];
       latency_expect[8] <= latency_expect[7];
-      latency_bank[6]   <= latency_first;
+      latency_bank[5]   <= latency_first;
+      latency_bank[6]   <= latency_bank[5];
       latency_bank[7]   <= latency_bank[6];
       latency_bank[8]   <= latency_bank[7];
     end

@@ -27,6 +27,7 @@ module hs_fetch (
 
   input  logic        stall,
   output logic        read_valid,
+  output logic        read_load,          // read_valid, or a host read of a weight RAM
   output logic [1:0]  read_select,
   output logic        busy,
 
@@ -44,14 +45,13 @@ module hs_fetch (
 
   localparam int ROW_DEPTH = 3;
 
-  logic        entry_free;
+  logic [3:0]  spike_mask;
+  logic        spike_ready;
+  logic        event_ready;
+  logic        expand_pending;
   logic        take_spike;
   logic        take_event;
-  logic [3:0]  spike_mask;
-  logic        expand_pending;
-
-  logic        request_valid;             // source whose pointer is read next
-  logic [9:0]  request_source;
+  logic [9:0]  read_source;               // source whose pointer is read this cycle
   logic [6:0]  expand_group;              // spike entry still being expanded
   logic [3:0]  expand_mask;
 
@@ -86,14 +86,21 @@ module hs_fetch (
 
   logic        weight_enable;
   logic [1:0]  weight_select;
+  logic        weight_host_read;
 
   // ENTRY INTAKE
+  // An entry leaves its queue head register only in the cycle in which its pointer read goes ahead.
+  // The other sources of a spike entry follow from the expansion register before the next entry.
   assign spike_mask     = spike_head_entry[3:0];
+  assign spike_ready    = spike_phase & spike_head_valid;
+  assign event_ready    = event_phase & event_head_valid & ~event_head_code[6];
   assign expand_pending = expand_mask != 4'd0;
 
-  assign entry_free = ~request_valid | pointer_read;
-  assign take_spike = entry_free & ~expand_pending & spike_phase & spike_head_valid;
-  assign take_event = entry_free & ~expand_pending & event_phase & event_head_valid & ~event_head_code[6];
+  // Reads stop when the row buffer could not take every pointer already in flight.
+  assign pointer_credit = 3'(row_count) + 3'(pointer_1_valid) + 3'(pointer_2_valid) < 3'(ROW_DEPTH);
+
+  assign take_spike = pointer_credit & ~expand_pending & spike_ready;
+  assign take_event = pointer_credit & ~expand_pending & event_ready;
   assign spike_pop  = take_spike;
   assign event_pop  = take_event;
 
@@ -102,42 +109,38 @@ module hs_fetch (
     return {~mask[0] & ~mask[1], ~mask[0] & (mask[1] | ~mask[2])};
   endfunction
 
+  always_comb begin
+    if (expand_pending) begin
+      read_source = {1'b0, expand_group, lowest_bit(expand_mask[2:0])};
+    end else if (spike_phase) begin
+      read_source = {1'b0, spike_head_entry[10:4], lowest_bit(spike_mask[2:0])};
+    end else begin
+      read_source = {4'b1000, event_head_code[5:0]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid  <= 1'b0;
-      request_source <= 10'd0;
-      expand_group   <= 7'd0;
-      expand_mask    <= 4'd0;
+      expand_group <= 7'd0;
+      expand_mask  <= 4'd0;
     end else if (clear) begin
-      request_valid <= 1'b0;
-      expand_mask   <= 4'd0;
-    end else if (entry_free) begin
-      if (expand_pending) begin
-        request_valid  <= 1'b1;
-        request_source <= {1'b0, expand_group, lowest_bit(expand_mask[2:0])};
-        expand_mask    <= expand_mask & (expand_mask - 4'd1);
-      end else if (take_spike) begin
-        request_valid  <= spike_mask != 4'd0;
-        request_source <= {1'b0, spike_head_entry[10:4], lowest_bit(spike_mask[2:0])};
-        expand_group   <= spike_head_entry[10:4];
-        expand_mask    <= spike_mask & (spike_mask - 4'd1);
-      end else if (take_event) begin
-        request_valid  <= 1'b1;
-        request_source <= {4'b1000, event_head_code[5:0]};
-      end else begin
-        request_valid <= 1'b0;
+      expand_mask <= 4'd0;
+    end else if (expand_pending) begin
+      if (pointer_credit) begin
+        expand_mask <= expand_mask & (expand_mask - 4'd1);
       end
+    end else if (take_spike) begin
+      expand_group <= spike_head_entry[10:4];
+      expand_mask  <= spike_mask & (spike_mask - 4'd1);
     end
   end
 
   // POINTER READ
-  // Reads stop when the row buffer could not take every pointer already in flight.
-  assign pointer_credit = 3'(row_count) + 3'(pointer_1_valid) + 3'(pointer_2_valid) < 3'(ROW_DEPTH);
-  assign pointer_read   = request_valid & pointer_credit;
+  assign pointer_read = pointer_credit & (expand_pending | (spike_ready & (spike_mask != 4'd0)) | event_ready);
 
   assign pointer_cs      = host_active ? host_pointer_cs : pointer_read;
   assign pointer_we      = host_active & host_pointer_we;
-  assign pointer_address = host_active ? host_pointer_address : request_source[9:1];
+  assign pointer_address = host_active ? host_pointer_address : read_source[9:1];
   assign pointer_wdata   = host_pointer_wdata;
   assign host_pointer_rdata = pointer_rdata;
 
@@ -152,7 +155,7 @@ module hs_fetch (
       pointer_2_valid <= 1'b0;
     end else begin
       pointer_1_valid <= pointer_read;
-      pointer_1_high  <= request_source[0];
+      pointer_1_high  <= read_source[0];
       pointer_2_valid <= pointer_1_valid;
       pointer_2_high  <= pointer_1_high;
     end
@@ -165,7 +168,7 @@ module hs_fetch (
 
   // WEIGHT STREAM
   // An idle stream issues a row's first word straight from the landing pointer, which keeps the
-  // uncontended pop to weight read at three cycles.
+  // uncontended pop to weight read at two cycles.
   assign next_available = (row_count != 2'd0) | landing_row;
   assign next_start     = (row_count != 2'd0) ? row_start[0] : landing_start;
   assign next_length    = (row_count != 2'd0) ? row_length[0] : landing_length;
@@ -243,34 +246,38 @@ module hs_fetch (
   // WORD TO CROSSBAR
   // read_valid is high in the cycle in which the selected weight RAM's DOUT is being registered, and the
   // crossbar registers it once more beside its word select. While the host owns the RAMs, the select
-  // follows the host address, so that the crossbar's word select also picks the host read data.
+  // follows the host address, and read_load without read_valid moves the host word to the crossbar's
+  // transport register, where the host read data is taken.
+  assign weight_host_read = host_active & host_weight_cs & ~host_weight_we;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid  <= 1'b0;
+      read_load   <= 1'b0;
       read_select <= 2'd0;
     end else if (clear) begin
       read_valid <= 1'b0;
+      read_load  <= 1'b0;
     end else begin
       read_valid  <= weight_read;
+      read_load   <= weight_read | weight_host_read;
       read_select <= weight_select;
     end
   end
 
-  assign busy = request_valid
-              | expand_pending
+  assign busy = expand_pending
               | pointer_1_valid
               | pointer_2_valid
               | (row_count != 2'd0)
               | stream_active
               | read_valid;
 
-  // LATENCY CHECK
-  // A pop into an empty fetch reads its pointer one cycle later and, for a row that is not empty
-  // and not stalled, the row's first weight word two cycles after that.
+  // CHECKS
+  // A pop into an empty fetch reads its pointer in the same cycle and, for a row that is not empty and
+  // not stalled, the row's first weight word two cycles later.
   logic probe_0;
   logic probe_1;
   logic probe_2;
-  logic probe_3;
 
   assign probe_0 = ((take_spike && spike_mask != 4'd0) || take_event) && !busy;
 
@@ -278,19 +285,19 @@ module hs_fetch (
     if (!rst_n) begin
       probe_1 <= 1'b0;
       probe_2 <= 1'b0;
-      probe_3 <= 1'b0;
     end else begin
       probe_1 <= probe_0 && !clear;
       probe_2 <= probe_1 && !clear;
-      probe_3 <= probe_2 && !clear;
     end
   end
 
   always @(posedge clk) begin
     if (rst_n && !clear) begin
-      pointer_read_after_pop: assert (!probe_1 || pointer_read);
-      weight_read_after_pointer: assert (!probe_3 || !landing_row || stall
+      pointer_read_in_pop_cycle: assert (!((take_spike && spike_mask != 4'd0) || take_event)
+                                         || (pointer_read && !host_active));
+      weight_read_after_pointer: assert (!probe_2 || !landing_row || stall
                                          || (weight_read && issue_address == landing_start));
+      row_buffer_overflow: assert (!row_push || row_shift || row_count < 2'(ROW_DEPTH));
     end
   end
 

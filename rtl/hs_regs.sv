@@ -251,6 +251,9 @@ module hs_regs (
   assign access_cause = (act & unmapped_q) ? CAUSE_UNMAPPED : CAUSE_REFUSED;
 
   // HOST MEMORY PORTS
+  // A weight access starts in the decode cycle, one cycle ahead of the other memories, because its read
+  // data comes back through the crossbar's transport register. It checks what memory_cs checks a cycle later.
+  logic        weight_cs;
   logic        pointer_cs_q;
   logic        weight_cs_q;
   logic [3:0]  bank_cs_q;
@@ -258,6 +261,8 @@ module hs_regs (
   logic        staging_enable;
   logic        staging_clk;
   logic [31:0] staging_q;
+
+  assign weight_cs = stage_q[1] & decode_weight & stopped & ~(~command_address_q[0] & command_write_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,7 +272,7 @@ module hs_regs (
       queue_cs_q   <= 1'b0;
     end else begin
       pointer_cs_q <= memory_cs & hit_pointer_q;
-      weight_cs_q  <= memory_cs & hit_weight_q;
+      weight_cs_q  <= weight_cs;
       queue_cs_q   <= memory_cs & hit_queue_q;
       for (int b = 0; b < 4; b++) begin
         bank_cs_q[b] <= memory_cs & hit_bank_q & (command_address_q[1:0] == 2'(b));

@@ -7,13 +7,14 @@ module hs_xbar (
 
   // FETCH
   input  logic        read_valid,
+  input  logic        read_load,
   input  logic [1:0]  read_select,
   input  logic [63:0] weight_rdata_0,
   input  logic [63:0] weight_rdata_1,
   input  logic [63:0] weight_rdata_2,
   input  logic [63:0] weight_rdata_3,
   output logic        stall,
-  output logic [63:0] word_rdata,       // selected word, for host reads
+  output logic [63:0] word_rdata,       // transport register, for host reads
 
   // BANKS
   output logic        syn_valid_0,
@@ -41,13 +42,19 @@ module hs_xbar (
   localparam int STORE_DEPTH = FIFO_DEPTH - 2;
   localparam int SYNAPSES    = 4;
 
-  // The stall reaches the weight read one cycle late and the read takes two more, so
-  // the skid buffer holds the blocked word and the one word still in flight.
-  localparam int SKID_DEPTH  = 2;
+  // The stall reaches the weight read one cycle late, and a word needs three more
+  // cycles from the read to the room check, so three words can follow the word
+  // that raised the stall.
+  localparam int SKID_DEPTH  = 3;
 
   // WORD
   logic                             word_valid;      // weight DOUT registered this cycle
+  logic                             word_load;       // engine or host word to the transport register
   logic [3:0]                       word_select_q;   // one-hot weight RAM
+  logic [63:0]                      selected;
+  logic                             transport_clk;
+  logic                             transport_valid_q;
+  logic [63:0]                      transport_q;
   logic [63:0]                      incoming;
   logic [63:0]                      skid_head;
   logic                             from_skid_q;     // skid buffer not empty
@@ -73,8 +80,8 @@ module hs_xbar (
   // SKID BUFFER
   logic [SKID_DEPTH-1:0][63:0]      skid_word;
   logic [1:0]                       skid_count_q;
-  logic                             skid_read_q;
-  logic                             skid_write_q;
+  logic [1:0]                       skid_read_q;
+  logic [1:0]                       skid_write_q;
   logic                             skid_push;
   logic                             skid_pop;
   logic [1:0]                       skid_count_accept;
@@ -92,6 +99,14 @@ module hs_xbar (
     at_least[4] = &h;
   endfunction
 
+  // Skid slot after the given one
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    if (slot == 2'(SKID_DEPTH - 1)) begin
+      return 2'd0;
+    end
+    return slot + 2'd1;
+  endfunction
+
   // Pointer arithmetic modulo the stored depth
   function automatic logic [2:0] wrap(input logic [3:0] position);
     if (position >= 4'(STORE_DEPTH)) begin
@@ -106,21 +121,53 @@ module hs_xbar (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid    <= 1'b0;
+      word_load     <= 1'b0;
       word_select_q <= 4'b0001;
     end else if (clear) begin
       word_valid <= 1'b0;
+      word_load  <= 1'b0;
     end else begin
       word_valid    <= read_valid;
+      word_load     <= read_load;
       word_select_q <= 4'b0001 << read_select;
     end
   end
 
-  assign incoming = ({64{word_select_q[0]}} & weight_rdata_0)
+  assign selected = ({64{word_select_q[0]}} & weight_rdata_0)
                   | ({64{word_select_q[1]}} & weight_rdata_1)
                   | ({64{word_select_q[2]}} & weight_rdata_2)
                   | ({64{word_select_q[3]}} & weight_rdata_3);
 
-  assign word_rdata = incoming;
+  // TRANSPORT REGISTER
+  // The selected word crosses from the weight channels in this cycle with only the select in series.
+  // A host read loads the word but not its valid flag, so a host word never reaches the bank FIFOs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transport_valid_q <= 1'b0;
+    end else if (clear) begin
+      transport_valid_q <= 1'b0;
+    end else begin
+      transport_valid_q <= word_valid;
+    end
+  end
+
+  hs_clock_gate u_transport_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transport_q <= 64'd0;
+    end else begin
+      transport_q <= selected;
+    end
+  end
+
+  assign incoming   = transport_q;
+  assign word_rdata = transport_q;
 
   assign skid_head = skid_word[skid_read_q];
 
@@ -145,33 +192,33 @@ module hs_xbar (
   // ROOM CHECK
   // A word enters whole or not at all, against the occupancy at the start of the
   // cycle. Every next state below is prepared for both outcomes and accept selects.
-  assign accept = from_skid_q ? (&skid_fits) : (word_valid && (&incoming_fits));
+  assign accept = from_skid_q ? (&skid_fits) : (transport_valid_q && (&incoming_fits));
 
   // SKID BUFFER
-  assign skid_push         = word_valid && (from_skid_q || !accept);
+  assign skid_push         = transport_valid_q && (from_skid_q || !accept);
   assign skid_pop          = from_skid_q && accept;
-  assign skid_count_accept = skid_count_q + {1'b0, word_valid && from_skid_q} - {1'b0, from_skid_q};
-  assign skid_count_reject = skid_count_q + {1'b0, word_valid};
+  assign skid_count_accept = skid_count_q + {1'b0, transport_valid_q && from_skid_q} - {1'b0, from_skid_q};
+  assign skid_count_reject = skid_count_q + {1'b0, transport_valid_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count_q <= 2'd0;
       from_skid_q  <= 1'b0;
-      skid_read_q  <= 1'b0;
-      skid_write_q <= 1'b0;
+      skid_read_q  <= 2'd0;
+      skid_write_q <= 2'd0;
     end else if (clear) begin
       skid_count_q <= 2'd0;
       from_skid_q  <= 1'b0;
-      skid_read_q  <= 1'b0;
-      skid_write_q <= 1'b0;
+      skid_read_q  <= 2'd0;
+      skid_write_q <= 2'd0;
     end else begin
       skid_count_q <= accept ? skid_count_accept : skid_count_reject;
       from_skid_q  <= accept ? (skid_count_accept != 2'd0) : (skid_count_reject != 2'd0);
       if (skid_pop) begin
-        skid_read_q <= !skid_read_q;
+        skid_read_q <= next_slot(skid_read_q);
       end
       if (skid_push) begin
-        skid_write_q <= !skid_write_q;
+        skid_write_q <= next_slot(skid_write_q);
       end
     end
   end
@@ -181,7 +228,7 @@ module hs_xbar (
     logic        skid_clk;
     logic [63:0] slot_q;
 
-    assign skid_enable = skid_push && (skid_write_q == 1'(i)) && !clear;
+    assign skid_enable = skid_push && (skid_write_q == 2'(i)) && !clear;
 
     hs_clock_gate u_clock_gate (
       .clk         (clk),
@@ -346,8 +393,8 @@ module hs_xbar (
 
   // STALL
   // Raised while the skid buffer holds a word or a FIFO could not take a full word.
-  // A word is then blocked only in a cycle in which the stall is already high, so at
-  // most one more word follows it into the skid buffer.
+  // A word is then blocked only after the stall has been raised, so the skid buffer
+  // takes only the words already past the weight read.
   assign stall_accept = (skid_count_accept != 2'd0) || (|near_full_accept);
   assign stall_reject = (skid_count_reject != 2'd0) || (|near_full_reject);
 
@@ -375,12 +422,12 @@ module hs_xbar (
   assign syn_address_3 = head_entry[3][12:6];
   assign syn_weight_3  = head_entry[3][5:0];
 
-  assign busy = word_valid || from_skid_q || (|held);
+  assign busy = word_valid || transport_valid_q || from_skid_q || (|held);
 
   // CHECKS
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(skid_push && !skid_pop && skid_count_q == 2'(SKID_DEPTH)));
+      skid_overflow: assert (!(skid_push && skid_count_q == 2'(SKID_DEPTH)));
     end
   end
 

@@ -123,7 +123,6 @@ module four_state_sim_tb;
     `KNOWN(dut.u_core.queue_b_cs)
 
     // FETCH
-    `KNOWN(dut.u_core.u_fetch.request_valid)
     `KNOWN(dut.u_core.u_fetch.expand_mask)
     `KNOWN(dut.u_core.u_fetch.pointer_1_valid)
     `KNOWN(dut.u_core.u_fetch.pointer_2_valid)
@@ -131,6 +130,7 @@ module four_state_sim_tb;
     `KNOWN(dut.u_core.u_fetch.stream_remaining)
     `KNOWN(dut.u_core.u_fetch.read_valid)
     `KNOWN(dut.u_core.u_xbar.word_valid)
+    `KNOWN(dut.u_core.u_xbar.transport_valid_q)
     `KNOWN(dut.u_core.fetch_busy)
     `KNOWN(dut.u_core.pointer_cs)
     `KNOWN(dut.u_core.weight_cs)
