@@ -21,9 +21,7 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] common.tcl]
 
 # SCAN CHAINS
-# Each scan input and output is timed on its chain's group clock, which clocks the chain's head, and the
-# tester samples scan_out[k] at the next edge of that clock. A chain may end on a flop of a lower phase than
-# its group's (group 0 lends flops to balance the chains), which only lengthens the output's window.
+# Each scan input is timed on its chain's group clock, which clocks the chain's head.
 set_input_delay -clock shift_clk0 -max 10.0 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay -clock shift_clk0 -min 0.0 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay -clock shift_clk1 -max 10.0 [get_ports {scan_in[2] scan_in[3]}]
@@ -32,14 +30,30 @@ set_input_delay -clock shift_clk2 -max 10.0 [get_ports {scan_in[4] scan_in[5]}]
 set_input_delay -clock shift_clk2 -min 0.0 [get_ports {scan_in[4] scan_in[5]}]
 set_input_delay -clock shift_clk3 -max 10.0 [get_ports {scan_in[6] scan_in[7]}]
 set_input_delay -clock shift_clk3 -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
-set_output_delay -clock shift_clk0 -max 10.0 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay -clock shift_clk0 -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay -clock shift_clk1 -max 10.0 [get_ports {scan_out[2] scan_out[3]}]
-set_output_delay -clock shift_clk1 -min 0.0 [get_ports {scan_out[2] scan_out[3]}]
-set_output_delay -clock shift_clk2 -max 10.0 [get_ports {scan_out[4] scan_out[5]}]
-set_output_delay -clock shift_clk2 -min 0.0 [get_ports {scan_out[4] scan_out[5]}]
-set_output_delay -clock shift_clk3 -max 10.0 [get_ports {scan_out[6] scan_out[7]}]
-set_output_delay -clock shift_clk3 -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
+
+# SCAN OUTPUTS
+# The phase never rises along a chain, so a chain that borrows flops from a lower group ends on one of them.
+# Each scan_out is therefore timed on the shift clock of its chain's last flop, found through the test_mode
+# gate in the flat netlist, and the tester samples it at that clock's next rising edge. On its chain's group
+# clock, a group 0 tail in a group 2 chain would have only the 20 ns up to the group 2 edge.
+foreach chain {0 1 2 3 4 5 6 7} {
+  set port [get_ports scan_out\[$chain\]]
+  set tail [get_fanin -to $port -flat -startpoints_only]
+  if { [llength $tail] != 1 } {
+    error "scan_out\[$chain\] is reached from [llength $tail] startpoints, not from one chain tail"
+  }
+  set clocks [get_property [lindex $tail 0] clocks]
+  if { [llength $clocks] != 1 } {
+    error "scan_out\[$chain\] starts at [get_full_name [lindex $tail 0]], which has [llength $clocks] clocks, not one"
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set falling [lmap pin [all_registers -fall_clock $clock -clock_pins] { get_full_name $pin }]
+  if { [get_full_name [lindex $tail 0]] in $falling } {
+    error "the chain tail [get_full_name [lindex $tail 0]] clocks on the falling edge of $clock"
+  }
+  set_output_delay -clock $clock -max 10.0 $port
+  set_output_delay -clock $clock -min 0.0 $port
+}
 
 # TEST INPUTS
 # The tester changes scan_en and the functional inputs only while test_clk is paused after the group 3 edge,

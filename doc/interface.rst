@@ -375,8 +375,49 @@ Scan:
    ``shift_clk0`` to ``shift_clk3``, staggered 10 ns apart in each 40 ns cycle. ``spi_miso`` shows
    ``shift_clk0``.
 #. Shift ``scan_in[k]`` in and ``scan_out[k]`` out. ``scan_in[k]`` is applied within 10 ns after the
-   rising edge of its group's shift clock (group ``k / 2``), and ``scan_out[k]`` is sampled at the next
-   rising edge of the same clock. Both are timed at the pins with 10 ns (25% of the shift period) for the
-   tester.
+   rising edge of its group's shift clock (group ``k / 2``). ``scan_out[k]`` changes after the rising edge
+   of the shift clock that clocks the chain's last flop (its tail group), and is sampled at the next rising
+   edge of that clock. Both are timed at the pins with 10 ns (25% of the shift period) for the tester.
 #. For capture, pause ``test_clk`` after the group 3 edge, change ``scan_en``, and resume ``test_clk`` at
    least 10 ns later.
+
+A chain that borrows flops from a lower group ends on one of them, so its tail group can differ from its
+own group and can change when the chains are stitched on a new placement. The stitching report of each
+layout gives the tail groups (``tail_group``). For the release2 layout they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - group
+     - tail group
+     - ``scan_out`` sampled at
+   * - 0, 1
+     - 0
+     - 0
+     - 0 ns
+   * - 2, 3
+     - 1
+     - 1
+     - 10 ns
+   * - 4
+     - 2
+     - 2
+     - 20 ns
+   * - 5
+     - 2
+     - 0
+     - 0 ns
+   * - 6
+     - 3
+     - 1
+     - 10 ns
+   * - 7
+     - 3
+     - 0
+     - 0 ns
+
+Times are within the 40 ns shift cycle, which starts at the rising edge of ``shift_clk0`` on ``spi_miso``.
+The bit applied to ``scan_in[k]`` in cycle ``c`` is sampled at ``scan_out[k]`` in cycle ``c + n + 1`` for a
+chain of ``n`` flops, or in cycle ``c + n`` when the chain's head clocks later in the cycle than its group's
+edge (chain 1 starts with the MISO flop, which clocks at 20 ns).

@@ -182,7 +182,8 @@ foreach group {0 1 2 3} {
       set upward [expr { !$upward }]
     }
 
-    # No chain ends on a synchronizer's first stage.
+    # No chain ends on a synchronizer's first stage. The tail must clock on its group's rising edge,
+    # because the tester samples scan_out at the next rising edge of the tail's shift clock.
     set last_phase [dict get [lindex $order end] phase]
     for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
       set flop [lindex $order $index]
@@ -190,12 +191,12 @@ foreach group {0 1 2 3} {
         set index -1
         break
       }
-      if { ![dict get $flop first_stage] } {
+      if { ![dict get $flop first_stage] && $last_phase == 10 * [dict get $flop group] } {
         break
       }
     }
     if { $index < 0 } {
-      utl::error FLW 935 "Chain $chain can only end on a synchronizer's first stage"
+      utl::error FLW 935 "Chain $chain can only end on a synchronizer's first stage or an inverted clock"
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
@@ -246,11 +247,12 @@ foreach group {0 1 2 3} {
 
     set groups [lsort -unique [lmap flop $order { dict get $flop group }]]
     set phases_seen [lmap flop $order { dict get $flop phase }]
-    puts $report "chain $chain length [llength $order] groups {$groups} head [[dict get [lindex $order 0] inst] getName] tail [[dict get [lindex $order end] inst] getName]"
+    set tail_group [dict get [lindex $order end] group]
+    puts $report "chain $chain length [llength $order] groups {$groups} tail_group $tail_group head [[dict get [lindex $order 0] inst] getName] tail [[dict get [lindex $order end] inst] getName]"
     foreach flop $order {
       puts $report "  [dict get $flop phase] [[dict get $flop inst] getName]"
     }
-    puts "Scan: chain $chain has [llength $order] flops from groups {$groups}, phases [lindex $phases_seen 0] to [lindex $phases_seen end]"
+    puts "Scan: chain $chain has [llength $order] flops from groups {$groups}, phases [lindex $phases_seen 0] to [lindex $phases_seen end], scan_out\[$chain\] on shift_clk$tail_group"
   }
 }
 close $report

@@ -40,14 +40,15 @@ module scan_shift_sim_tb;
   always #5 test_clk = ~test_clk;
 
   // LATENCY
-  // Scan inputs change 5 ns after a shift_clk0 edge, so a head flop on that edge takes its bit one
-  // shift cycle later than a head flop on a later edge.
+  // scan_in[k] changes 5 ns after the edge of chain k's group, and scan_out[k] is sampled at the edge of
+  // the chain's last flop. A head flop that clocks later in the same shift cycle takes its bit one cycle
+  // earlier than a head on that edge.
   int latency [CHAINS];
   int longest = 0;
 
   initial begin
     for (int k = 0; k < CHAINS; k++) begin
-      latency[k] = chain_length(k) + (head_phase(k) < 5 ? 1 : 0);
+      latency[k] = chain_length(k) + (head_phase(k) > 10 * (k / 2) + 5 ? 0 : 1);
       longest = latency[k] > longest ? latency[k] : longest;
     end
   end
@@ -95,19 +96,28 @@ module scan_shift_sim_tb;
       end
     end
 
-    // spi_miso carries shift_clk0 in test mode
+    // spi_miso carries shift_clk0 in test mode, and test_clk rises at each group's edge
     for (int c = 0; c < cycles; c++) begin
       @(posedge spi_miso);
       if (c > 0 && ($realtime - previous_edge > 40.001 || $realtime - previous_edge < 39.999)) begin
         fail($sformatf("shift_clk0 period %.1f ns at %t", $realtime - previous_edge, $realtime));
       end
       previous_edge = $realtime;
-      for (int k = 0; k < CHAINS; k++) begin
-        observed[k][c] = scan_out[k];
-      end
-      #(INPUT_DELAY);
-      for (int k = 0; k < CHAINS; k++) begin
-        scan_in[k] = pattern[k][c];
+      for (int group = 0; group < 4; group++) begin
+        if (group > 0) begin
+          @(posedge test_clk);
+        end
+        for (int k = 0; k < CHAINS; k++) begin
+          if (tail_phase(k) == 10 * group) begin
+            observed[k][c] = scan_out[k];
+          end
+        end
+        #(INPUT_DELAY);
+        for (int k = 0; k < CHAINS; k++) begin
+          if (k / 2 == group) begin
+            scan_in[k] = pattern[k][c];
+          end
+        end
       end
     end
 
@@ -135,8 +145,8 @@ module scan_shift_sim_tb;
         end
       end
 
-      $display("CHAIN %0d length %0d head phase %0d expected latency %0d first arrival %0d bits %0d mismatches %0d",
-               k, chain_length(k), head_phase(k), latency[k], first_arrival, PATTERN_BITS, mismatches);
+      $display("CHAIN %0d length %0d head phase %0d tail phase %0d expected latency %0d first arrival %0d bits %0d mismatches %0d",
+               k, chain_length(k), head_phase(k), tail_phase(k), latency[k], first_arrival, PATTERN_BITS, mismatches);
       if (first_arrival < 0) begin
         fail($sformatf("chain %0d: the pattern never comes out whole", k));
       end else if (first_arrival != latency[k]) begin

@@ -127,6 +127,15 @@ foreach chain {0 1 2 3 4 5 6 7} {
 puts $include "    default: return 0;"
 puts $include "  endcase"
 puts $include "endfunction"
+puts $include ""
+puts $include "function automatic int tail_phase(int k);"
+puts $include "  case (k)"
+foreach chain {0 1 2 3 4 5 6 7} {
+  puts $include "    $chain: return [lindex $phases($chain) end];"
+}
+puts $include "    default: return 0;"
+puts $include "  endcase"
+puts $include "endfunction"
 close $include
 
 # SIMULATION

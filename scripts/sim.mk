@@ -29,8 +29,9 @@ scan-sim:
 
 # Two flops of different phase trade places, so the chain shoots through twice and shifts short.
 # One flop is bypassed, so the chain shifts one short.
+# A chain ending on a lower group is sampled at its own group's edge, a cycle after its last flop took the bit.
 scan-sim-bad:
-	mkdir -p build/sim/bad/scan_swapped_flops build/sim/bad/scan_skipped_flop
+	mkdir -p build/sim/bad/scan_swapped_flops build/sim/bad/scan_skipped_flop build/sim/bad/scan_wrong_tail
 	SIM_WORK=build/sim/bad/scan_swapped_flops SIM_CASE=tests/cases/scan_swapped_flops.tcl \
 	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > build/sim/bad/scan_swapped_flops/result.txt; \
@@ -41,6 +42,11 @@ scan-sim-bad:
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > build/sim/bad/scan_skipped_flop/result.txt; \
 	  status=$$?; cat build/sim/bad/scan_skipped_flop/result.txt; test $$status -ne 0
 	grep -q "chain 0: the pattern arrives after" build/sim/bad/scan_skipped_flop/result.txt
+	SIM_WORK=build/sim/bad/scan_wrong_tail SIM_CASE=tests/cases/scan_wrong_tail.tcl \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > build/sim/bad/scan_wrong_tail/result.txt; \
+	  status=$$?; cat build/sim/bad/scan_wrong_tail/result.txt; test $$status -ne 0
+	grep -q "chain [0-7]: the pattern arrives after" build/sim/bad/scan_wrong_tail/result.txt
 
 # BIST ON THE NETLIST
 bist-sim:
