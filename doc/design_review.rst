@@ -164,8 +164,8 @@ the specification added the S rows. The plan and the specification were correcte
        the word valid flag, its synapses would enter the bank FIFOs and change membranes while the engine
        is stopped.
      - A host read loads the select and the transport register, never the valid flag.
-     - bench run ``test=spi``: every weight word of a loaded network read back while stopped, then the
-       neuron states and ``SYNAPSE_COUNT`` are unchanged
+     - bench run ``test=spi``: every word of a loaded network (48 words over the four weight RAMs) read
+       back while stopped, then the neuron states, ``SYNAPSE_COUNT`` and ``PROP_CYCLES`` are unchanged
    * - N3
      - medium
      - In the cycle after a pop the entry lives only in the pointer SRAM's read. An idle flag that misses
@@ -173,8 +173,10 @@ the specification added the S rows. The plan and the specification were correcte
      - The engine is busy while any of these holds: a pointer read in flight, an entry in the expansion
        register, a row in the row buffer or streaming, a weight read in flight, the transport register,
        the skid buffer, a bank FIFO or a bank pipeline stage. The specification lists them.
-     - bench runs with the last event's row followed directly by an end-of-step code (``test=dense``,
-       ``test=latency``)
+     - bench run ``test=latency``: six cases whose last input row decides whether neurons fire, with the
+       end-of-step code right behind it (a busy flag without the pointer DOUT stage or the transport
+       register fails them). The first pointer-read cycle alone is never the only busy term when the
+       sequencer checks the drain, since that check starts a cycle after the end-of-step pop.
    * - N4
      - medium
      - The row buffer's depth and its credit were not stated. With two pointer reads in flight and one
