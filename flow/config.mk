@@ -35,6 +35,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export CORNERS              = slow fast
 export LIB_FILES            = $(SLOW_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND     = slang
@@ -45,22 +46,31 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export DONT_USE_CELLS         = sg13g2_IOPad*
 
 # FLOORPLAN
-# The core is sized for the synthesized area on scan flops plus the clock
-# tree, repair and hold buffers' share; FLOORPLAN_CELL_AREA (um2) overrides.
+# The west pads fix the core height. The core width gives the target
+# utilization for the synthesized area on scan flops plus the clock tree,
+# repair and hold buffers' share (23% in the first release run);
+# FLOORPLAN_CELL_AREA (um2) overrides the estimate.
 export FLOORPLAN_CELL_AREA    ?=
-export FLOORPLAN_REPAIR_SHARE ?= 0.18
+export FLOORPLAN_REPAIR_SHARE ?= 0.23
 export FLOORPLAN_UTILIZATION  = 52
-# Widths (um) of the crossbar strip between the towers and of the margins
-# west and east of them. Every vertical bus between the north-west region and
-# the channels runs there, since none can cross a tower: with the planned 100
-# and 30 um, global routing overflowed by 12,000 over the towers, and the
-# weight read data for host reads (128 bits a channel, to the fetch unit)
-# still overflowed a 60 um west margin.
-export FLOORPLAN_CROSSBAR_WIDTH ?= 160
+export FLOORPLAN_MAX_ASPECT   = 1.15
+export FLOORPLAN_MAX_DIE_AREA = 4650000
+# Margins (um) west and east of the towers, and the narrowest crossbar strip
+# between them; the strip takes what the utilization leaves. With the 20 and
+# 10 um margins that the outline goal allows, the strip was 56 to 76 um and
+# global routing overflowed by 20,569 and 11,978, since the crossbar could
+# not fit in it; so the routable 100 and 160 um of the first passes stay,
+# and the die with them (run records, Compact outline trials).
+export FLOORPLAN_ARRANGEMENT    ?= towers
 export FLOORPLAN_SIDE_MARGIN    ?= 100
+export FLOORPLAN_CROSSBAR_MIN   ?= 160
+# The rows arrangement of the trials: the four weight RAMs and the four banks
+# as 2 x 2 blocks, with the banks' columns this far (um) apart, and the
+# crossbar optionally held in the weight channel by a region.
+export FLOORPLAN_BANK_GAP       ?= 80
+export FLOORPLAN_CROSSBAR_REGION ?= 0
 # Height (um) of the weight channels C1 and C2 between the macros of a pair.
-# At 80 um their mouths overflowed, so they take the height that the
-# pad-limited core leaves above the tower.
+# At 80 um their mouths overflowed.
 export FLOORPLAN_WEIGHT_CHANNEL ?= 120
 export FOOTPRINT_TCL          = $(FLOW_DIR)/pad.tcl
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan.tcl
@@ -77,7 +87,8 @@ export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/connect_supplies.tcl
 
 # CLOCK TREE

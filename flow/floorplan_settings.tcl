@@ -7,13 +7,16 @@ namespace eval floorplan {
   variable edge_margin 30.0
   variable side_margin $::env(FLOORPLAN_SIDE_MARGIN)
   variable halo 20.0
-  variable crossbar_width $::env(FLOORPLAN_CROSSBAR_WIDTH)
+  variable crossbar_min $::env(FLOORPLAN_CROSSBAR_MIN)
   variable weight_channel $::env(FLOORPLAN_WEIGHT_CHANNEL)
   variable weight_pair_gap 40.0
   variable bank_pair_gap 30.0
   variable bank_tower_margins [expr { 30.0 + 30.0 + 20.0 }]
   variable north_macro_gap 40.0
   variable channel_mouth 15.0
+  variable arrangement $::env(FLOORPLAN_ARRANGEMENT)
+  variable row_edge_margin 10.0
+  variable bank_gap $::env(FLOORPLAN_BANK_GAP)
 
   # GRIDS (um)
   variable site_width 0.48

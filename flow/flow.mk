@@ -7,10 +7,10 @@ FLOW_CORES   ?= 4
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                 WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
-# Utilization accepted after placement (percent). The die is pad-limited (17
-# pads on the west side), and the routable crossbar strip and margins add free
-# area, so placement lands near 33% and cannot reach the 50 to 54% that the
-# final target less the clock tree and repairs would give.
+# Utilization accepted after placement (percent). The 52% target after routing
+# would need 42 to 46% here (the tree and repairs add about 19%), but the
+# routable crossbar strip and margins keep the core 1,887 um wide, so placement
+# lands near 33%; the final check holds the target.
 PLACE_UTILIZATION_BAND ?= 30 47
 
 .PHONY: synth floorplan place cts grt route final seal-fill activ-fill-bad image handoff eco place-ci check-place check-floorplan check-place-fails check-place-modes-fails check-floorplan-fails
@@ -60,12 +60,14 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_STAGE=3_5_place_dp UTILIZATION_BAND="$(PLACE_UTILIZATION_BAND)"
 
-# The copy of the settings routes signals on TopMetal1, so the check must fail.
+# The copy of the settings routes signals on TopMetal1, and the die is held to
+# an aspect of 1.05, so the check must fail on both.
 check-floorplan-fails:
 	! $(ORFS) run DESIGN_CONFIG=$(abspath tests/cases/floorplan_bad_settings.mk) \
 	  RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_bad_settings \
-	  CHECK_STAGE=3_5_place_dp UTILIZATION_BAND="$(PLACE_UTILIZATION_BAND)"
+	  CHECK_STAGE=3_5_place_dp UTILIZATION_BAND="$(PLACE_UTILIZATION_BAND)" OUTLINE_HELD=1
 	grep -q "FAIL: MAX_ROUTING_LAYER is TopMetal1" $(FLOW_LOGS)/check_floorplan_bad_settings.log
+	grep -q "FAIL: die aspect .* is above 1.05" $(FLOW_LOGS)/check_floorplan_bad_settings.log
 
 # The SDC names a port that does not exist, so the check must fail.
 # With only the func constraints the test clock divider is unclocked, so the comparison must fail.

@@ -53,27 +53,87 @@ lassign [macro_size $weight(0)] weight_width weight_height
 lassign [macro_size $bank(0)] bank_width bank_height
 lassign [macro_size $pointer] pointer_width pointer_height
 lassign [macro_size $queue] queue_width queue_height
-set keepout [floorplan::keepout_size $core_width]
-set channel [expr { ($core_height - 4 * $bank_height - $floorplan::bank_tower_margins - $keepout) / 2.0 }]
-puts [format "Macro placement: core %.2f x %.2f um, bank channel c = %.1f um, keep-out %.2f um" \
-  $core_width $core_height $channel $keepout]
-
-# WEIGHT TOWER
-# Pairs face each other across channels C1 and C2, pins inward.
-set pair_pitch [expr { 2 * $weight_height + $floorplan::weight_channel + $floorplan::weight_pair_gap }]
-foreach index {0 1 2 3} orient {MX R0 MX R0} {
-  set y [expr { $edge + ($index / 2) * $pair_pitch + ($index % 2) * ($weight_height + $floorplan::weight_channel) }]
-  place_at $weight($index) $floorplan::side_margin $y $orient
+proc um_box { x1 y1 x2 y2 } {
+  lassign $::floorplan::origin core_x core_y dbu
+  return [list [expr { round(($core_x + $x1) * $dbu) }] [expr { round(($core_y + $y1) * $dbu) }] \
+    [expr { round(($core_x + $x2) * $dbu) }] [expr { round(($core_y + $y2) * $dbu) }]]
 }
-set weight_top [expr { $edge + 2 * $pair_pitch - $floorplan::weight_pair_gap }]
 
-# BANK TOWER
-# Pairs face channels C3 and C4 of height c; the top pair ends one halo under the keep-out.
-set bank_x [expr { $core_width - $floorplan::side_margin - $bank_width }]
-foreach index {0 1 2 3} orient {MX R0 MX R0} {
-  set y [expr { $edge + ($index / 2) * (2 * $bank_height + $channel + $floorplan::bank_pair_gap) \
-    + ($index % 2) * ($bank_height + $channel) }]
-  place_at $bank($index) $bank_x $y $orient
+set keepout [floorplan::keepout_size $core_width]
+
+if { $floorplan::arrangement eq "rows" } {
+  # WEIGHT ROWS
+  # W0 and W1 (pins up) and W2 and W3 (pins down) face one channel, where the
+  # crossbar meets the four words; the centre gap carries the crossbar's
+  # outputs north.
+  set weight_channel $floorplan::weight_channel
+  set bottom $floorplan::row_edge_margin
+  set weight_right [expr { $core_width - $floorplan::side_margin - $weight_width }]
+  place_at $weight(0) $floorplan::side_margin $bottom MX
+  place_at $weight(1) $weight_right $bottom MX
+  place_at $weight(2) $floorplan::side_margin [expr { $bottom + $weight_height + $weight_channel }] R0
+  place_at $weight(3) $weight_right [expr { $bottom + $weight_height + $weight_channel }] R0
+  set weight_top [expr { $bottom + 2 * $weight_height + $weight_channel }]
+
+  # BANK ROWS
+  # B0 and B1 (pins up) and B2 and B3 (pins down) face the second channel, which
+  # takes the height left under the keep-out.
+  set bank_bottom [expr { $weight_top + 2 * $halo }]
+  set channel [expr { $core_height - $keepout - $halo - $bank_bottom - 2 * $bank_height }]
+  set bank_left [expr { ($core_width - 2 * $bank_width - $floorplan::bank_gap) / 2.0 }]
+  set bank_right [expr { $bank_left + $bank_width + $floorplan::bank_gap }]
+  place_at $bank(0) $bank_left $bank_bottom MX
+  place_at $bank(1) $bank_right $bank_bottom MX
+  place_at $bank(2) $bank_left [expr { $bank_bottom + $bank_height + $channel }] R0
+  place_at $bank(3) $bank_right [expr { $bank_bottom + $bank_height + $channel }] R0
+  puts [format "Macro placement: rows, core %.2f x %.2f um, weight channel %.1f um, bank channel %.1f um, weight gap %.1f um, keep-out %.2f um" \
+    $core_width $core_height $weight_channel $channel [expr { $weight_right - $floorplan::side_margin - $weight_width }] $keepout]
+  if { $channel < 2 * $halo } {
+    utl::error FLW 924 [format "Bank channel height %.1f um leaves no rows between the halos" $channel]
+  }
+
+  # CROSSBAR REGION
+  # The crossbar stays in the weight channel, where the four words meet, so that
+  # only its outputs cross the upper weight row to the banks.
+  if { $::env(FLOORPLAN_CROSSBAR_REGION) } {
+    set region [odb::dbRegion_create $block crossbar_region]
+    odb::dbBox_create $region {*}[um_box 0 [expr { $bottom + $weight_height + $halo }] $core_width \
+      [expr { $bottom + $weight_height + $weight_channel - $halo }]]
+    set group [odb::dbGroup_create $region crossbar_group]
+    set members 0
+    foreach inst [$block getInsts] {
+      if { [string match u_core/u_xbar/* [$inst getName]] } {
+        $group addInst $inst
+        incr members
+      }
+    }
+    puts "Macro placement: $members crossbar cells in the weight channel region"
+  }
+} else {
+  set channel [expr { ($core_height - 4 * $bank_height - $floorplan::bank_tower_margins - $keepout) / 2.0 }]
+  puts [format "Macro placement: core %.2f x %.2f um, bank channel c = %.1f um, keep-out %.2f um" \
+    $core_width $core_height $channel $keepout]
+
+  # WEIGHT TOWER
+  # Pairs face each other across channels C1 and C2, pins inward.
+  set pair_pitch [expr { 2 * $weight_height + $floorplan::weight_channel + $floorplan::weight_pair_gap }]
+  foreach index {0 1 2 3} orient {MX R0 MX R0} {
+    set y [expr { $edge + ($index / 2) * $pair_pitch + ($index % 2) * ($weight_height + $floorplan::weight_channel) }]
+    place_at $weight($index) $floorplan::side_margin $y $orient
+  }
+  set weight_top [expr { $edge + 2 * $pair_pitch - $floorplan::weight_pair_gap }]
+
+  # BANK TOWER
+  # Pairs face channels C3 and C4 of height c; the top pair ends one halo under the keep-out.
+  set bank_x [expr { $core_width - $floorplan::side_margin - $bank_width }]
+  foreach index {0 1 2 3} orient {MX R0 MX R0} {
+    set y [expr { $edge + ($index / 2) * (2 * $bank_height + $channel + $floorplan::bank_pair_gap) \
+      + ($index % 2) * ($bank_height + $channel) }]
+    place_at $bank($index) $bank_x $y $orient
+  }
+  if { $bank_x - $halo < $floorplan::side_margin + $weight_width + $halo } {
+    utl::error FLW 923 "No crossbar strip is left between the towers"
+  }
 }
 
 # NORTH EDGE
@@ -84,15 +144,7 @@ place_at $queue [expr { $floorplan::side_margin + $pointer_width + $floorplan::n
 if { $weight_top + 2 * $halo > $core_height - max($pointer_height, $queue_height) } {
   utl::error FLW 922 "The weight tower reaches the north SRAMs; the core is too low"
 }
-if { $bank_x - $halo < $floorplan::side_margin + $weight_width + $halo } {
-  utl::error FLW 923 "No crossbar strip is left between the towers"
-}
 
-proc um_box { x1 y1 x2 y2 } {
-  lassign $::floorplan::origin core_x core_y dbu
-  return [list [expr { round(($core_x + $x1) * $dbu) }] [expr { round(($core_y + $y1) * $dbu) }] \
-    [expr { round(($core_x + $x2) * $dbu) }] [expr { round(($core_y + $y2) * $dbu) }]]
-}
 
 # KEEP-OUT
 # Reserved for a process monitor: no cells, and no wiring below Metal5.
@@ -102,18 +154,20 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
 }
 
-# CHANNEL MOUTHS
-# Soft blockages where the channels open onto the crossbar strip keep the
-# placer from packing the exits of the 128-bit buses.
-set mouth $floorplan::channel_mouth
-set weight_east [expr { $floorplan::side_margin + $weight_width }]
-foreach lower {0 2} {
-  set bottom [expr { [[$weight($lower) getBBox] yMax] / double($dbu) - $core_y }]
-  set top [expr { [[$weight([expr { $lower + 1 }]) getBBox] yMin] / double($dbu) - $core_y }]
-  [odb::dbBlockage_create $block {*}[um_box [expr { $weight_east - $mouth }] $bottom $weight_east $top]] setSoft
-}
-foreach lower {0 2} {
-  set bottom [expr { [[$bank($lower) getBBox] yMax] / double($dbu) - $core_y }]
-  set top [expr { [[$bank([expr { $lower + 1 }]) getBBox] yMin] / double($dbu) - $core_y }]
-  [odb::dbBlockage_create $block {*}[um_box $bank_x $bottom [expr { $bank_x + $mouth }] $top]] setSoft
+if { $floorplan::arrangement eq "towers" } {
+  # CHANNEL MOUTHS
+  # Soft blockages where the channels open onto the crossbar strip keep the
+  # placer from packing the exits of the 128-bit buses.
+  set mouth $floorplan::channel_mouth
+  set weight_east [expr { $floorplan::side_margin + $weight_width }]
+  foreach lower {0 2} {
+    set bottom [expr { [[$weight($lower) getBBox] yMax] / double($dbu) - $core_y }]
+    set top [expr { [[$weight([expr { $lower + 1 }]) getBBox] yMin] / double($dbu) - $core_y }]
+    [odb::dbBlockage_create $block {*}[um_box [expr { $weight_east - $mouth }] $bottom $weight_east $top]] setSoft
+  }
+  foreach lower {0 2} {
+    set bottom [expr { [[$bank($lower) getBBox] yMax] / double($dbu) - $core_y }]
+    set top [expr { [[$bank([expr { $lower + 1 }]) getBBox] yMin] / double($dbu) - $core_y }]
+    [odb::dbBlockage_create $block {*}[um_box $bank_x $bottom [expr { $bank_x + $mouth }] $top]] setSoft
+  }
 }

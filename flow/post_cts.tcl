@@ -294,6 +294,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# RESET TREES
+source [file join [file dirname [info script]] reset_tree.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # The tree is built, so setup and hold are repaired here at both corners with
 # the propagated clocks.

@@ -500,3 +500,83 @@ fast). Every must-fail case failed as it should except the utilization one, whic
 stage's results held no placed database. The stage now copies it, and the case, run by hand on
 release2's results, failed as it should (32.4% at placement).
 
+
+Flow against sign-off timing
+----------------------------
+
+On release2's layout the ECO stage read -1.24 ns of setup (func, slow) after its reroute and sign-off
+read -1.98 ns. We timed the same database (sign-off's ``final.odb``), Liberty files and ``func.sdc`` in one
+OpenROAD session at the slow corner with each SPEF in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - WNS (ns)
+   * - sign-off's extraction (``slow_1p08V_125C.spef``)
+     - -1.903
+   * - the ECO stage's extraction (``eco_output.spef``)
+     - -1.168
+   * - the ECO stage's extraction with ``*C_UNIT 1.12 PF``
+     - -1.903
+
+Both extractions hold the same nets with the same resistances and capacitances, including 20 ohm vias.
+Sign-off reads the slow corner with its capacitance scaled by 1.12 (``*C_UNIT 1.12 PF``) and the fast
+corner by 0.88, and the flow read both at nominal. The worst paths carry long wires, so the 12% of wire
+capacitance is the whole 0.74 ns of the flow's miss. Sign-off's own session read -1.977 ns on the same path
+(weight RAM 1's capture register to a bank FIFO write pointer); the last 0.07 ns between its session and
+ours was not traced. The flow now scales its per-layer estimates the same way for each corner (``flow/layer_rc.tcl``)
+and reads each corner's extraction with the sign-off scale.
+
+Compact outline trials
+----------------------
+
+The lock's die-area goal (at most 4,650,000 um2) and the 52% utilization target both ask for a core of
+about 1,624 to 1,629 um by 1,338 um (die 2,299 to 2,304 um by 2,018.52 um, aspect 1.14), where the towers
+floorplan has 1,887 um. ``flow/floorplan.tcl`` now derives the core width from the 52% rule at the
+pad-limited height and holds it to the goal; ``FLOORPLAN_ARRANGEMENT`` selects the towers or the rows
+arrangement. Each trial ran to global route with four threads. Trials a1, a2 and b1 ran the RTL of
+5b6a5dc's parent before the pipeline change (commit 39f38b7's RTL), b2 to b4 the RTL with the transport
+register (cf71a7d), which is 2% larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - arrangement and settings
+     - core (um)
+     - setup after the tree and repair (ns)
+     - global route overflow
+   * - fp-a1
+     - towers, 20 um margins, 56.5 um strip
+     - 1,623.84 x 1,338.12
+     - -0.59 (before repair); stage failed in its repair (DPL-0036)
+     - 20,569
+   * - fp-a2
+     - towers, 10 um margins, 76.5 um strip
+     - 1,623.84 x 1,338.12
+     - +0.01
+     - 11,978
+   * - fp-b1
+     - rows, 10 um margins, 34.9 um centre gap, weight channel 120 um, bank channel 166 um
+     - 1,623.84 x 1,338.12
+     - -0.89 (before repair)
+     - 12,179
+   * - fp-b2, fp-b3
+     - rows, no side margins, 59.7 um gap, crossbar held in the weight channel (150 and 130 um)
+     - 1,628.64 x 1,338.12
+     - n/a
+     - detailed placement failed (DPL-0036, 60 cells)
+
+In the towers trials the crossbar (67,600 um2 at synthesis, about 5,500 cells) did not fit in a 56 to
+76 um strip. The placer spread it along weight channel C1 and the strip (2,100 cells in C1, 2,700 in the
+strip), and its nets then crossed the towers: in fp-a2, 2,846 overflowing gcells over the weight tower
+and 2,622 in the strip, crossbar nets first. More than half of all overflow (6,648) lay outside the core,
+where the router pushed wires through the pad ring to get past the towers. In the rows trial fp-b1, 417
+nets crossed the upper weight row through the 35 um gap between W2 and W3 (202 of them the crossbar's,
+whose cells the placer split between the two channels) and 514 crossed the upper bank row. Holding the
+crossbar in the weight channel (fp-b2, fp-b3) left no room there for the weight capture registers and
+the macros' tie cells. We did not find a compact arrangement that routes: at this size the macros take
+91% of the core width in every row they share, and only Metal5 crosses them. The towers floorplan with
+100 um margins and a 160 um strip stays (main1 below), and the die-area goal, utilization and the die
+aspect are listed misses.

@@ -39,6 +39,23 @@ if { [setting MAX_ROUTING_LAYER] ne "Metal5" } {
   fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not Metal5"
 }
 
+# OUTLINE
+# A near-square die: the longer side at most FLOORPLAN_MAX_ASPECT times the
+# shorter. The final check holds it (OUTLINE_HELD 1); the placement check in
+# CI reports the figure only, since the routable floorplan misses it.
+set die_width [expr { double([$die dx]) / $dbu }]
+set die_height [expr { double([$die dy]) / $dbu }]
+set aspect [expr { max($die_width, $die_height) / min($die_width, $die_height) }]
+puts [format "outline: die %.2f x %.2f um, aspect %.3f, core %.2f x %.2f um" \
+  $die_width $die_height $aspect $core_width $core_height]
+if { [info exists ::env(OUTLINE_HELD)] && $::env(OUTLINE_HELD) eq "1" } {
+  if { $aspect > [setting FLOORPLAN_MAX_ASPECT] } {
+    fail [format "die aspect %.3f is above %s" $aspect $::env(FLOORPLAN_MAX_ASPECT)]
+  }
+} else {
+  puts "outline: aspect not held at $stage"
+}
+
 # KEEP-OUT
 # A square of a fifth of the core width at the north-east corner, under a
 # hard placement blockage, with no cell on it.

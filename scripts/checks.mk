@@ -63,12 +63,12 @@ check-hold-buffers-bad:
 
 # UTILIZATION
 # The floorplan check reports utilization at any stage; on the final layout
-# it is held to the target of 52% within 2 points.
+# it is held to the target of 52% within 2 points, and the die to its aspect.
 check-utilization:
 	@test -f $(FLOW_RESULTS)/$(FINAL_STAGE).odb || { echo "FAIL: no $(FINAL_STAGE).odb in $(FLOW_RESULTS)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=utilization \
-	  CHECK_STAGE=$(FINAL_STAGE) UTILIZATION_BAND=
+	  CHECK_STAGE=$(FINAL_STAGE) UTILIZATION_BAND= OUTLINE_HELD=1
 
 # The placed design lacks the clock tree and repairs, so it misses the final band.
 check-utilization-bad:
