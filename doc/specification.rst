@@ -494,25 +494,32 @@ Utilization is the placed standard-cell area (logic, scan, clock tree, repair an
 fill) over the free area, which is the core less the macro footprints (1.154 mm2) and the keep-out. The
 target is 52%.
 
-The macro towers and the routing between them fix the core width:
+The 17 west pads of 80 um need 1,378 um between the corner cells, and the ring takes 337 um a side (70 um
+seal-ring offset, 70 um bond pad, 180 um pad cell, 17 um core ring), so the core is at least 1,338 um
+high. The floorplan script takes that height and solves the core width ``W`` from the 52% rule,
+
+.. math::
+
+   W \cdot H - A_{macros} - (W / 5)^2 = A_{cells} / 0.52
+
+with the cell area estimated from synthesis (scan flops plus 23% for the tree, repair and hold buffers,
+the share measured in the first release run). It then holds the die to the outline goal of 4.65 mm2 and
+widens the core where the towers, their side margins and the narrowest crossbar strip need more.
+
+At the measured cell area (0.475 mm2 after routing) the rule and the goal give a core of about 1,624 to
+1,629 um by 1,338 um and a die of 2,299 to 2,304 um by 2,018.5 um (aspect 1.14). In that width the two
+towers leave 100 um for both side margins and the crossbar strip, and the rows arrangement (weight RAMs and
+banks as 2 x 2 blocks) leaves 35 to 60 um between the weight RAMs. None of five trials at that outline
+routed (run records, Compact outline trials): the crossbar does not fit between the towers, and the
+vertical buses cannot pass the macro rows. The routable towers floorplan therefore stays:
 
 .. math::
 
    W = 100 + 784 + 20 + 160 + 20 + 703 + 100 \approx 1887\ \mu m
 
-with side margins of 100 um and a crossbar strip of 160 um. The keep-out square is ``W / 5`` (378 um).
-The plan derived the height from the 52% rule as ``H = 4 x 137 + 2c + 80 + W / 5``, where ``c`` is the
-height of channels C3 and C4. The pad ring sets a larger minimum. The 17 west pads of 80 um need 1,378 um
-between the corner cells, and the ring takes 337 um a side (70 um seal-ring offset, 70 um bond pad,
-180 um pad cell, 17 um core ring), so the core is at least 1,338 um high. With about 0.45 mm2 of final
-cell area the 52% rule asks for less, so the die is pad-limited.
-
-- Core 1,887.4 x 1,338.1 um, ``c`` = 166 um, die 2,562.2 x 2,018.5 um.
-- Free area 1.229 mm2, so 52% would need 0.64 mm2 of cells. The design places 0.40 mm2 (32.5%), and the
-  final figure is in the run records.
-
-The plan's narrower strip and margins (100 um and 30 um) gave a free area of 0.99 mm2 but did not route
-(design review S3).
+- Core 1,887.4 x 1,338.1 um, ``c`` = 166 um, keep-out 378 um, die 2,562.2 x 2,018.5 um (aspect 1.27).
+- Free area 1.229 mm2, so 52% would need 0.64 mm2 of cells. The design places about 0.41 mm2 (33%) and
+  ends near 39% after routing. The die-area goal, the utilization target and the aspect stay open.
 
 Floorplan
 ~~~~~~~~~

@@ -65,10 +65,8 @@ export FLOORPLAN_ARRANGEMENT    ?= towers
 export FLOORPLAN_SIDE_MARGIN    ?= 100
 export FLOORPLAN_CROSSBAR_MIN   ?= 160
 # The rows arrangement of the trials: the four weight RAMs and the four banks
-# as 2 x 2 blocks, with the banks' columns this far (um) apart, and the
-# crossbar optionally held in the weight channel by a region.
+# as 2 x 2 blocks, with the banks' columns this far (um) apart.
 export FLOORPLAN_BANK_GAP       ?= 80
-export FLOORPLAN_CROSSBAR_REGION ?= 0
 # Height (um) of the weight channels C1 and C2 between the macros of a pair.
 # At 80 um their mouths overflowed.
 export FLOORPLAN_WEIGHT_CHANNEL ?= 120
@@ -87,8 +85,7 @@ export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_global_place.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/connect_supplies.tcl
 
 # CLOCK TREE

@@ -15,9 +15,31 @@ proc extract_and_load { spef } {
   load_spef $spef
 }
 
+# Each corner reads the extraction with its capacitance scaled as sign-off
+# scales it (layer_rc.tcl): 1.12 at the slow corner, 0.88 at the fast one.
 proc load_spef { spef } {
+  set scales { slow 1.12 fast 0.88 }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    set corner_spef $spef
+    if { [dict exists $scales $corner] } {
+      set corner_spef [file rootname $spef]_$corner.spef
+      set source [open $spef]
+      set target [open $corner_spef w]
+      set scaled 0
+      while { [gets $source line] >= 0 } {
+        if { !$scaled && [regexp {^\*C_UNIT 1 PF$} $line] } {
+          set line "*C_UNIT [dict get $scales $corner] PF"
+          set scaled 1
+        }
+        puts $target $line
+      }
+      close $source
+      close $target
+      if { !$scaled } {
+        utl::error FLW 950 "$spef has no *C_UNIT 1 PF line to scale"
+      }
+    }
+    read_spef -corner $corner $corner_spef
   }
   set_propagated_clock [all_clocks]
 }

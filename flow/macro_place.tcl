@@ -64,8 +64,7 @@ set keepout [floorplan::keepout_size $core_width]
 if { $floorplan::arrangement eq "rows" } {
   # WEIGHT ROWS
   # W0 and W1 (pins up) and W2 and W3 (pins down) face one channel, where the
-  # crossbar meets the four words; the centre gap carries the crossbar's
-  # outputs north.
+  # four words meet; the centre gap carries the crossbar's outputs north.
   set weight_channel $floorplan::weight_channel
   set bottom $floorplan::row_edge_margin
   set weight_right [expr { $core_width - $floorplan::side_margin - $weight_width }]
@@ -92,23 +91,6 @@ if { $floorplan::arrangement eq "rows" } {
     utl::error FLW 924 [format "Bank channel height %.1f um leaves no rows between the halos" $channel]
   }
 
-  # CROSSBAR REGION
-  # The crossbar stays in the weight channel, where the four words meet, so that
-  # only its outputs cross the upper weight row to the banks.
-  if { $::env(FLOORPLAN_CROSSBAR_REGION) } {
-    set region [odb::dbRegion_create $block crossbar_region]
-    odb::dbBox_create $region {*}[um_box 0 [expr { $bottom + $weight_height + $halo }] $core_width \
-      [expr { $bottom + $weight_height + $weight_channel - $halo }]]
-    set group [odb::dbGroup_create $region crossbar_group]
-    set members 0
-    foreach inst [$block getInsts] {
-      if { [string match u_core/u_xbar/* [$inst getName]] } {
-        $group addInst $inst
-        incr members
-      }
-    }
-    puts "Macro placement: $members crossbar cells in the weight channel region"
-  }
 } else {
   set channel [expr { ($core_height - 4 * $bank_height - $floorplan::bank_tower_margins - $keepout) / 2.0 }]
   puts [format "Macro placement: core %.2f x %.2f um, bank channel c = %.1f um, keep-out %.2f um" \

@@ -535,9 +535,9 @@ The lock's die-area goal (at most 4,650,000 um2) and the 52% utilization target 
 about 1,624 to 1,629 um by 1,338 um (die 2,299 to 2,304 um by 2,018.52 um, aspect 1.14), where the towers
 floorplan has 1,887 um. ``flow/floorplan.tcl`` now derives the core width from the 52% rule at the
 pad-limited height and holds it to the goal; ``FLOORPLAN_ARRANGEMENT`` selects the towers or the rows
-arrangement. Each trial ran to global route with four threads. Trials a1, a2 and b1 ran the RTL of
-5b6a5dc's parent before the pipeline change (commit 39f38b7's RTL), b2 to b4 the RTL with the transport
-register (cf71a7d), which is 2% larger.
+arrangement. Each trial ran to global route with three or four threads. Trials a1, a2 and b1 ran the RTL
+before the pipeline change (as at 39f38b7), b2 to b4 the RTL with the transport register (cf71a7d), which
+is 2% larger; fb848c6 holds the scripts of all of them.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +567,11 @@ register (cf71a7d), which is 2% larger.
      - 1,628.64 x 1,338.12
      - n/a
      - detailed placement failed (DPL-0036, 60 cells)
+   * - fp-b4
+     - rows, no side margins, 59.7 um gap, weight channel 150 um, crossbar free
+     - 1,628.64 x 1,338.12
+     - -0.32 (before repair)
+     - 12,036
 
 In the towers trials the crossbar (67,600 um2 at synthesis, about 5,500 cells) did not fit in a 56 to
 76 um strip. The placer spread it along weight channel C1 and the strip (2,100 cells in C1, 2,700 in the
@@ -576,7 +581,10 @@ where the router pushed wires through the pad ring to get past the towers. In th
 nets crossed the upper weight row through the 35 um gap between W2 and W3 (202 of them the crossbar's,
 whose cells the placer split between the two channels) and 514 crossed the upper bank row. Holding the
 crossbar in the weight channel (fp-b2, fp-b3) left no room there for the weight capture registers and
-the macros' tie cells. We did not find a compact arrangement that routes: at this size the macros take
+the macros' tie cells, and widening the gap to 60 um without that (fp-b4) left the overflow where it was.
+A crossbar region over the towers' strip on the routable floorplan (main2, with the RTL of cf71a7d) failed
+detailed placement too (45 cells outside the region), as an earlier fence of the strip had overflowed
+global routing (Crossbar fence trial); the region option was removed again. We did not find a compact arrangement that routes: at this size the macros take
 91% of the core width in every row they share, and only Metal5 crosses them. The towers floorplan with
 100 um margins and a 160 um strip stays (main1 below), and the die-area goal, utilization and the die
 aspect are listed misses.
