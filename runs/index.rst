@@ -138,6 +138,36 @@ placement parasitics. Cell counts and areas are standard cells only, without fil
      - 0 (router check); 0 (deck)
      - 28,148 / 475,376
      - `Release run`_
+   * - fp-a1 to fp-b4
+     - 39f38b7, cf71a7d (scripts of fb848c6)
+     - global route (trials at the die-area goal)
+     - see record
+     - n/a
+     - n/a
+     - 11,978 to 20,569, or detailed placement failed
+     - not run
+     - about 27,000
+     - `Compact outline trials`_
+   * - main1
+     - cf71a7d to fb848c6 (working tree)
+     - detailed route; three ECO trials
+     - -1.10 (routed, sign-off's extraction scale); after the ECO stage -2.75, -2.61 and -2.06
+     - -8.42 (routed)
+     - -0.065 (func, fast); -0.26 (capture, fast)
+     - 1
+     - 0 (router)
+     - about 28,000
+     - `Third release run`_
+   * - release3
+     - c391733
+     - GDS with seal ring and fill, whole sign-off, own checks
+     - -1.83 (sign-off and flow)
+     - -2.85 (sign-off)
+     - -0.012 (all modes, fast)
+     - not recorded
+     - 0 (router check); 0 (deck)
+     - 28,656 / 492,098
+     - `Third release run`_
 
 Floorplan congestion
 --------------------
@@ -438,6 +468,36 @@ of every net on a SRAM pin removed as well (2,938 nets), routing converged to on
 round stayed at 58 violations through 43 iterations and the trial was stopped. The flow keeps the ECO that
 routes every wire again.
 
+A second incremental stage, on release2's routed database (outside the flow, four threads), ran as separate
+sessions: an extraction that only writes the SPEF (so that the routing session never reads wires back
+after an extraction), test-mode hold repaired with one corner loaded per session, functional repair at slow
+and fast, legalization of the changed cells with every other cell locked and a 6 um placement blockage in
+front of each macro's pin edge, and an incremental global and detailed route of the nets of changed cells.
+The per-corner hold repair worked (shift hold +0.009, -0.146 and -0.210 ns at slow, typical and fast
+before, +0.05 ns at each after, with 1, 34 and 108 delay cells), and the functional repair reached
++0.092 ns before routing. The routing did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - violations
+   * - the input database routed again without changes
+     - 1 after 3 iterations
+   * - incremental, 705 nets of 349 changed cells
+     - 4,454, then 514, flat for 20 iterations
+   * - every signal wire routed again, same placement
+     - 14,678, then about 518, flat
+
+``DRT-1231`` came back on ``u_weight_ram_3/u_macro/A_DOUT[21]``, a net the ECO never touched, despite the
+pin-access strips; removing the wires of the macro pins within 100 um cleared it. 347 of the 514 markers
+lay within 0.5 um of a changed cell's pin, mostly Metal2 shorts around the delay cells that the fast-corner
+hold repair packed into the event receiver. The delay cells also took functional setup to -1.67 ns on the
+event FIFO cone before the functional repair recovered it. The cause of the stall was not found, so that
+stage was not taken into the flow; the next attempt should route with the functional repair's cells only,
+to separate the two causes, and balance the event domain's test clock per corner instead of padding its
+data paths.
+
 Release run
 -----------
 
@@ -588,3 +648,73 @@ global routing (Crossbar fence trial); the region option was removed again. We d
 91% of the core width in every row they share, and only Metal5 crosses them. The towers floorplan with
 100 um margins and a 160 um strip stays (main1 below), and the die-area goal, utilization and the die
 aspect are listed misses.
+
+Third release run
+-----------------
+
+The RTL with the transport register (cf71a7d), the scan outputs timed on their chains' tails, the flow's
+parasitics scaled per corner as sign-off's, the reset trees sized up, and the towers floorplan, through
+``make signoff FLOW_CORES=6`` from a clean checkout of c391733 in 1 hour 55 minutes. Sign-off's summary line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hearthstone (not signed off): 23 passed; failed: gatesim, clocks, record;
+   open: slack, electrical, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release2
+     - release3
+   * - setup, func and bist, slow
+     - -1.98 ns, 396 endpoints, TNS -257.9 ns
+     - -1.83 ns, 4 endpoints, TNS -2.85 ns
+   * - hold, func, fast
+     - +0.05 ns
+     - -0.012 ns (one skid-buffer clock gate)
+   * - hold, shift and capture (slow / typical / fast)
+     - -0.36 / -0.41 / -0.48 ns
+     - met / met / -0.012 ns (the same clock gate)
+   * - scan_out output setup
+     - -0.43 ns (scan_out[5])
+     - met
+   * - ECO stage's last figure against sign-off's
+     - -1.24 against -1.98 ns
+     - -1.835 against -1.835 ns
+   * - clock items
+     - one pin at 155 ps (typical)
+     - one pin at 166 ps (typical); shift_clk0 port skew 1.30 ns in capture (limit 1.2)
+   * - slew / capacitance pins over, slow
+     - 189 / 51
+     - 180 / 27
+   * - mutants
+     - 25 of 30
+     - 26 of 30
+   * - cells / area
+     - 28,148 / 475,376 um2
+     - 28,656 / 492,098 um2
+
+The crossbar's decode is gone from the worst paths. The setup miss now sits on four host-path endpoints,
+the command address into the queue RAM's port B address, which carry seven hold delay cells for the SRAM's
+input hold and, after the ECO stage's reroute, two ``sg13g2_buf_1`` fanout buffers driving 409 and 252 fF.
+The ECO stage's repair reached +0.27 ns before its reroute; routing every signal and clock wire again took
+it to -1.835 ns. On main1 (the same RTL, routed in the working tree) three versions of the stage ended at
+-2.75 ns (the flow's stage), -2.61 ns (without its test-mode hold repair) and -2.06 ns, TNS -4.07 ns (also
+keeping the clock nets' wires, with the extraction in a session of its own). Each reroute lengthened a
+few nets: in the last, one readout net of a ``sg13g2_nand3_1`` grew to 406 fF.
+
+The gate-level ``test=conflicts`` runs failed for seeds 2 and 3 on both netlists: the skid reset case,
+added in this round, read back too few neurons after the interrupted step (neuron 500 off by 248 and 124),
+so the bench, not the design, was wrong. Its fix (aa89808) passes at RTL with random initial state for
+seeds 1 to 3, and the command's gate-level check run again with it on release3's netlists passed 24 of
+24 items (``signoff run ... --only gatesim``). ``record`` failed because runs/signoff.csv held release2's figures; a ``--record`` run of the
+changed checks on the same layout renewed it.
+
+Own checks on release3: scan shift through all eight chains (959 shift cycles) and BIST on the final
+netlist pass, four-state passes, hold buffers 2.78% of the cell area, TopMetal2 spacing clean, signal layers
+clean, static IR drop at 1.25 times the power 1.39% (VDD) and 1.93% (VSS) in the dense burst and 0.26% and
+0.35% in shift. Utilization (40.0%) and the die aspect (1.269) miss, and the SRAM clock tap misses on ten
+pins at fast (0.36 to 0.39 ns) and four BIST clock pins at slow (1.14 to 1.17 ns). Every must-fail case
+failed as it should.
+

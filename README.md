@@ -9,58 +9,60 @@ staggered chains and memory BIST.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The figures below come from `make signoff FLOW_CORES=8` on a clean
-checkout of commit 0c81126 (run `release2` in runs/index.rst), unless the run column says otherwise.
+The design is **not signed off**. The figures below come from `make signoff FLOW_CORES=6` on a clean
+checkout of commit c391733 (run `release3` in runs/index.rst), unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | -1.98 ns (func and bist, 396 endpoints, on the crossbar's decode) | release2 |
-| hold, func and bist, all corners | WNS >= 0 | +0.05 ns (fast), +0.12 ns (typical), +0.27 ns (slow) | release2 |
-| hold, shift and capture | WNS >= 0 | -0.36 ns (slow), -0.41 ns (typical), -0.48 ns (fast); scan_out[5] output setup -0.43 ns | release2 |
-| throughput | >= 3.8 synapses a cycle | 3.987 | release2 (bench `test=workload`) |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (18 items); 100% lines, 99.4% branches; 25 of 30 and 18 of 20 | release2 |
-| size | about 31,000 cells (ceiling 62,000) | 20,073 logic cells in the netlist, 28,148 placed (475,376 um2) | release2 |
-| utilization | 52% of the free area | 38.7% (pad-limited die) | release2 |
-| scan | 8 chains equal within one flop | 429 x 5, 428 x 3; shift simulation through all chains passes on the final netlist | release2 |
-| BIST | passes on all ten macros | passes on the final netlist, and the inverted run flags all ten | release2 |
-| clocks | port skew and clock-pin slew within the specification's limits | port skew within limits; one clock pin at 155 ps at typical (limit 150) | release2 |
-| routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) | release2 |
-| die area | at most 4,650,000 um2 | 5,171,933 um2 (2,562.24 x 2,018.52 um) | release2 |
-| hold buffers | under 8% of cell area | 2.44% | release2 |
-| static IR drop | 2% per rail at 1.25 x power | func 1.00% / 1.67%, shift 0.20% / 0.40% (VDD / VSS), six pads a rail; 0.28% in sign-off | release2 |
-| SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | weight RAMs 0 and 1 at 0.40 to 0.49 ns at slow and -0.05 to 0.04 ns at fast; five other pins 1.10 to 1.17 ns at slow | release2 |
-| DRC, LVS | clean | clean (the kit's decks, with Activ and GatPoly fill and density); LVS clean | release2 |
-| sign-off | SIGNOFF PASS in four modes, two corners | SIGNOFF OPEN, not signed off: 23 checks pass; slack, electrical, one clock-slew pin and mutants stay open, and the die-area goal fails | release2 |
+| core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | -1.83 ns on 4 endpoints (func and bist; host address into the queue RAM behind hold delay cells), TNS -2.85 ns | release3 |
+| hold, all modes and corners | WNS >= 0 | -0.012 ns at fast on one skid-buffer clock gate (all four modes); otherwise met | release3 |
+| scan outputs | port budgets on the tail's shift clock | met (scan_out[5] was -0.43 ns in release2) | release3 |
+| throughput | >= 3.8 synapses a cycle | 3.987 | release3 (bench `test=workload`) |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass (18 items); 100% lines, 99.4% branches; 26 of 30 and 17 of 20 | release3 |
+| gate-level bench | every run on both netlists, with random initial state | `test=conflicts` failed for seeds 2 and 3 (a bench case, fixed in aa89808); see below | release3 |
+| size | about 31,000 cells (ceiling 62,000) | 20,300 logic cells in the netlist, 28,656 placed (492,098 um2) | release3 |
+| utilization | 52% of the free area | 40.0% (the routable die is wider than the outline goal) | release3 |
+| die | at most 4,650,000 um2, near-square (aspect at most 1.15) | 5,171,933 um2, aspect 1.269 | release3 |
+| scan | 8 chains equal within one flop | 444 x 7, 443 x 1; shift simulation through all chains passes on the final netlist | release3 |
+| BIST | passes on all ten macros | passes on the final netlist, and the inverted run flags all ten | release3 |
+| clocks | port skew and clock-pin slew within the specification's limits | shift_clk0 port skew 1.30 ns in capture (limit 1.2, 4 registers); one clock pin at 166 ps at typical (limit 150) | release3 |
+| routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) | release3 |
+| slew and capacitance | Liberty and SDC limits | 180 slew and 27 capacitance pins over at slow, 37 and 18 at typical, 16 and 14 at fast | release3 |
+| hold buffers | under 8% of cell area | 2.78% | release3 |
+| static IR drop | 2% per rail at 1.25 x power | func 1.39% / 1.93%, shift 0.26% / 0.35% (VDD / VSS), six pads a rail; 0.27% in sign-off | release3 |
+| SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | four BIST clock pins at 1.14 to 1.17 ns (slow); ten pins at 0.36 to 0.39 ns (fast) | release3 |
+| DRC, LVS | clean | clean (the kit's decks, with Activ and GatPoly fill and density); LVS clean | release3 |
+| sign-off | SIGNOFF PASS in four modes, two corners | SIGNOFF FAIL, not signed off: 23 checks pass; gatesim (bench case), clocks and record failed; slack, electrical and the die-area goal are open | release3 |
 
 ## Status
 
-The RTL is frozen at bf971c3, with one later change for a reason from the second routed pass (the host
-read data narrowed, 9946c63; see the specification's RTL freeze section). The die outline is
-2,562.24 x 2,018.52 um with a core of 1,887.36 x 1,338.12 um, set by the pad ring (the 52% rule alone would
-give a core 1,159 um high).
+The RTL is frozen at bf971c3, with two later changes for reasons from the routed passes (see the
+specification's RTL freeze section): the host read data narrowed (9946c63), and the accumulate pipeline
+split so that the weight words have a cycle of their own to reach the crossbar (cf71a7d, reviewed as design
+review rows N1 to N6). The die outline stays 2,562.24 x 2,018.52 um with a core of 1,887.36 x 1,338.12 um;
+outlines at the die-area goal did not route (run records, Compact outline trials).
 
 Closed:
 - Specification, interface, protocol models and design review table (doc/).
 - Full RTL at full size; the self-checking bench and its reference model pass all twelve runs, with
-  coverage at its bar.
-- Constraints for the four modes; the flow from a clean checkout through synthesis, scan insertion and
-  stitching, clock trees with early SRAM taps and test-mode alignment, routing, an ECO stage, GDS with seal
-  ring, metal fill and Activ and GatPoly fill; the whole sign-off command in all four modes at three
-  corners; the own checks and simulations.
-- Every core supply pad feeds the core ring; the clock items of the sign-off command pass.
+  coverage and mutants at their bars.
+- Constraints for the four modes, with each scan output timed on its chain's tail clock; the flow from a
+  clean checkout through synthesis, scan insertion and stitching, clock trees with early SRAM taps and
+  test-mode alignment, routing, an ECO stage, GDS with seal ring, metal fill and Activ and GatPoly fill; the
+  whole sign-off command in all four modes at three corners; the own checks and simulations.
+- The flow's parasitics track sign-off's: the ECO stage's last figure (-1.835 ns) equals sign-off's.
 
 Open (each in signoff/pending with its figure and cause):
-- Setup misses by 1.98 ns on the crossbar's decode from the weight capture registers (396 endpoints). The
-  ECO stage repairs it on extracted parasitics (+0.11 ns before its reroute), but rerouting every wire moves
-  about a nanosecond; the incremental ECO that would avoid that did not finish its antenna round.
-- Slew and capacitance misses (189 and 51 pins at slow) on the same long nets, and 25 SRAM input pins over
-  their limit at typical.
-- Hold in shift and capture at the typical and fast corners, and one scan output's setup (its chain ends on a
-  group 0 flop timed against the group 2 edge).
-- One clock pin at 155 ps of slew at typical, against 150.
-- Mutants: 25 of 30 caught, against 26; the survivors are unobservable at the pins or equivalent.
-- Own checks that miss: utilization (the die is pad-limited, design review S4) and the SRAM clock taps of the
-  south weight pair.
+- Setup on four host-path endpoints into the queue RAM, slew and capacitance, one clock pin's slew and
+  shift_clk0's port skew in capture: the ECO stage repairs on extracted parasitics (+0.27 ns before its
+  reroute) but routes every signal and clock wire again, which moves them. Two incremental ECO stages were
+  tried and did not converge in routing (run records).
+- Hold of 12 ps on one skid-buffer clock gate at fast.
+- The die-area goal, utilization and the die aspect: the compact outlines did not route.
+- SRAM clock taps of ten pins at fast and four BIST clock pins at slow.
+- The gate-level `test=conflicts` failure of release3 was a bench case that read back too few neurons; the
+  fix (aa89808) passes with random initial state for seeds 1 to 3 at RTL and on release3's netlists (see
+  runs/index.rst, Third release run).
 
 Signals on Metal2 to Metal5 are measured by the project's own check, `make check-signal-layers`, which
 runs inside `make signoff`: every routed signal wire and via is on Metal2 to Metal5, and signal shapes
@@ -79,7 +81,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the Murphi protocol models, outside CI (about six minutes) |
 | `make place` | synthesis, floorplan and placement (ORFS, results in build/flow/) |
-| `make signoff` | the chip from a clean checkout: flow, ECO stage, sealed and filled GDS, the sign-off command and the own checks (2 hours 9 minutes with `FLOW_CORES=8` in the release run) |
+| `make signoff` | the chip from a clean checkout: flow, ECO stage, sealed and filled GDS, the sign-off command and the own checks (1 hour 55 minutes with `FLOW_CORES=6` in release3) |
 | `make` | the flow, the ECO stage and the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in build/handoff/ |
 | `make sim-checks` | own simulations: four-state reset, staggered scan shift and BIST on the netlist, each with its must-fail case |
 | `make checks checks-bad` | own physical checks (clock tap, hold buffers, utilization, TopMetal2 spacing, IR drop, signal layers) and their must-fail cases |
