@@ -702,7 +702,9 @@ The ECO stage's repair reached +0.27 ns before its reroute; routing every signal
 it to -1.835 ns. On main1 (the same RTL, routed in the working tree) three versions of the stage ended at
 -2.75 ns (the flow's stage), -2.61 ns (without its test-mode hold repair) and -2.06 ns, TNS -4.07 ns (also
 keeping the clock nets' wires, with the extraction in a session of its own). Each reroute lengthened a
-few nets: in the last, one readout net of a ``sg13g2_nand3_1`` grew to 406 fF.
+few nets: in the last, one readout net of a ``sg13g2_nand3_1`` grew to 406 fF. The last version, run on
+release3's own routed database, ended at -2.06 ns, TNS -3.09 ns, against the flow's stage's -1.835 ns and
+-2.85 ns there, so the flow keeps its stage.
 
 The gate-level ``test=conflicts`` runs failed for seeds 2 and 3 on both netlists: the skid reset case,
 added in this round, read back too few neurons after the interrupted step (neuron 500 off by 248 and 124),
