@@ -383,7 +383,7 @@ Scan:
 
 A chain that borrows flops from a lower group ends on one of them, so its tail group can differ from its
 own group and can change when the chains are stitched on a new placement. The stitching report of each
-layout gives the tail groups (``tail_group``). For the release2 layout they are:
+layout gives the tail groups (``tail_group``). For the release3 layout they are:
 
 .. list-table::
    :header-rows: 1
@@ -402,20 +402,16 @@ layout gives the tail groups (``tail_group``). For the release2 layout they are:
      - 10 ns
    * - 4
      - 2
-     - 2
-     - 20 ns
+     - 1
+     - 10 ns
    * - 5
      - 2
      - 0
      - 0 ns
-   * - 6
+   * - 6, 7
      - 3
-     - 1
-     - 10 ns
-   * - 7
      - 3
-     - 0
-     - 0 ns
+     - 30 ns
 
 Times are within the 40 ns shift cycle, which starts at the rising edge of ``shift_clk0`` on ``spi_miso``.
 The bit applied to ``scan_in[k]`` in cycle ``c`` is sampled at ``scan_out[k]`` in cycle ``c + n + 1`` for a
