@@ -36,6 +36,9 @@ export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export CORNERS              = slow fast
 export LIB_FILES            = $(SLOW_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+# Wire capacitance scale per corner, as the sign-off extraction reads it
+# (slow with maximum, fast with minimum capacitance); other corners nominal.
+export WIRE_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND     = slang

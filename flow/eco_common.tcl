@@ -16,9 +16,9 @@ proc extract_and_load { spef } {
 }
 
 # Each corner reads the extraction with its capacitance scaled as sign-off
-# scales it (layer_rc.tcl): 1.12 at the slow corner, 0.88 at the fast one.
+# scales it (WIRE_CAPACITANCE_SCALE, as layer_rc.tcl does for the estimates).
 proc load_spef { spef } {
-  set scales { slow 1.12 fast 0.88 }
+  set scales $::env(WIRE_CAPACITANCE_SCALE)
   foreach corner $::env(CORNERS) {
     set corner_spef $spef
     if { [dict exists $scales $corner] } {

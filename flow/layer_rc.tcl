@@ -1,8 +1,8 @@
 # The platform's layer values, with wire capacitance scaled per corner as the
-# sign-off extraction scales it: 1.12 at the slow corner and 0.88 at the fast
-# one. With nominal capacitance the flow read -1.17 ns of setup where sign-off
-# read -1.90 ns on the same layout and SPEF.
-set rc_scale { slow 1.12 fast 0.88 typ 1.0 }
+# sign-off extraction scales it (WIRE_CAPACITANCE_SCALE). With nominal
+# capacitance the flow read -1.17 ns of setup where sign-off read -1.90 ns on
+# the same layout and SPEF.
+set rc_scale $::env(WIRE_CAPACITANCE_SCALE)
 set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_lines [split [read $platform_rc] "\n"]
 close $platform_rc
