@@ -505,4 +505,23 @@ module hs_regs (
     end
   end
 
+  // CHECKS
+  // The command registers have two cycles into the SRAMs (a multicycle path in the constraints), so none of
+  // them may change in the cycle before a host chip select reaches a macro. The copies are for the check
+  // only and have no load in the netlist. Scan shifting loads every register, so it is not checked then.
+  logic        host_select_check_q;
+  logic [80:0] command_check_q;
+
+  always_ff @(posedge clk) begin
+    host_select_check_q <= (memory_cs | weight_cs) & ~scan_en;
+    command_check_q     <= {command_address_q, command_write_q, command_wdata_q, staging_q};
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      host_command_held: assert (!host_select_check_q
+                                 || command_check_q == {command_address_q, command_write_q, command_wdata_q, staging_q});
+    end
+  end
+
 endmodule
