@@ -114,6 +114,12 @@ export SHIFT_HOLD_MARGIN      = 0.05
 # slack; against that, this margin measured no gain over none, and the release
 # run used it.
 export ECO_SETUP_MARGIN       = 0.5
+# The touch-up round routes again only what it changes, so a small setup
+# margin holds. Clock pins over 190 ps at slow were over the 150 ps limit at
+# typical on release3 (one pin, 223 and 166 ps); the rest stayed under 140 ps.
+export ECO_TOUCHUP_SETUP_MARGIN = 0.1
+export ECO_CLOCK_SLEW_LIMIT     = 0.19
+export ECO_CLOCK_BUFFER         = sg13g2_buf_8
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

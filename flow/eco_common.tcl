@@ -17,12 +17,13 @@ proc extract_and_load { spef } {
 
 # Each corner reads the extraction with its capacitance scaled as sign-off
 # scales it (WIRE_CAPACITANCE_SCALE, as layer_rc.tcl does for the estimates).
+# The scaled copies go to the session's log folder, never beside the input.
 proc load_spef { spef } {
   set scales $::env(WIRE_CAPACITANCE_SCALE)
   foreach corner $::env(CORNERS) {
     set corner_spef $spef
     if { [dict exists $scales $corner] } {
-      set corner_spef [file rootname $spef]_$corner.spef
+      set corner_spef [file join $::env(LOG_DIR) [file rootname [file tail $spef]]_$corner.spef]
       set source [open $spef]
       set target [open $corner_spef w]
       set scaled 0
@@ -87,9 +88,65 @@ proc cell_masters { } {
 # flag the detailed router then refused those guides (DRT-0352).
 proc route_and_repair_antennas { } {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
+  for { set round 1 } { $round <= 5 && [check_antennas] } { incr round } {
     repair_antennas -allow_congestion
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
+
+# Nets on every cell that a repair added or resized, whose wires no longer
+# reach the pins. Repairs that move loads between nets without changing a
+# cell (pin swaps, gate cloning, buffer removal) are left out of the rounds
+# that use this.
+proc changed_nets { before } {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# A register or gate clock pin over the slew limit (slow corner) gets a
+# buffer halfway along the wire from its driver. On release3 a buf_8 clock
+# repeater reached one flop 300 um away at 223 ps: the wire made the slew,
+# so a larger driver would not have helped.
+proc buffer_slow_clock_pins { limit } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set slow_pins [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { [get_property $pin slew_max] > $limit } {
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set index 0
+  dict for {net_name loads} $slow_pins {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      utl::error FLW 951 "clock net $net_name has [llength $driver] drivers"
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+    set load_x 0
+    set load_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      set load_x [expr { $load_x + $x / double([llength $loads]) }]
+      set load_y [expr { $load_y + $y / double([llength $loads]) }]
+    }
+    set location [list [expr { ($driver_x + $load_x) / 2.0 / $units }] [expr { ($driver_y + $load_y) / 2.0 / $units }]]
+    puts "ECO touch-up: [llength $loads] clock pins of $net_name over [expr { $limit * 1e3 }] ps, buffered at $location"
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $loads -location $location \
+      -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+    incr index
+  }
 }

@@ -1,0 +1,53 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set ::flow_dir [file dirname [info script]]
+source [file join $::flow_dir eco_common.tcl]
+set block [ord::get_db_block]
+
+# REPAIR AFTER THE REROUTE
+# The first round routes every wire again, which lengthens some nets past
+# what their drivers can take. This round repairs on that round's extraction,
+# read from its SPEF (an extraction in this session would change the stored
+# wires that the detailed router reads back), and routes again only the nets
+# of the cells that it added or resized, so every other wire and its
+# parasitics stay as they were. Routed wires run longer than the placement
+# estimate that the repair sees for its own new nets (a buffer's net into the
+# four weight RAMs' address pins came out at 422 fF on release3), so the
+# round runs twice, the second on the first one's extraction.
+load_spef $::env(RESULTS_DIR)/$::env(ECO_TOUCHUP_SPEF)
+report_timing_state "touch-up before"
+set before [cell_masters]
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental -allow_congestion
+
+# The test controls are constants under the functional constraints, so the
+# repair would leave their nets alone, while sign-off still holds them to the
+# slew limit (4.4 ns on scan_en's branches on release3).
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
+repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_SETUP_MARGIN) -repair_tns 100 \
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_timing_state "touch-up before routing"
+legalize_changed $before
+
+# INCREMENTAL ROUTING
+set nets [changed_nets $before]
+foreach net $nets {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO touch-up: [llength $nets] nets routed again"
+global_route -end_incremental -allow_congestion -congestion_iterations 50 -verbose
+route_and_repair_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+extract_and_load $::env(RESULTS_DIR)/eco_touchup.spef
+report_timing_state "touch-up after"
