@@ -127,6 +127,8 @@ image:
 # ECO
 # A scripted stage on the routed database of FLOW_VARIANT: it writes a new
 # 6_1_fill.odb in ECO_VARIANT, from which the final report and layout follow.
+# The first round repairs and routes every wire again, the touch-up round
+# repairs what that reroute lengthened and routes only the nets it changed.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(ECO_VARIANT)
 
@@ -141,25 +143,9 @@ eco:
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_touchup.tcl) RUN_LOG_NAME_STEM=6_0_touchup_1 \
+	  ECO_TOUCHUP_SPEF=eco_output.spef
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_touchup.tcl) RUN_LOG_NAME_STEM=6_0_touchup_2 \
+	  ECO_TOUCHUP_SPEF=eco_touchup.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(ECO_VARIANT) seal-fill
-
-# HAND-OFF
-# Liberty views are written one corner a session, so that no corner's delays
-# leak into another's view.
-HANDOFF_DIR     = build/handoff
-HANDOFF_CORNERS = slow typ fast
-
-handoff:
-	@test -f $(FINAL_GDS) || { echo "FAIL: no $(FINAL_GDS)"; exit 1; }
-	mkdir -p $(HANDOFF_DIR)/sdc
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/hearthstone.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/hearthstone.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/hearthstone.spef
-	cp constraints/*.sdc constraints/common.tcl $(HANDOFF_DIR)/sdc/
-	lef=1; for corner in $(HANDOFF_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner \
-	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_LEF=$$lef || exit 1; \
-	  lef=0; \
-	done
-	ls -l $(HANDOFF_DIR)
