@@ -18,6 +18,9 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include flow/handoff.mk
+include scripts/pinout.mk
+include scripts/procedures.mk
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
@@ -26,21 +29,24 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # The whole chip from a clean checkout: flow to the routed database, the ECO stage on it up to the sealed and
-# filled GDS, the sign-off command, and the project's own checks, all on the ECO stage's result. Each part
-# runs even if an earlier one fails, and the target fails if any did.
+# filled GDS, the sign-off command, the project's own checks and the hand-off views, all on the ECO stage's
+# result. Each part runs even if an earlier one fails, and the target fails if any did.
 RELEASE_VARIANT = $(FLOW_VARIANT)_eco
 
 release:
 	$(MAKE) route eco
-	$(MAKE) handoff FLOW_VARIANT=$(RELEASE_VARIANT)
+	$(MAKE) pinout scan-order handoff FLOW_VARIANT=$(RELEASE_VARIANT)
 
 signoff:
 	$(MAKE) route eco
 	mkdir -p build/signoff
 	-signoff run $(SIGNOFF_CONFIG) -D variant=$(RELEASE_VARIANT) --out build/signoff/hearthstone; \
 	  echo $$? > build/signoff/status
-	$(MAKE) -k sim-checks checks checks-bad FLOW_VARIANT=$(RELEASE_VARIANT)
+	-$(MAKE) -k sim-checks checks checks-bad pinout-bad scan-order-bad FLOW_VARIANT=$(RELEASE_VARIANT); \
+	  echo $$? > build/signoff/checks_status
+	$(MAKE) pinout scan-order handoff FLOW_VARIANT=$(RELEASE_VARIANT)
 	test "$$(cat build/signoff/status)" = 0
+	test "$$(cat build/signoff/checks_status)" = 0
 
 # CI
 test: signoff-ci place-ci early

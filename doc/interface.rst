@@ -413,7 +413,9 @@ layout gives the tail groups (``tail_group``). For the release3 layout they are:
      - 3
      - 30 ns
 
-Times are within the 40 ns shift cycle, which starts at the rising edge of ``shift_clk0`` on ``spi_miso``.
+Times are within the 40 ns shift cycle, counted from the rising ``test_clk`` edge that raises ``shift_clk0``.
+``spi_miso`` shows which edge that is, but it lags the divider output by 2 to 7 ns, so the tester times the
+scan pins from ``test_clk`` (Hearthstone-SNE test procedures, Scan section).
 The bit applied to ``scan_in[k]`` in cycle ``c`` is sampled at ``scan_out[k]`` in cycle ``c + n + 1`` for a
 chain of ``n`` flops, or in cycle ``c + n`` when the chain's head clocks later in the cycle than its group's
 edge (chain 1 starts with the MISO flop, which clocks at 20 ns).

@@ -1,0 +1,469 @@
+Hearthstone-SNE test procedures
+===============================
+
+Hearthstone-SNE is tested in two ways. Full scan covers the 3,551 flops of the release3 layout in eight
+chains, shifted by four staggered clocks that the chip divides from ``test_clk``. Memory BIST covers the ten
+SRAM macros and is started over SPI. The ports, registers and rules that a tester program relies on are
+stated in the interface description (Hearthstone-SNE interface). This note adds what the program needs
+beyond them: the times at the pins, the reset sequence in test mode, the chain order of the layout, the
+BIST wait and the reload that follows BIST.
+
+Figures name their sources. Timing figures at the pins come from an OpenSTA session on release3's final
+database (``6_final.odb`` of the ``base_eco`` variant) with its extracted parasitics, the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast corner as sign-off reads them, and
+``constraints/shift.sdc`` or ``constraints/capture.sdc``.
+
+Scan
+----
+
+Clocks and groups
+~~~~~~~~~~~~~~~~~
+
+``test_clk`` runs at 100 MHz. ``hs_test_clocks`` divides it by four into ``shift_clk0`` to
+``shift_clk3``, each high for two ``test_clk`` periods, so one shift cycle is 40 ns and each group's clock
+rises one ``test_clk`` period after the previous one (``create_generated_clock -edges`` in
+``constraints/shift.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - rising edge
+     - falling edge
+     - chains
+   * - 0
+     - ``shift_clk0``
+     - 0 ns
+     - 20 ns
+     - 0, 1
+   * - 1
+     - ``shift_clk1``
+     - 10 ns
+     - 30 ns
+     - 2, 3
+   * - 2
+     - ``shift_clk2``
+     - 20 ns
+     - 0 ns (next cycle)
+     - 4, 5
+   * - 3
+     - ``shift_clk3``
+     - 30 ns
+     - 10 ns (next cycle)
+     - 6, 7
+
+Every scan flop clocks on its group's rising edge, except the MISO launch flop
+(``u_core/u_spi/spi_miso``), which clocks on the falling edge of ``shift_clk0`` at 20 ns. A flop's
+phase is the time at which it clocks, and the phase never rises along a chain (the specification, Scan
+and test). The same edges serve shift and capture.
+
+Entering test mode
+~~~~~~~~~~~~~~~~~~
+
+#. Run ``test_clk``. Hold ``clk``, ``evt_clk`` and ``spi_sclk`` low, ``spi_cs_n`` high, and
+   ``evt_valid``, ``evt_data`` and ``spi_mosi`` low, as the netlist scan simulation does. In test mode no
+   flop is clocked from the three functional clock pads.
+#. Drive ``rst_n`` low for at least 100 ns (the specification, Resets). Set ``test_mode`` and ``scan_en``
+   to 1 while ``rst_n`` is low, since ``test_mode`` may change only then (the interface, Ports).
+#. Raise ``rst_n`` between two rising edges of ``test_clk``, for example at a falling edge.
+
+In test mode ``rst_n`` bypasses the reset synchronizers, so every scan flop leaves reset as soon as
+``rst_n`` rises. The divider is the exception: it keeps its own two-flop synchronizer on ``test_clk``, so
+the shift clocks stay low until ``shift_clk0`` first rises at the third rising edge of ``test_clk`` after
+``rst_n`` rises (the fourth when ``rst_n`` rises within the recovery time of the first). ``rst_n`` is
+held high through shift and capture. A low pulse clears every flop at once and stops the shift clocks
+low, and they restart with ``shift_clk0`` in the same way (``hs_test_clocks`` and ``hs_reset_sync``,
+checked in an RTL simulation of the test clocks).
+
+Finding the cycle
+~~~~~~~~~~~~~~~~~
+
+In test mode ``spi_miso`` carries ``shift_clk0`` (the interface, Scan procedure), so each rising edge of
+``spi_miso`` marks the start of a shift cycle. It passes the divider, a clock mux and the MISO pad with its
+5 pF load, so it lags the ``test_clk`` edge that caused it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ``test_clk`` rising edge
+     - slow corner
+     - fast corner
+   * - shift clocks at the divider output
+     - 1.39 to 1.69 ns
+     - 0.58 to 0.70 ns
+   * - ``shift_clk0`` at the ``spi_miso`` pin
+     - 6.20 to 6.97 ns
+     - 2.61 to 2.92 ns
+
+The constraints time the scan pins against the shift clocks at the divider output, not against
+``spi_miso``. We therefore use ``spi_miso`` only to find which ``test_clk`` rising edge starts the cycle
+(T0 below) and place every tester time from the ``test_clk`` edges. The MISO lag is almost all of the
+``scan_out`` hold margin at the fast corner (below), so a strobe taken from the ``spi_miso`` edge has
+none to spare.
+
+Shift
+~~~~~
+
+The interface's Scan procedure gives the rule: ``scan_in[k]`` is applied within 10 ns after the rising
+edge of its group's shift clock, and ``scan_out[k]`` is sampled at the next rising edge of the shift clock
+of the chain's last flop (its tail clock). At the pins this becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time in the cycle
+     - ``test_clk``
+     - tester action
+   * - T0
+     - rising edge, group 0
+     - strobe ``scan_out`` of every chain with a group 0 tail
+   * - T0 + 5 ns
+     - falling
+     - drive ``scan_in[0]``, ``scan_in[1]``
+   * - T0 + 10 ns
+     - rising edge, group 1
+     - strobe the group 1 tails
+   * - T0 + 15 ns
+     - falling
+     - drive ``scan_in[2]``, ``scan_in[3]``
+   * - T0 + 20 ns
+     - rising edge, group 2
+     - strobe the group 2 tails
+   * - T0 + 25 ns
+     - falling
+     - drive ``scan_in[4]``, ``scan_in[5]``
+   * - T0 + 30 ns
+     - rising edge, group 3
+     - strobe the group 3 tails
+   * - T0 + 35 ns
+     - falling
+     - drive ``scan_in[6]``, ``scan_in[7]``
+
+The chain table below gives each chain's tail clock. Margins on release3 (shift mode, worst chain):
+
+- ``scan_in`` may change from 1.5 ns to 10.6 ns after its group's ``test_clk`` edge at both corners, the
+  10 ns window shifted by the divider delay. At the window's edges the hold slack is 0.17 ns (chain 0,
+  fast) and the setup slack 0.29 ns (chain 5, fast). Chain 5 is the tight one because its head is a
+  group 3 flop that clocks 10 ns after its own group's edge. Driving at 5 ns leaves more than 3 ns either
+  way, which is why we do.
+- ``scan_out`` settles at least 29.8 ns before its strobe at the slow corner, and changes no sooner than
+  2.3 ns after the constrained strobe edge at the fast corner. A strobe at the ``test_clk`` edge comes 0.6
+  to 1.7 ns ahead of the constrained one, which only adds hold margin.
+
+Capture
+~~~~~~~
+
+``scan_en`` changes only while ``test_clk`` is paused after the group 3 edge, and ``test_clk`` resumes at
+least 10 ns later (the interface, Scan procedure). We let ``test_clk`` fall at T0 + 35 ns and hold it low
+during the pause. A pattern's capture then runs as follows:
+
+#. After the last shift cycle's group 3 edge, pause ``test_clk``. Drive ``scan_en`` low, and apply any
+   new values of ``evt_valid``, ``evt_data``, ``spi_mosi`` and ``spi_cs_n``, which change only in this
+   pause (``constraints/shift.sdc`` and ``constraints/capture.sdc``).
+#. At least 10 ns after ``scan_en`` settles, resume ``test_clk`` for exactly one shift cycle. Its four
+   rising edges at T0, T0 + 10, T0 + 20 and T0 + 30 ns capture groups 0 to 3 in turn, and the MISO
+   flop captures at T0 + 20 ns on the falling edge of ``shift_clk0``.
+#. Pause ``test_clk`` again after that group 3 edge, drive ``scan_en`` high, and resume at least 10 ns
+   later with the first shift cycle of the unload.
+
+A change of ``scan_en`` at its pin reaches the farthest scan enable 11.8 ns later at the slow corner.
+``constraints/capture.sdc`` launches it at the group 3 edge and gives it until the next group 0 edge, 10 ns
+with ``test_clk`` running, which it meets with 0.36 ns of slack. The pause adds to that margin.
+
+Chains
+~~~~~~
+
+Chain ``k`` belongs to group ``k / 2``. The stitcher balances the chains by borrowing flops between groups,
+so a chain can start on a higher group and end on a lower one (the interface, Scan procedure). The order
+of every chain comes from the final database: ``scripts/scan_order.tcl`` follows each chain from its
+``scan_in`` pad through the scan inputs, across any repair buffers, to its ``scan_out`` gate. It takes
+each flop's group and edge from its clock tree, holds the result against the stitching report
+(``scan_chains.rpt``), and writes ``build/handoff/scan_chains.csv`` with one row per flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``chain``
+     - 0 to 7
+   * - ``position``
+     - 0 at the head, next to ``scan_in``
+   * - ``instance``
+     - flop name in the final database (brackets escaped)
+   * - ``group``
+     - the group whose shift clock clocks the flop
+   * - ``edge``
+     - ``rise``, or ``fall`` for the MISO flop
+   * - ``phase_ns``
+     - time in the shift cycle at which the flop clocks
+
+The script fails when a chain does not run from its own ``scan_in`` to its own ``scan_out``, when a scan
+flop is in no chain, when the chains differ by more than one flop, when the phase rises along a chain,
+when a chain ends on a falling edge or a synchronizer's first stage, and when the stitching report is
+missing or describes other chains. ``make scan-order-bad`` shows three of these failures on edited copies
+of the database (``tests/cases/chain_order_rising_phase.tcl``, ``tests/cases/chain_order_uneven.tcl``)
+and without a report.
+
+The table below was generated by ``scripts/scan_order.tcl`` from the release3 run (a clean checkout of
+commit c391733 through ``make signoff``), with ``make scan-order FLOW_VARIANT=base_eco`` and
+``FLOW_WORK`` set to that run's flow folder. A new layout needs a new table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - group
+     - flops
+     - head
+     - head phase
+     - tail
+     - tail clock
+     - latency
+   * - 0
+     - 0
+     - 444
+     - ``u_core/u_regs/staging_q\[6\]$_DFF_PN0_``
+     - 0 ns
+     - ``u_core/u_queue/event_unread\[4\]$_DFF_PN0_``
+     - ``shift_clk0`` (0 ns)
+     - 445
+   * - 1
+     - 0
+     - 444
+     - ``u_core/u_spi/spi_miso$_DFF_NN0_``
+     - 20 ns
+     - ``u_core/u_spi/transmit_q\[30\]$_DFF_PN0_``
+     - ``shift_clk0`` (0 ns)
+     - 444
+   * - 2
+     - 1
+     - 444
+     - ``u_core/u_xbar/g_bank\[0\].head_entry_q\[5\]$_DFF_PN0_``
+     - 10 ns
+     - ``u_core/u_weight_ram_3/a_rdata\[60\]$_DFF_P_``
+     - ``shift_clk1`` (10 ns)
+     - 445
+   * - 3
+     - 1
+     - 444
+     - ``u_core/u_xbar/g_bank\[0\].head_entry_q\[3\]$_DFF_PN0_``
+     - 10 ns
+     - ``u_core/u_weight_ram_3/a_rdata\[61\]$_DFF_P_``
+     - ``shift_clk1`` (10 ns)
+     - 445
+   * - 4
+     - 2
+     - 444
+     - ``u_core/u_bank_0/read_weight_q\[5\]$_DFF_PN0_``
+     - 20 ns
+     - ``u_core/u_xbar/g_bank\[1\].head_entry_q\[12\]$_DFF_PN0_``
+     - ``shift_clk1`` (10 ns)
+     - 445
+   * - 5
+     - 2
+     - 444
+     - ``u_core/u_bank_ram_2/b_rdata\[14\]$_DFF_P_``
+     - 30 ns
+     - ``u_core/u_regs/host_bank_cs\[1\]$_DFF_PN0_``
+     - ``shift_clk0`` (0 ns)
+     - 444
+   * - 6
+     - 3
+     - 444
+     - ``u_core/u_bank_2/read_weight_q\[4\]$_DFF_PN0_``
+     - 30 ns
+     - ``u_core/u_fetch/expand_group\[4\]$_DFFE_PN0P_``
+     - ``shift_clk3`` (30 ns)
+     - 445
+   * - 7
+     - 3
+     - 443
+     - ``u_core/u_bank_ram_2/b_rdata\[29\]$_DFF_P_``
+     - 30 ns
+     - ``u_core/g_lanes_2_3.u_lane_3/threshold_q\[12\]$_DFF_PN0_``
+     - ``shift_clk3`` (30 ns)
+     - 444
+
+The latency ``L`` is the number of shift cycles from driving a bit on ``scan_in[k]`` to strobing it on
+``scan_out[k]``. It is the chain length ``n`` plus one, or ``n`` when the head clocks later in the cycle
+than the chain's group edge (the interface, Scan procedure), as for chain 1 (the MISO flop at 20 ns) and
+chain 5 (a group 3 head). The netlist scan simulation of release3 measured the same latencies on all
+eight chains (959 shift cycles, 512 random bits a chain, no mismatch).
+
+Loading and unloading
+~~~~~~~~~~~~~~~~~~~~~
+
+Number the shift cycles between two captures 0 to ``S - 1``. For chain ``k`` with ``n`` flops and
+latency ``L``:
+
+- Unload. The strobe in shift cycle ``j`` returns the captured value of position ``n - 1 - j``, so the
+  tail comes out first, in cycle 0.
+- Load. After cycle ``S - 1``, position ``i`` holds the bit driven in cycle ``S - L + n - 1 - i``. The
+  tail's bit is driven in cycle ``S - L``, and the head's in cycle ``S - L + n - 1``.
+
+All chains shift together, so ``S`` is the largest latency, 445 cycles on release3 (17.8 us). A chain
+with a smaller latency takes don't-care bits before its own, and a chain whose latency exceeds its length
+takes one after its head's bit, in cycle ``S - 1``, which no flop keeps.
+
+Memory BIST
+-----------
+
+BIST runs March C- with two data backgrounds on all ten macros at once, on both ports of the 2P macros
+(the specification, Memory BIST). It destroys the SRAM contents and needs ``STATUS.stopped``. The steps
+are those of the interface's BIST procedure. The SPI frames below follow the interface's SPI section
+(mode 0, MSB first, at most 12.5 MHz). The MOSI bits after the address of a read frame are don't-care.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - address
+     - data
+     - expected
+   * - check that the engine is stopped
+     - 0x80 (read)
+     - 0x0002 ``STATUS``
+     - 8 wait bits, 32 read bits
+     - bit 1 set (0x00000002 after ``rst_n``)
+   * - enable the BIST interrupt, if ``irq`` is used
+     - 0x00 (write)
+     - 0x0004 ``IRQ_ENABLE``
+     - 0x00000004
+     -
+   * - start
+     - 0x00 (write)
+     - 0x000C ``BIST_CONTROL``
+     - 0x00000001
+     -
+   * - optional, any time during the run
+     - 0x80 (read)
+     - 0x000D ``BIST_RESULT``
+     - 8 wait bits, 32 read bits
+     - 0x00020000 (``busy``, flags cleared)
+   * - result, after the wait
+     - 0x80 (read)
+     - 0x000D ``BIST_RESULT``
+     - 8 wait bits, 32 read bits
+     - 0x00010000
+   * - status
+     - 0x80 (read)
+     - 0x0002 ``STATUS``
+     - 8 wait bits, 32 read bits
+     - 0x0000001A (``bist_pass``, ``bist_done``, ``stopped``)
+   * - clear the interrupt
+     - 0x00 (write)
+     - 0x0003 ``IRQ_STATUS``
+     - 0x00000004
+     -
+
+A start frame sent while the engine is not stopped is ignored and flagged (the interface, Outcomes when
+requests meet).
+
+Wait
+~~~~
+
+The controller (``hs_bist``) spends one ``clk`` cycle on every read or write. March C- makes ten
+operations per address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations
+     - cycles over 512 addresses
+   * - 0
+     - up
+     - w0
+     - 512
+   * - 1
+     - up
+     - r0, w1
+     - 1,024
+   * - 2
+     - up
+     - r1, w0
+     - 1,024
+   * - 3
+     - down
+     - r0, w1
+     - 1,024
+   * - 4
+     - down
+     - r1, w0
+     - 1,024
+   * - 5
+     - up
+     - r0
+     - 512
+
+A pass takes 5,120 cycles. The controller makes four passes (solid and alternating background on port A,
+then both again on port B, which a 1P macro repeats on its only port), 20,480 cycles, and then drains for
+6 cycles so that the last compare reaches the fail flags. ``bist_done`` therefore comes 20,486 cycles
+after the start is accepted, as the specification's Memory BIST section states.
+
+Seen from the host, the count starts at rising SCLK edge 56 of the start frame, which raises the request
+(the interface, SPI), and the ``clk`` edges that follow are counted from there (``hs_regs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge after SCLK edge 56
+     - event
+   * - 2
+     - request synchronized (3 when it meets the first edge's setup window)
+   * - 3 to 5
+     - capture, decode, act, start registered
+   * - 6
+     - controller starts
+   * - 20,492
+     - ``bist_done``
+   * - 20,493
+     - ``BIST_RESULT.done``, ``STATUS.bist_done`` and ``IRQ_STATUS.bist_done`` set
+   * - 20,494
+     - ``irq`` rises
+
+At 120 MHz that is 170.78 us (one cycle more with the late synchronization). An RTL simulation put
+``irq`` at the 20,494th edge, and release3's netlist BIST simulation measured the interrupt 170.79 us and
+170.80 us after the start request. That bench prints 20,496 cycles because it divides by 8.333 ns while its
+clock runs at 8.334 ns (the half period rounds to 1 ps). In its own cycles it is about 20,494. The tester
+waits for ``irq``, polls ``BIST_RESULT.done``, or waits 20,500 ``clk`` cycles (171 us at 120 MHz) after
+the start frame and reads ``BIST_RESULT`` once.
+
+Result and the fail-flag check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``BIST_RESULT`` and the flag order are given in the interface's Registers section. A pass reads
+0x00010000, all ten flags clear. Every start clears the flags.
+
+To show that every macro's compare and fail flag work, a second run is started with ``BIST_CONTROL`` =
+0x00000003 (``start`` and ``invert``). Every compare then expects the inverse of the data, so all ten flags
+must be set: ``BIST_RESULT`` reads 0x000103FF and ``STATUS`` 0x0000000A. A clear flag in this run marks a
+macro whose failure would go unseen. ``invert`` stays set and reads back in ``BIST_CONTROL`` until the next
+accepted write, so the next ordinary run writes 0x00000001. The netlist BIST simulation makes both runs on release3
+and checks the flags, ``done`` and ``STATUS`` bits 2 to 4.
+
+Reloading the memories
+~~~~~~~~~~~~~~~~~~~~~~
+
+BIST leaves every macro holding its last background: words of zeros at even addresses and words of ones at
+odd addresses (``hs_bist``, confirmed by host reads after an RTL run). Pointers, weights, neuron
+parameters and neuron states are all lost, so the whole network is loaded again before the engine runs,
+in the order of the interface's procedure Loading the network:
+
+#. Set ``CONTROL.engine_reset``, then clear it.
+#. Write the row pointers (0x1000 to 0x11FF).
+#. Write the weights (0x2000 to 0x2FFF), each word's low half before its high half, because the high half
+   writes the whole word from the staging register (the interface, Memory map).
+#. Write the neuron parameters (0x3200 to 0x33FF).
+#. Write zeros to the neuron states (0x3000 to 0x31FF).
+#. Set ``CONTROL.run``.
+
+The spike queue (0x4000 to 0x41FF) needs no writes, because the queue clears both rings when BIST ends.
+Input events are discarded until the next end-of-step code, so the first step after the reload starts at
+a step boundary (the specification, Memory BIST, and the interface, Event bus). A full reload is 5,632
+write frames (512 + 4,096 + 512 + 512). At 12.5 MHz a write frame with the minimum lead and ``spi_cs_n``
+high time takes at least 4.53 us, so the reload takes at least 25.5 ms.
