@@ -110,7 +110,8 @@ check-tm2-spacing-bad:
 	grep -q "^TM2.bR violations: 1$$" $(CHECKS_DIR)/tm2_spacing_bad.log
 
 # STATIC IR DROP
-# The dense burst's activity comes from an RTL simulation of the testbench.
+# The dense burst's activity comes from an RTL simulation of the testbench, and the shift activity from
+# the scan simulation of the netlist.
 IR_SIM_SOURCES = $(sort $(wildcard rtl/*.sv)) tb/hs_reference_model.sv tb/hearthstone_tb.sv scripts/ir_trace.sv
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -134,9 +135,9 @@ $(CHECKS_SIM)/dense_activity.txt: $(CHECKS_SIM)/dense.saif scripts/ir_activity.p
 	$(PYTHON_EXE) scripts/ir_activity.py $< $@
 
 IR_RUN = $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/ir_drop.tcl) CHECK_STAGE=$(CHECK_STAGE) CORNERS=$(IR_CORNER) \
-  IR_ACTIVITY=$(abspath $(CHECKS_SIM)/dense_activity.txt)
+  IR_ACTIVITY=$(abspath $(CHECKS_SIM)/dense_activity.txt) IR_SHIFT_ACTIVITY=$(abspath $(SCAN_ACTIVITY))
 
-check-ir-drop: $(CHECKS_SIM)/dense_activity.txt
+check-ir-drop: $(CHECKS_SIM)/dense_activity.txt $(SCAN_ACTIVITY)
 	$(require_stage)
 	$(IR_RUN) RUN_LOG_NAME_STEM=ir_drop_func IR_OUT=$(abspath $(CHECKS_DIR)/ir) IR_MODE=func \
 	  IR_SDC=$(abspath constraints/func.sdc); func=$$?; \

@@ -104,24 +104,38 @@ if { $mode eq "func" } {
     fail "only $register_annotated of $register_count registers take their activity from the simulation"
   }
 } else {
-  # Every scan flop's output toggles in half of the 40 ns shift cycles, and
-  # the clocks run at the shift mode's periods.
-  set shift_density [expr { 0.5 / 40.0 }]
+  # The netlist scan simulation records every cell pin while all chains shift random data. The timer
+  # propagates activity to any pin that the file leaves out.
+  set shift_activity [expr { [info exists ::env(IR_SHIFT_ACTIVITY)] ? $::env(IR_SHIFT_ACTIVITY) : "" }]
+  if { ![file isfile $shift_activity] } {
+    fail "the shift activity file '$shift_activity' does not exist"
+    finish
+  }
+  read_vcd -scope scan_shift_sim_tb/dut $shift_activity
   set scan_count 0
+  set scan_annotated 0
+  set scan_toggles 0.0
   foreach register $registers {
     if { [get_pins -quiet [get_full_name $register]/SCD] eq "" } {
       continue
     }
     incr scan_count
-    foreach pin [get_pins -quiet [get_full_name $register]/Q*] {
-      set_power_activity -pins $pin -density $shift_density -duty 0.5
+    lassign [get_property [get_pins [get_full_name $register]/Q] activity] density duty origin
+    if { $origin eq "vcd" } {
+      incr scan_annotated
+      set scan_toggles [expr { $scan_toggles + $density * 40e-9 }]
     }
   }
-  set_power_activity -input_ports [get_ports scan_in*] -density $shift_density -duty 0.5
-  set activity_source "estimate by set_power_activity: $scan_count scan flop outputs and scan_in at 0.5 a\
-    shift cycle (40 ns), clocks at the shift mode's periods"
-  if { $scan_count == 0 } {
-    fail "no scan flop found"
+  set activity_source [format "netlist scan shift simulation (%s): %d of %d scan flop outputs annotated,\
+    %.3f toggles a shift cycle (40 ns) on average, the rest propagated" [file tail $shift_activity] \
+    $scan_annotated $scan_count [expr { $scan_annotated ? $scan_toggles / $scan_annotated : 0.0 }]]
+  if { $scan_count == 0 || $scan_annotated < $scan_count } {
+    fail "only $scan_annotated of $scan_count scan flop outputs take their activity from the simulation"
+  } elseif { $scan_toggles / $scan_annotated < 0.45 } {
+    # Random data toggles a scan flop in half of the shift cycles, so a lower rate means a recording
+    # taken before the chains were full or outside shift.
+    fail [format "the scan flops toggle %.3f times a shift cycle, not about 0.5" \
+      [expr { $scan_toggles / $scan_annotated }]]
   }
 }
 if { [info exists ::env(CHECK_CASE_TCL)] && $::env(CHECK_CASE_TCL) ne "" } {
@@ -253,6 +267,47 @@ proc write_sources { net_name master_name voltage file } {
   return [llength $lines]
 }
 
+# GRID RESISTANCE
+# The flow's set_layer_rc leaves the platform's signal-wire fit in every layer
+# (Metal1 1.37 ohm a square and vias 2 ohm, where the kit has 0.135 and 20),
+# and the grid analysis takes set_layer_rc before the database. Both are set
+# to the technology LEF's values once the power is known.
+set kit_resistance [dict create]
+set lef_layer ""
+set channel [open $::env(TECH_LEF)]
+while { [gets $channel line] >= 0 } {
+  if { [regexp {^LAYER\s+(\S+)\s*$} $line -> lef_layer] } {
+    continue
+  }
+  if { $lef_layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms] } {
+    dict set kit_resistance $lef_layer $ohms
+    set lef_layer ""
+  } elseif { [regexp {^END\s} $line] } {
+    set lef_layer ""
+  }
+}
+close $channel
+set ohm_ui [sta::resistance_ui_sta 1.0]
+set meter_ui [sta::distance_ui_sta 1.0]
+set grid_resistance {}
+dict for { layer_name ohms } $kit_resistance {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if { $layer eq "NULL" } {
+    continue
+  }
+  $layer setResistance $ohms
+  if { [$layer getType] eq "ROUTING" } {
+    set width [expr { [$layer getWidth] / double([$block getDbUnitsPerMicron]) * 1e-6 }]
+    set_layer_rc -layer $layer_name -resistance [expr { $ohms / $width * $meter_ui / $ohm_ui }]
+  } elseif { [$layer getType] eq "CUT" && [[$layer getLowerLayer] getRoutingLevel] > 0 } {
+    set_layer_rc -via $layer_name -resistance [expr { $ohms / $ohm_ui }]
+  }
+  lappend grid_resistance "$layer_name $ohms"
+}
+if { [dict size $kit_resistance] < 14 } {
+  fail "$::env(TECH_LEF) gives the resistance of [dict size $kit_resistance] layers"
+}
+
 # ANALYSIS
 # A static solve is linear in the load currents, so the drop at 1.25 times the
 # power is 1.25 times the drop at the simulated power.
@@ -286,6 +341,7 @@ foreach { net_name master_name voltage } [list VDD sg13g2_IOPadVdd $supply VSS s
 puts ""
 puts "Static IR drop, workload $mode, $stage, corner $ir_corner ($supply V), parasitics $parasitics"
 puts "activity: $activity_source"
+puts "grid resistance (ohm a square, ohm a cut): [join $grid_resistance {, }]"
 puts "The drop is solved at the simulated power and scaled by $scale, since it is linear in the load currents."
 puts [format "%-5s %7s %10s %12s %14s %9s %7s  %s" rail sources power_mw drop_mv "drop_mv x$scale" pct_x$scale limit result]
 foreach row $results {

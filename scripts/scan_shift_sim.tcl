@@ -5,6 +5,10 @@ proc fail { message } {
 
 set work $::env(SIM_WORK)
 file mkdir $work
+set activity_file [expr { [info exists ::env(SIM_ACTIVITY)] ? $::env(SIM_ACTIVITY) : "" }]
+if { $activity_file ne "" } {
+  file delete $activity_file
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # CHAIN DESCRIPTION
@@ -60,6 +64,107 @@ if { $scan_flops != $described } {
   fail "the database has $scan_flops scan flops and the chains hold $described"
 }
 puts "Scan: $scan_flops scan flops in 8 chains of [lmap chain {0 1 2 3 4 5 6 7} { set length($chain) }]"
+
+# CAPTURE EXPECTATIONS
+# Taken from the netlist before any bad input edits it. Three kinds of flop capture a value that the loaded
+# pattern alone decides:
+# - held: behind a clock gate whose enable is the Q of a scan flop that the pattern loads with 0 (the SRAM
+#   read flags and the crossbar's word load, as when the engine is stopped), so the flop keeps its own bit
+# - copied: on an ungated clock with D wired through buffers to another flop's Q, which still holds its
+#   loaded bit when this flop clocks, because it clocks no earlier in the cycle or is held
+# - tied: on an ungated clock with D on a tie cell (the first stage of a reset synchronizer)
+proc first_driver { net passed } {
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" || ![regexp "^sg13g2_($passed)" [[[$driver getInst] getMaster] getName]] } {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set place [dict create]
+foreach chain [lsort -integer [array names members]] {
+  set position 0
+  foreach name $members($chain) phase $phases($chain) {
+    dict set place $name [list $chain $position $phase]
+    incr position
+  }
+}
+
+set gated [dict create]
+set ungated {}
+foreach name [dict keys $place] {
+  set clock_driver [first_driver [[[$block findInst $name] findITerm CLK] getNet] {buf_|dlygate|inv_}]
+  if { $clock_driver ne "" && [[[$clock_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
+    dict lappend gated [[$clock_driver getInst] getName] $name
+  } else {
+    lappend ungated $name
+  }
+}
+
+# The gate's latch follows its enable until the gate's clock rises, so the enable flop must not clock
+# earlier in the cycle than the flops behind the gate.
+set forced {}
+set checks {}
+set held [dict create]
+dict for { gate flops } $gated {
+  set enable [first_driver [[[$block findInst $gate] findITerm GATE] getNet] {buf_|dlygate}]
+  if { $enable eq "" || [[$enable getMTerm] getName] ne "Q" || ![dict exists $place [[$enable getInst] getName]] } {
+    continue
+  }
+  lassign [dict get $place [[$enable getInst] getName]] enable_chain enable_position enable_phase
+  if { [tcl::mathfunc::max {*}[lmap flop $flops { lindex [dict get $place $flop] 2 }]] > $enable_phase } {
+    continue
+  }
+  lappend forced [list $enable_chain $enable_position]
+  foreach flop $flops {
+    dict set held $flop 1
+    lassign [dict get $place $flop] chain position
+    lappend checks [list held $chain $position $chain $position 0 $flop]
+  }
+}
+
+foreach name $ungated {
+  lassign [dict get $place $name] chain position phase
+  set data [first_driver [[[$block findInst $name] findITerm D] getNet] {buf_|dlygate}]
+  if { $data eq "" } {
+    continue
+  }
+  set source [[$data getInst] getName]
+  set source_master [[[$data getInst] getMaster] getName]
+  if { $source_master in {sg13g2_tiehi sg13g2_tielo} } {
+    lappend checks [list tied $chain $position -1 0 [expr { $source_master eq "sg13g2_tiehi" }] $name]
+  } elseif { [dict exists $place $source] && [[$data getMTerm] getName] eq "Q" } {
+    lassign [dict get $place $source] source_chain source_position source_phase
+    if { $source_phase >= $phase || [dict exists $held $source] } {
+      lappend checks [list copied $chain $position $source_chain $source_position 0 $name]
+    }
+  }
+}
+if { [llength $forced] == 0 || [llength $checks] == 0 } {
+  fail "no flop with a known captured value: [llength $forced] clock gates held shut, [llength $checks] flops"
+}
+foreach kind {held copied tied} {
+  set count($kind) [llength [lsearch -all -index 0 $checks $kind]]
+}
+puts "Scan: capture checks $count(held) held, $count(copied) copied and $count(tied) tied flops,\
+  with [llength $forced] clock gate enables loaded with 0"
+
+set group_clocks {}
+foreach group {0 1 2 3} {
+  set mux [$block findInst u_core/u_clock_mux_clk_$group/u_cell]
+  if { $mux eq "NULL" } {
+    fail "no clock mux for group $group"
+  }
+  lappend group_clocks [string map {\\ ""} [[[$mux findITerm X] getNet] getName]]
+}
 
 # BAD INPUT
 if { [info exists ::env(SIM_CASE)] && $::env(SIM_CASE) ne "" } {
@@ -136,6 +241,21 @@ foreach chain {0 1 2 3 4 5 6 7} {
 puts $include "    default: return 0;"
 puts $include "  endcase"
 puts $include "endfunction"
+puts $include ""
+foreach group {0 1 2 3} {
+  puts $include "wire group_clock_$group = dut.\\[lindex $group_clocks $group] ;"
+}
+puts $include ""
+puts $include "task automatic capture_table();"
+foreach bit $forced {
+  puts $include "  force_zero([join $bit {, }]);"
+}
+foreach check $checks {
+  lassign $check kind chain position source_chain source_position value name
+  puts $include "  expect_capture([string toupper $kind], $chain, $position, $source_chain, $source_position, 1'b$value,\
+    \"[string map {\\ ""} $name]\");"
+}
+puts $include "endtask"
 close $include
 
 # SIMULATION
@@ -150,7 +270,11 @@ if { [catch { exec iverilog -g2012 -DFUNCTIONAL -I $work -o $work/scan_shift_sim
   fail "iverilog failed, see $work/compile.log\n$errors"
 }
 set seed [expr { [info exists ::env(SIM_SEED)] ? $::env(SIM_SEED) : 1 }]
-if { [catch { exec vvp -n $work/scan_shift_sim.vvp +seed=$seed >& $work/scan_shift_sim.log } ] } {
+if { ![info exists capture_scan_en] } {
+  set capture_scan_en 0
+}
+if { [catch { exec vvp -n $work/scan_shift_sim.vvp +seed=$seed +capture_scan_en=$capture_scan_en \
+    >& $work/scan_shift_sim.log } ] } {
   fail "vvp failed, see $work/scan_shift_sim.log"
 }
 set seconds [expr { [clock seconds] - $started }]
@@ -160,7 +284,7 @@ set log [open $work/scan_shift_sim.log]
 set passed 0
 set failed 0
 while { [gets $log line] >= 0 } {
-  if { [string match CHAIN* $line] || [string match FAIL* $line] } {
+  if { [regexp {^(CHAIN|CAPTURE|FAIL)} $line] } {
     puts $line
   }
   if { [regexp {^SCAN PASS} $line] } {
@@ -175,4 +299,15 @@ if { !$passed || $failed } {
   fail "see $work/scan_shift_sim.log ($seconds s)"
 }
 puts "$result ($seconds s, netlist of $::env(SIM_DATABASE))"
+
+# SHIFT ACTIVITY
+# A second run records every cell pin while all chains shift random data, for the power of the shift mode.
+if { $activity_file ne "" } {
+  if { [catch { exec vvp -n $work/scan_shift_sim.vvp +seed=$seed +activity_file=$activity_file.part \
+      >& $work/shift_activity.log } ] || [catch { exec grep "^ACTIVITY" $work/shift_activity.log } window] } {
+    fail "the activity run failed, see $work/shift_activity.log"
+  }
+  file rename -force $activity_file.part $activity_file
+  puts "$window, written to $activity_file"
+}
 exit 0

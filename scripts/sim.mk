@@ -22,31 +22,54 @@ four-state-bad:
 	  status=$$?; cat build/sim/bad/four_state_lost_reset/result.txt; test $$status -ne 0
 	grep -q "u_event_rx.write_binary_q is unknown after reset" build/sim/bad/four_state_lost_reset/result.txt
 
-# SCAN SHIFT ON THE NETLIST
+# SCAN SHIFT AND CAPTURE ON THE NETLIST
+# The passing run also records the shift activity, which the static IR drop check reads for its shift mode.
+SCAN_SIM_DIR  ?= build/sim
+SCAN_ACTIVITY ?= $(SCAN_SIM_DIR)/scan/shift_activity.vcd
+SCAN_SIM_RUN   = SIM_WORK=$(SCAN_SIM_DIR)/scan SIM_ACTIVITY=$(abspath $(SCAN_ACTIVITY)) SIM_DATABASE=$(SIM_DATABASE) \
+                 SIM_CHAINS=$(SIM_CHAINS) $(SIM_OPENROAD) scripts/scan_shift_sim.tcl
+
 scan-sim:
-	SIM_WORK=build/sim/scan SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
-	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl
+	$(SCAN_SIM_RUN)
+
+$(SCAN_ACTIVITY): $(SIM_DATABASE) $(SIM_CHAINS) scripts/scan_shift_sim.sv scripts/scan_shift_sim.tcl
+	$(SCAN_SIM_RUN)
 
 # Two flops of different phase trade places, so the chain shoots through twice and shifts short.
 # One flop is bypassed, so the chain shifts one short.
 # A chain ending on a lower group is sampled at its own group's edge, a cycle after its last flop took the bit.
+# A read data gate opens on test_mode, so its register takes the macro's output in the capture cycle.
+# scan_en stays high through the capture, so no group sees a capture pulse and every flop shifts instead.
 scan-sim-bad:
-	mkdir -p build/sim/bad/scan_swapped_flops build/sim/bad/scan_skipped_flop build/sim/bad/scan_wrong_tail
-	SIM_WORK=build/sim/bad/scan_swapped_flops SIM_CASE=tests/cases/scan_swapped_flops.tcl \
+	mkdir -p $(addprefix $(SCAN_SIM_DIR)/bad/,scan_swapped_flops scan_skipped_flop scan_wrong_tail \
+	  scan_capture_gate_open scan_capture_scan_en_high)
+	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_swapped_flops SIM_CASE=tests/cases/scan_swapped_flops.tcl \
 	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
-	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > build/sim/bad/scan_swapped_flops/result.txt; \
-	  status=$$?; cat build/sim/bad/scan_swapped_flops/result.txt; test $$status -ne 0
-	grep -q "chain [0-7]: the pattern arrives after" build/sim/bad/scan_swapped_flops/result.txt
-	SIM_WORK=build/sim/bad/scan_skipped_flop SIM_CASE=tests/cases/scan_skipped_flop.tcl \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt; test $$status -ne 0
+	grep -q "chain [0-7]: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt
+	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_skipped_flop SIM_CASE=tests/cases/scan_skipped_flop.tcl \
 	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
-	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > build/sim/bad/scan_skipped_flop/result.txt; \
-	  status=$$?; cat build/sim/bad/scan_skipped_flop/result.txt; test $$status -ne 0
-	grep -q "chain 0: the pattern arrives after" build/sim/bad/scan_skipped_flop/result.txt
-	SIM_WORK=build/sim/bad/scan_wrong_tail SIM_CASE=tests/cases/scan_wrong_tail.tcl \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt; test $$status -ne 0
+	grep -q "chain 0: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt
+	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_wrong_tail SIM_CASE=tests/cases/scan_wrong_tail.tcl \
 	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
-	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > build/sim/bad/scan_wrong_tail/result.txt; \
-	  status=$$?; cat build/sim/bad/scan_wrong_tail/result.txt; test $$status -ne 0
-	grep -q "chain [0-7]: the pattern arrives after" build/sim/bad/scan_wrong_tail/result.txt
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt; test $$status -ne 0
+	grep -q "chain [0-7]: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt
+	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_capture_gate_open SIM_CASE=tests/cases/scan_capture_gate_open.tcl \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt; test $$status -ne 0
+	grep -q "flop [0-9]* u_core/u_queue_ram/a_rdata.* (held) captured" \
+	  $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt
+	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high SIM_CASE=tests/cases/scan_capture_scan_en_high.tcl \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt; test $$status -ne 0
+	grep -q "group [0-3] had 0 capture pulses, expected 1" $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt
+	grep -q "mismatched held [0-9]* copied [1-9]" $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt
 
 # BIST ON THE NETLIST
 bist-sim:
