@@ -548,7 +548,9 @@ TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side f
 
 The static drop limit is 2% per rail at 1.25 times the heavier workload's power, which is 1.6% at the
 simulated power. The workloads are the dense recurrent burst (func) and all chains shifting random data
-(shift).
+(shift). The burst's activity comes from the testbench's RTL simulation of the dense steps, and the shift
+activity from the scan simulation of the final netlist, over 512 shift cycles of random patterns. The grid
+is solved with the kit's sheet and via resistances from the technology LEF.
 
 Timing plan
 -----------
@@ -585,6 +587,14 @@ read paths.
 
 Every SRAM output is registered beside the macro, and every long wire (weight channels to crossbar,
 crossbar to banks) starts at a flop.
+
+Host accesses reach the SRAMs from the command registers of the register unit, which load when a request
+is synchronized and hold until its acknowledge. A host chip select reaches a macro two ``clk`` edges after
+they load at the earliest (the weight RAMs, three edges for the others), so these paths are timed over two
+cycles with hold on the launch edge. The assertion ``host_command_held`` checks in every RTL simulation
+that no command register changes in the cycle before a host chip select. Their nets run across the die to
+all ten macros, and timed over one cycle they held the worst setup paths of the third release run, behind
+the macros' input-hold delay cells.
 
 Ports
 ~~~~~
@@ -624,6 +634,10 @@ from a report, a review or a failing test, and are listed with it in the run rec
   a word picked among the four bank outputs. The second routed pass had 256 bits of weight read data and
   128 bits of bank read data running across the die to the registers, on the nets with its worst setup
   and slew misses. Now 64 and 32 bits make that trip. What the host sees is unchanged.
+- The register unit gained check-only copies of its command registers for the assertion
+  ``host_command_held`` (Timing plan, SRAM clock tap), which holds the two-cycle paths of
+  host accesses. The third release run's worst setup paths (-1.83 ns) were these paths timed over one
+  cycle. The copies have no load, so synthesis removes them, and the function is unchanged.
 
 From that pass's measured cell area (463,305 um2 after routing), the 52% rule gives a free area of
 0.891 mm2, so with the routable core width of 1,887.36 um the core would be 1,887.36 x 1,159 um and the

@@ -51,3 +51,12 @@ puts "Scan: $swapped flops swapped to scan twins, [llength $kept] kept in the te
 if { $swapped == 0 } {
   utl::error FLW 911 "No flop was swapped to a scan twin"
 }
+
+# HOST ACCESS EXCEPTIONS
+# The host access multicycle paths start at flops that the swap has just
+# replaced, and an exception left without its startpoints is written back as
+# an empty -from that the next stage cannot read. They are set again on the
+# scan twins, which took the old names.
+unset_path_exceptions -setup -to [get_cells u_core/*/u_macro]
+unset_path_exceptions -hold -to [get_cells u_core/*/u_macro]
+source [file join [file dirname $::env(FLOW_SDC)] host_access.tcl]
