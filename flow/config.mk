@@ -114,12 +114,18 @@ export SHIFT_HOLD_MARGIN      = 0.05
 # slack; against that, this margin measured no gain over none, and the release
 # run used it.
 export ECO_SETUP_MARGIN       = 0.5
-# The touch-up round routes again only what it changes, so a small setup
-# margin holds. Clock pins over 190 ps at slow were over the 150 ps limit at
-# typical on release3 (one pin, 223 and 166 ps); the rest stayed under 140 ps.
-export ECO_TOUCHUP_SETUP_MARGIN = 0.1
+# The touch-up round routes again only what it changes, but its own new nets
+# come out longer than estimated: with 0.1 ns, 0.11 ns before routing became
+# -0.45 ns after it in a trial on release3.
+export ECO_TOUCHUP_SETUP_MARGIN = 0.3
+# Clock pins over 190 ps at slow were over the 150 ps limit at typical on
+# release3 (one pin, 223 and 166 ps), and the rest stayed under 140 ps.
 export ECO_CLOCK_SLEW_LIMIT     = 0.19
 export ECO_CLOCK_BUFFER         = sg13g2_buf_8
+# SRAM inputs over 0.55 ns at slow are buffered at the pin (the macros' limit
+# is 0.5952 ns).
+export ECO_MACRO_SLEW_LIMIT     = 0.55
+export ECO_MACRO_BUFFER         = sg13g2_buf_4
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -116,16 +116,18 @@ proc changed_nets { before } {
   return [lsort -unique $nets]
 }
 
-# A register or gate clock pin over the slew limit (slow corner) gets a
-# buffer halfway along the wire from its driver. On release3 a buf_8 clock
-# repeater reached one flop 300 um away at 223 ps: the wire made the slew,
-# so a larger driver would not have helped.
+# A register clock pin over the slew limit (slow corner) gets a buffer
+# halfway along the wire from its driver. On release3 a buf_8 clock repeater
+# reached one flop 300 um away at 223 ps: the wire made the slew, so a larger
+# driver would not have helped. Clock gates are left alone, since the limit
+# is the registers'.
 proc buffer_slow_clock_pins { limit } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set slow_pins [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
-    if { [get_property $pin slew_max] > $limit } {
+    if { [string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]
+         && [get_property $pin slew_max] > $limit } {
       dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
@@ -149,4 +151,43 @@ proc buffer_slow_clock_pins { limit } {
       -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
     incr index
   }
+}
+
+# An SRAM input over the macro's slew limit (slow corner) gets a buffer at
+# the pin, driving that macro's pins of the net alone. repair_design works
+# from a placement estimate that misses the detours of routed nets around the
+# macros: on release3 it left weight RAM DIN pins at 1.3 ns behind a buf_4.
+proc buffer_slow_macro_pins { limit } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      if { [string match *CLK $pin_name] } {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$pin_name]
+      if { [get_property $pin slew_max] <= $limit } {
+        continue
+      }
+      dict lappend groups [list [$inst getName] [$net getName]] $pin
+    }
+  }
+  set index 0
+  dict for {key loads} $groups {
+    set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
+    set location [list [expr { [$box xCenter] / double($units) }] [expr { [$box yCenter] / double($units) }]]
+    insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -load_pins $loads -location $location \
+      -buffer_name eco_macro_buffer_$index -net_name eco_macro_net_$index
+    incr index
+  }
+  puts "ECO touch-up: $index SRAM input nets over [expr { $limit * 1e3 }] ps buffered at their pins"
 }

@@ -28,7 +28,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+buffer_slow_macro_pins $::env(ECO_MACRO_SLEW_LIMIT)
 buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
+
+# Buffering scan_en speeds it into the clock gates' test pins, where capture
+# mode checks hold (-0.08 ns at fast after the first trial), so test-mode
+# hold is repaired again before the functional repairs.
+set ::test_hold_modes { shift capture }
+set ::shift_hold_estimate 0
+uplevel #0 [list source [file join $::flow_dir shift_hold.tcl]]
 repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_SETUP_MARGIN) -repair_tns 100 \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
