@@ -127,9 +127,12 @@ image:
 # ECO
 # A scripted stage on the routed database of FLOW_VARIANT: it writes a new
 # 6_1_fill.odb in ECO_VARIANT, from which the final report and layout follow.
-# The first round repairs and routes every wire again, the touch-up round
-# repairs what that reroute lengthened and routes only the nets it changed.
+# The first round repairs and routes every wire again, the touch-up rounds
+# repair what that reroute lengthened and route only the nets they changed.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+# In a trial on release3 the rounds took slow-corner slew misses from 180 pins
+# to 98, 52 and 8: each one's new nets route longer than it estimated.
+ECO_TOUCHUP_ROUNDS = 1 2 3
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(ECO_VARIANT)
 
 eco:
@@ -143,9 +146,10 @@ eco:
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_touchup.tcl) RUN_LOG_NAME_STEM=6_0_touchup_1 \
-	  ECO_TOUCHUP_SPEF=eco_output.spef
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_touchup.tcl) RUN_LOG_NAME_STEM=6_0_touchup_2 \
-	  ECO_TOUCHUP_SPEF=eco_touchup.spef
+	spef=eco_output.spef; for round in $(ECO_TOUCHUP_ROUNDS); do \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_touchup.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_touchup_$$round ECO_TOUCHUP_SPEF=$$spef || exit 1; \
+	  spef=eco_touchup.spef; \
+	done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(ECO_VARIANT) seal-fill
