@@ -378,8 +378,9 @@ Scan:
    rising edge of its group's shift clock (group ``k / 2``). ``scan_out[k]`` changes after the rising edge
    of the shift clock that clocks the chain's last flop (its tail group), and is sampled at the next rising
    edge of that clock. Both are timed at the pins with 10 ns (25% of the shift period) for the tester.
-#. For capture, pause ``test_clk`` after the group 3 edge, change ``scan_en``, and resume ``test_clk`` at
-   least 10 ns later.
+#. For capture, pause ``test_clk`` after the group 3 edge, change ``scan_en`` no sooner than the falling
+   ``test_clk`` edge that follows it (5 ns after), and resume ``test_clk`` at least 10 ns after the change.
+   The functional inputs change only in the same pause.
 
 A chain that borrows flops from a lower group ends on one of them, so its tail group can differ from its
 own group and can change when the chains are stitched on a new placement. The stitching report of each

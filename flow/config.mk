@@ -126,6 +126,10 @@ export ECO_CLOCK_BUFFER         = sg13g2_buf_8
 # is 0.5952 ns).
 export ECO_MACRO_SLEW_LIMIT     = 0.55
 export ECO_MACRO_BUFFER         = sg13g2_buf_4
+# Nets over 2.2 ns at a cell input (the cells' limit is 2.51 ns) get a buf_8
+# at their driver.
+export ECO_NET_SLEW_LIMIT       = 2.2
+export ECO_NET_BUFFER           = sg13g2_buf_8
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -191,3 +191,40 @@ proc buffer_slow_macro_pins { limit } {
   }
   puts "ECO touch-up: $index SRAM input nets over [expr { $limit * 1e3 }] ps buffered at their pins"
 }
+
+# A net whose routed slew at a standard-cell input is over the limit (slow
+# corner) gets a buf_8 beside its driver. The repair sees such a net at its
+# placement estimate: on release4 an sg13g2_nand3_1 in the readout drove
+# 360 fF across the bank tower at 4.8 ns, and repair_design left it alone.
+proc buffer_slow_nets { limit } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit } {
+      continue
+    }
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    set net [get_nets -quiet -of_objects $pin]
+    if { [$master getType] ne "BLOCK" && ![$master isPad] && $net ne "" } {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set index 0
+  foreach net_name [dict keys $nets] {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { [[$driver_inst getMaster] getType] eq "BLOCK" || [[$driver_inst getMaster] isPad] } {
+      continue
+    }
+    lassign [$driver_inst getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_NET_BUFFER) -net [get_nets $net_name] \
+      -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
+      -buffer_name eco_net_buffer_$index -net_name eco_net_$index
+    incr index
+  }
+  puts "ECO touch-up: $index nets over [expr { $limit * 1e3 }] ps at a cell input buffered at their drivers"
+}

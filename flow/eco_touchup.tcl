@@ -28,6 +28,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+buffer_slow_nets $::env(ECO_NET_SLEW_LIMIT)
 buffer_slow_macro_pins $::env(ECO_MACRO_SLEW_LIMIT)
 buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
 
