@@ -193,7 +193,8 @@ proc buffer_slow_macro_pins { limit } {
 }
 
 # A net whose routed slew at a standard-cell input is over the limit (slow
-# corner) gets a buf_8 beside its driver. The repair sees such a net at its
+# corner), or whose driver is over its capacitance limit, gets a buf_8
+# beside its driver. The repair sees such a net at its
 # placement estimate: on release4 an sg13g2_nand3_1 in the readout drove
 # 360 fF across the bank tower at 4.8 ns, and repair_design left it alone.
 proc buffer_slow_nets { limit } {
@@ -208,6 +209,15 @@ proc buffer_slow_nets { limit } {
     set net [get_nets -quiet -of_objects $pin]
     if { [$master getType] ne "BLOCK" && ![$master isPad] && $net ne "" } {
       dict set nets [get_full_name $net] 1
+    }
+  }
+  with_output_to_variable report { report_check_types -max_capacitance -violators }
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+      set pin [get_pins -quiet $pin_name]
+      if { $pin ne "" && [get_property $pin direction] eq "output" } {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
     }
   }
   set index 0
@@ -226,5 +236,6 @@ proc buffer_slow_nets { limit } {
       -buffer_name eco_net_buffer_$index -net_name eco_net_$index
     incr index
   }
-  puts "ECO touch-up: $index nets over [expr { $limit * 1e3 }] ps at a cell input buffered at their drivers"
+  puts "ECO touch-up: $index nets over [expr { $limit * 1e3 }] ps at a cell input or over a driver's capacitance\
+    limit buffered at their drivers"
 }
