@@ -57,8 +57,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
 
 # TEST INPUTS
 # The tester changes scan_en and the functional inputs only while test_clk is paused after the group 3 edge,
-# no sooner than the falling test_clk edge 5 ns after it, and resumes test_clk at least 10 ns later. They are
-# launched by shift_clk3 and caught by the next group 0 edge, and the 5 ns keep them clear of the group 3
-# flops that the same edge clocks.
+# and resumes test_clk at least 10 ns later, so they are launched by shift_clk3 and caught by the next group 0
+# edge.
 set_input_delay -clock shift_clk3 -max 0.0 [get_ports {scan_en evt_valid evt_data[*] spi_mosi spi_cs_n}]
-set_input_delay -clock shift_clk3 -min 5.0 [get_ports {scan_en evt_valid evt_data[*] spi_mosi spi_cs_n}]
+set_input_delay -clock shift_clk3 -min 0.0 [get_ports {scan_en evt_valid evt_data[*] spi_mosi spi_cs_n}]
