@@ -720,3 +720,210 @@ clean, static IR drop at 1.25 times the power 1.39% (VDD) and 1.93% (VSS) in the
 pins at fast (0.36 to 0.39 ns) and four BIST clock pins at slow (1.14 to 1.17 ns). Every must-fail case
 failed as it should.
 
+
+Own IR check against sign-off's
+-------------------------------
+
+On release3's layout the sign-off command's ir item read 0.24% (VDD) and 0.27% (VSS), and the own check
+1.39% and 1.93% in the dense burst at 1.25 times its power. We rebuilt both solves on release3's
+``6_final.odb`` (OpenROAD ``analyze_power_grid``, one session a variant, outside the flow), reproduced each
+figure exactly, and changed one input at a time. The gap was mainly an error in the own check: it solved
+the grid with the platform's signal-wire fit, not the kit's resistances. ``set_layer_rc`` in the flow's
+``setRC.tcl`` also writes its value into each layer of the database, and the grid analysis takes it before
+the technology LEF's. In the own check's session:
+
+.. code-block:: text
+
+   Metal1: 1.3673216000000001 Ohm per square
+   Via1: 2 Ohm per cut
+
+against 0.135 ohm a square and 20 ohm a cut in the technology LEF (Metal2 and Metal3 5x and 3x too high,
+every via ten times too low). With Metal1 ten times too resistive, a rail under a cluster of clock buffers
+set the worst node, which hardly depended on the total power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, VSS (the worse rail in both)
+     - drop (mV)
+     - percent
+   * - sign-off's inputs (kit resistances, sources at the bond pads, its 30.2 mW over the whole bench run, 1.20 V)
+     - 3.21
+     - 0.27 of 1.20 V
+   * - the own check's power (66.2 mW, the dense burst alone, slow corner)
+     - 5.09
+     - 0.42
+   * - 1.08 V
+     - 5.65
+     - 0.52 of 1.08 V
+   * - the database's resistances
+     - 16.90
+     - 1.57
+   * - sources where the pad straps meet the core ring (the own check's figure at 1.0 x power)
+     - 16.70
+     - 1.55
+   * - times 1.25
+     - 20.87
+     - 1.93
+
+The rest of the gap is intended: the own check takes the dense burst (about 0.1 ms of the bench's 9.1 ms),
+the slow supply and 1.25 times the power, as the specification's Power grid section asks. The check now
+sets the technology LEF's resistances (commit 17a9fb3) and lists them in its report. On release3 it then
+reads 0.57% and 0.61% in the dense burst at 1.25 x, and its must-fail case still fails (6.77%). Not run:
+metal resistance at 125 C, which neither solve models, and current density.
+
+Netlist capture simulation and shift activity
+--------------------------------------------
+
+The netlist scan simulation now captures once between load and unload, with the interface's procedure
+(``test_clk`` paused after the group 3 edge, ``scan_en`` changed, ``test_clk`` resumed 10 ns later), and
+requires exactly one capture pulse on each group's clock. It then compares the flops whose captured value
+the loaded pattern alone fixes: flops behind a clock gate whose enable comes from a scan flop loaded with 0
+(they keep their bit), flops on an ungated clock whose D is another scan flop's Q (they take its bit), and
+the two tied first stages of the reset synchronizers. On release3's final netlist:
+
+.. code-block:: text
+
+   SCAN PASS: 8 chains, 959 shift cycles, capture of 1236 flops with 16 clock gates held shut, seed 1
+
+640 held, 594 copied and 2 tied flops were checked. A gate whose enable is rewired to ``test_mode`` fails
+(16 held flops captured ``x``), and ``scan_en`` held high through the capture fails (no capture pulse, 594
+mismatches). The check covers the capture path, the scan_en window and the phase order, not the logic
+function: the 30 gates with logic enables and the flops behind them are not checked.
+
+The passing run also records the last 512 shift cycles of random data as a VCD, which the IR check's shift
+mode reads in place of the earlier estimate of 0.5 toggles a shift cycle. On release3 every one of the
+3,551 scan flop outputs was annotated, at 0.510 toggles a shift cycle. Shift power rose from 17.7 to
+23.4 mW, mostly clock power (1.57 to 5.50 mW): the estimate had left the group clocks at a propagated
+1.5e7 transitions a second where the simulation gives 5.0e7. The simulation has zero delay, so glitch
+power is missing, and the SRAMs' power follows their behavioural models with random control states.
+
+Host command paths and the ECO touch-up
+---------------------------------------
+
+release3's four worst setup endpoints (-1.83 ns) were host accesses: the register unit's command address
+into the queue RAM's port B address, behind seven SRAM input-hold delay cells and two ``sg13g2_buf_1``
+fanout buffers that the ECO stage's reroute had left driving 409 and 252 fF. The command registers load
+when a request is synchronized and hold until the acknowledge, and a host chip select reaches a macro two
+``clk`` edges after they load at the earliest, so these paths are now timed over two cycles
+(``constraints/host_access.tcl``), with the assertion ``host_command_held`` in the RTL. The bench passes 18
+of 18 runs with it; a copy whose command gate opens a cycle late fails it:
+
+.. code-block:: text
+
+   fail run/test=reset,seed=2,...: %Error: hs_regs.sv:522: Assertion failed in
+   hearthstone_tb.dut.u_core.u_regs.host_command_held: 'assert' failed.
+
+The first release4 start stopped in floorplanning: the scan swap destroys each flop and creates its twin,
+so the exceptions lost their startpoints and the stage wrote ``-from`` with nothing after it. The scan swap
+now removes them and sets them again on the twins.
+
+On release3's layout with the multicycle path (our session, sign-off's slow SPEF) the worst path became the
+crossbar's at -0.86 ns, through a hold delay cell and an ``sg13g2_a21oi_2`` driving 319 fF at 2.06 ns of
+slew, again a net that the reroute had lengthened. The ECO stage's first round routes every wire again, so
+touch-up rounds now follow it (``flow/eco_touchup.tcl``): each reads the previous extraction, repairs slew
+and capacitance (test controls included), buffers SRAM inputs over 0.55 ns at the pin and register clock
+pins over 190 ps halfway along their wire, repairs test-mode hold, then functional setup and hold, and routes
+again only the nets of the cells it added or resized. The trial ran on a copy of release3's ECO result
+(run t1, six threads); figures are sign-off's (``--only parasitics,slack,electrical,clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow unless named)
+     - release3
+     - touch-up 1
+     - touch-up 2
+     - touch-up 3
+   * - setup WNS (ns)
+     - -1.83
+     - -0.36
+     - -0.70 (a write-enable path that the trial's constraints missed)
+     - -0.45 (event ring address into the queue RAM)
+   * - hold WNS (ns), fast
+     - -0.012
+     - +0.006
+     - -0.082 (capture, scan_en into clock gate test pins)
+     - -0.018
+   * - slew / capacitance pins over
+     - 180 / 27
+     - 98 / 14
+     - 52 / 7
+     - 8 / 9
+   * - clock pin slew, typical
+     - 166 ps (one pin)
+     - met
+     - met
+     - met
+   * - nets routed again, routing and antenna violations left
+     - n/a
+     - 203, 0, 0
+     - 140, 0, 0
+     - 128, 0, 0
+
+Each round routed clean in about 15 minutes. Two causes kept the rounds from converging at once:
+repair_design judges its new nets on a placement estimate, and routed nets detour around the macros
+(weight RAM DIN pins stayed at 1.3 ns behind a ``buf_4`` that repair_design left alone, hence the buffers
+at the SRAM pins), and buffering ``scan_en`` broke capture-mode hold on the clock gates' test pins (hence
+the test-mode hold repair in each round). The third round's setup miss came from its own new net routed
+longer than estimated (0.11 ns before routing), so the touch-up's setup margin rose from 0.1 to 0.3 ns.
+The flow runs three rounds. The port skew of shift_clk0 in capture (1.28 ns against 1.2 ns on the staging
+registers) was not addressed: those 32 registers of group 0 sit beside the weight tower, six clock stages
+below their gate.
+
+Fourth release run
+------------------
+
+``make signoff FLOW_CORES=8`` on a clean checkout of c1ddf4e (the host multicycle paths, three touch-up
+rounds after the ECO stage's reroute, the kit's resistances in the IR check, the capture simulation and the
+hand-off), 1 hour 50 minutes. The flow's routed result read -3.33 ns before the ECO stage, +0.22 ns after
+its repair and -3.33 ns after its reroute; the touch-up rounds took it to -1.05 ns, where their repair
+stopped. Sign-off's summary line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hearthstone (not signed off): 24 passed; failed: clocks, record; open: slack,
+   electrical, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release3
+     - release4
+   * - setup, func and bist, slow
+     - -1.83 ns, 4 endpoints (host address)
+     - -1.05 ns, 2 endpoints, TNS -1.32 ns (lane result into the readout)
+   * - setup, capture, slow
+     - met
+     - -1.14 ns, 145 scan enables, TNS -60.7 ns
+   * - hold, all modes and corners
+     - -0.012 ns
+     - met (+0.062 ns)
+   * - clock pin slew (typical), shift_clk0 port skew (capture)
+     - 166 ps; 1.30 ns
+     - met; met (both pending rows stale, so ``clocks`` failed)
+   * - slew / capacitance pins over, slow / typical / fast
+     - 180 / 27, 37 / 18, 16 / 14
+     - 13 / 8, 6 / 2, 4 / 0
+   * - hold buffers, cells / area
+     - 2.78%, 28,656 / 492,098 um2
+     - 2.52%, 28,753 / 494,542 um2
+
+The functional miss is a lane result into the readout's comparison, through an ``sg13g2_nand3_1`` that
+the placer had put 380 um from its load across the bank tower, driving 360 fF at 4.8 ns of slew. The
+touch-up's repair judged that net on its placement estimate and left it. The capture miss was made by the
+touch-up rounds: they buffered ``scan_en``, then padded it with hold delay cells for the group 3 flops that
+the launching edge also clocks, and the path no longer fitted its 10 ns. Both causes are fixed in the
+commits after c1ddf4e (capture inputs held 5 ns after the group 3 edge, as the procedure already has them;
+driver-side buffers on nets over their slew or capacitance limit in the routed extraction). A fourth
+touch-up round with the driver-side buffers on a copy of release4's result met functional setup and hold
+at sign-off (slow slew 1 pin, capacitance 6 pins) with capture setup still failing on the old constraint.
+
+Own checks on release4: the netlist simulations pass (``SCAN PASS: 8 chains, 959 shift cycles, capture of
+1236 flops with 16 clock gates held shut``, ``BIST PASS: all ten fail flags clear, and all ten set with
+invert``, ``FOUR-STATE PASS: 348 signal checks``), hold buffers 2.52%, TopMetal2 spacing and signal layers
+clean, IR drop at 1.25 times the power 0.55% / 0.53% (VDD / VSS) in the dense burst (66.5 mW) and 0.17% /
+0.18% in shift (23.6 mW). The SRAM clock taps moved with the new placement: at slow six pins are 0.58 to
+0.83 ns ahead (limit 0.85), at fast twelve are 0.34 to 0.40 ns (limit 0.4). Utilization 40.2% and the die
+aspect 1.269 miss as before.
