@@ -10,11 +10,13 @@ staggered chains and memory BIST.
 ![layout](runs/layout.png)
 
 Release 1.0 is the layout of run `release5`: `make signoff FLOW_CORES=8` on a clean checkout of commit
-5089f95 (1 hour 50 minutes), judged again with the constraints of commit cfc2c7f by
-`signoff run signoff/hearthstone.toml --release` on the same build. The design is **not signed off**:
-sign-off fails on capture-mode hold at five scan-enable pins, a few slew and capacitance pins, the
-die-area goal and its own record, and the project's checks miss utilization, the die aspect and the SRAM
-clock taps. The release note (doc/release.rst) lists what the release holds and its known limits.
+5089f95 (1 hour 44 minutes), judged again by `signoff run signoff/hearthstone.toml --release` on the same
+build with the constraints of commit cfc2c7f (the sign-off of record, whose figures are in
+runs/signoff.csv). The design is **not signed off**: the release run gives `SIGNOFF FAIL hearthstone (not
+signed off): 26 passed; failed: slack, electrical, goals`, on capture-mode hold at five scan-enable pins, a
+few slew and capacitance pins and the die-area goal, and the project's checks miss utilization, the die
+aspect and the SRAM clock taps. The release note (doc/release.rst) lists what the release holds and its
+known limits.
 
 | target | specification | measured (release5) |
 |---|---|---|
@@ -60,12 +62,13 @@ review rows N1 to N6), and check-only copies of the host command registers for t
 their two-cycle paths (bcef782). The die outline stays 2,562.24 x 2,018.52 um with a core of
 1,887.36 x 1,338.12 um; outlines at the die-area goal did not route (run records, Compact outline trials).
 
-Sign-off on release5 at 5089f95 (`make signoff`): SIGNOFF FAIL, 23 checks pass; failed slack, clocks and
-sdc, record; open electrical and the die-area goal. slack and clocks failed only on pending rows that
-nothing failed under any more. sdc rejected a 5 ns minimum delay on scan_en and the functional inputs in
-capture mode, which that commit had added; cfc2c7f removes it, and with it capture-mode hold misses by up to
-0.39 ns on the five pins above. The `--release` run with cfc2c7f's constraints on the same build is the
-release's record (runs/signoff.csv).
+Sign-off on release5 with 5089f95's own files: `make signoff` gave SIGNOFF FAIL, 23 checks pass; failed
+slack, clocks, sdc and record; open electrical and the die-area goal, and `--release` on that build failed
+slack, clocks, electrical, sdc, goals and record. slack and clocks failed only on pending rows that nothing
+failed under any more. sdc rejected a 5 ns minimum delay on scan_en and the functional inputs in capture
+mode, which that commit had added; cfc2c7f removes it, and with it capture-mode hold misses by up to
+0.39 ns on the five pins above. The `--release` run with cfc2c7f's constraints on the same build passes 26
+checks, among them sdc, clocks and record.
 
 Closed:
 - Specification, interface, integration notes, test procedures, protocol models and design review table
