@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set ::flow_dir [file dirname [info script]]
 source [file join $::flow_dir eco_common.tcl]
-set block [ord::get_db_block]
 
 # REPAIR AFTER THE REROUTE
 # The first round routes every wire again, which lengthens some nets past
@@ -13,7 +12,7 @@ set block [ord::get_db_block]
 # parasitics stay as they were. Routed wires run longer than the placement
 # estimate that the repair sees for its own new nets (a buffer's net into the
 # four weight RAMs' address pins came out at 422 fF on release3), so the
-# round runs twice, the second on the first one's extraction.
+# flow runs three rounds, each on the previous one's extraction.
 load_spef $::env(RESULTS_DIR)/$::env(ECO_TOUCHUP_SPEF)
 report_timing_state "touch-up before"
 set before [cell_masters]
