@@ -5,8 +5,7 @@ Release 1.0 is the layout of run release5 in the run records: ``make signoff FLO
 checkout of commit 5089f95. Its constraints are those of commit cfc2c7f, which removed a 5 ns minimum delay
 on the capture-mode test inputs that sign-off rejects. The flow reads that file only in its test-mode hold
 repair, so a build from cfc2c7f would differ from release5 in the delay cells on scan_en. The sign-off of
-record is
-``signoff run signoff/hearthstone.toml --release`` with those constraints on the same build:
+record is ``signoff run signoff/hearthstone.toml --release`` with those constraints on the same build:
 
 .. code-block:: text
 
@@ -14,9 +13,8 @@ record is
 
 It is **not signed off**: the release bars fail on the open items below. With 5089f95's own constraints
 the same build also fails ``sdc`` (the rejected delay), ``clocks`` and ``record`` (stale pending rows and
-figures). The hand-off views (``make handoff``) come
-from the same final database with the same constraints, and ``MANIFEST.txt`` lists each file with its
-size, checksum, commit and run.
+figures). The hand-off views (``make handoff``) come from the same final database with the same
+constraints, and ``MANIFEST.txt`` lists each file with its size, checksum, commit and run.
 
 What the release holds
 ----------------------

@@ -194,9 +194,9 @@ proc buffer_slow_macro_pins { limit } {
 
 # A net whose routed slew at a standard-cell input is over the limit (slow
 # corner), or whose driver is over its capacitance limit, gets a buf_8
-# beside its driver. The repair sees such a net at its
-# placement estimate: on release4 an sg13g2_nand3_1 in the readout drove
-# 360 fF across the bank tower at 4.8 ns, and repair_design left it alone.
+# beside its driver. repair_design sees such a net at its placement
+# estimate: on release4 an sg13g2_nand3_1 in the readout drove 360 fF
+# across the bank tower at 4.8 ns, and repair_design left it alone.
 proc buffer_slow_nets { limit } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
