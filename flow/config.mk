@@ -126,6 +126,10 @@ export ECO_CLOCK_BUFFER         = sg13g2_buf_8
 # is 0.5952 ns).
 export ECO_MACRO_SLEW_LIMIT     = 0.55
 export ECO_MACRO_BUFFER         = sg13g2_buf_4
+# A macro clock pin over 0.45 ns at slow gets a buf_4 as the last cell of its
+# delay chain. The queue RAM's B_BIST_CLK was 1.22 ns at slow and 0.71 ns at
+# typical on release5, where the limit is 0.476 ns.
+export ECO_MACRO_CLOCK_SLEW_LIMIT = 0.45
 # Nets over 2.2 ns at a cell input (the cells' limit is 2.51 ns) get a buf_8
 # at their driver.
 export ECO_NET_SLEW_LIMIT       = 2.2

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_tap.tcl]
+
 proc report_timing_state { label } {
   puts [format "ECO %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label \
     [expr { [sta::worst_slack_cmd max] * 1e9 }] [expr { [sta::total_negative_slack_cmd max] * 1e9 }] \
@@ -93,6 +95,19 @@ proc route_and_repair_antennas { } {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  # A net changed before global_route -start_incremental gets no guides, and
+  # the detailed router then leaves it open without an error.
+  set open_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend open_nets [$net getName]
+    }
+  }
+  if { [llength $open_nets] } {
+    utl::error FLW 953 "[llength $open_nets] nets left without wires, such as [lindex $open_nets 0]"
+  }
 }
 
 # Nets on every cell that a repair added or resized, whose wires no longer
@@ -192,11 +207,20 @@ proc buffer_slow_macro_pins { limit } {
   puts "ECO touch-up: $index SRAM input nets over [expr { $limit * 1e3 }] ps buffered at their pins"
 }
 
+proc compare_x { first second } {
+  set first_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $first]] getLocation] 0]
+  set second_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $second]] getLocation] 0]
+  return [expr { $first_x - $second_x }]
+}
+
 # A net whose routed slew at a standard-cell input is over the limit (slow
-# corner), or whose driver is over its capacitance limit, gets a buf_8
-# beside its driver. repair_design sees such a net at its placement
+# corner), or whose driver is over its slew or capacitance limit, gets a
+# buf_8 beside its driver. repair_design sees such a net at its placement
 # estimate: on release4 an sg13g2_nand3_1 in the readout drove 360 fF
-# across the bank tower at 4.8 ns, and repair_design left it alone.
+# across the bank tower at 4.8 ns, and repair_design left it alone. It also
+# leaves nets driven by pad cells, whose core-side output (p2c, 1.2 ns) drove
+# scan_in[1]'s net at 1.23 ns on release5; their buffer goes to the nearest
+# point of the core. Nets on a port face the board and are left alone.
 proc buffer_slow_nets { limit } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -211,7 +235,7 @@ proc buffer_slow_nets { limit } {
       dict set nets [get_full_name $net] 1
     }
   }
-  with_output_to_variable report { report_check_types -max_capacitance -violators }
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
   foreach line [split $report "\n"] {
     if { [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
       set pin [get_pins -quiet $pin_name]
@@ -227,15 +251,241 @@ proc buffer_slow_nets { limit } {
       continue
     }
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if { [[$driver_inst getMaster] getType] eq "BLOCK" || [[$driver_inst getMaster] isPad] } {
+    if { [[$driver_inst getMaster] getType] eq "BLOCK" || [llength [get_ports -quiet -of_objects [get_nets $net_name]]] } {
       continue
     }
     lassign [$driver_inst getLocation] x y
-    insert_buffer -buffer_cell $::env(ECO_NET_BUFFER) -net [get_nets $net_name] \
-      -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
-      -buffer_name eco_net_buffer_$index -net_name eco_net_$index
-    incr index
+    set core [$block getCoreArea]
+    set x [expr { min(max($x, [$core xMin] + 10 * $units), [$core xMax] - 10 * $units) }]
+    set y [expr { min(max($y, [$core yMin] + 10 * $units), [$core yMax] - 10 * $units) }]
+    set location [list [expr { $x / double($units) }] [expr { $y / double($units) }]]
+
+    # Loads are split between buffers in groups of eight, the Liberty fanout
+    # limit: one buffer for a net of twelve loads broke it on release5.
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    set loads [lsort -command compare_x $loads]
+    for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
+      insert_buffer -buffer_cell $::env(ECO_NET_BUFFER) -load_pins [lrange $loads $first [expr { $first + 7 }]] \
+        -location $location -buffer_name eco_net_buffer_$index -net_name eco_net_$index
+      incr index
+    }
   }
-  puts "ECO touch-up: $index nets over [expr { $limit * 1e3 }] ps at a cell input or over a driver's capacitance\
-    limit buffered at their drivers"
+  puts "ECO touch-up: [dict size $nets] nets over [expr { $limit * 1e3 }] ps at a cell input or over a driver's\
+    capacitance limit, $index buffers at their drivers"
+}
+
+# SRAM CLOCK TAPS
+# Every macro clock pin hangs on its own chain of sg13g2_buf_2 delay cells,
+# which post_cts.tcl sets on the placement estimate. On release5's routed
+# extraction the taps came out up to 0.15 ns shorter (3 pins under 0.85 ns at
+# slow, 12 under 0.4 ns at fast), so each round moves every chain by whole
+# cells to where the tap has the most margin in both windows. Arrivals are
+# read without the OCV derates, as the tap check reads them: with both
+# corners loaded the late arrival is the slow corner's and the early one the
+# fast corner's. A pin over the slew limit first gets a stronger last cell,
+# since its arrival then moves by more than a cell's delay. Returns the number
+# of taps outside the windows before any change.
+set ::tap_slow_window { 0.85 1.1 }
+set ::tap_fast_low 0.4
+set ::tap_rerouted_nets {}
+
+proc tap_margin { slow fast } {
+  lassign $::tap_slow_window low high
+  return [expr { min($slow - $low, $high - $slow, $fast - $::tap_fast_low) }]
+}
+
+proc driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Delay cells between a macro clock pin and its leaf buffer, leaf side first.
+proc tap_chain { iterm } {
+  set chain {}
+  set net [$iterm getNet]
+  while { 1 } {
+    set inst [driver_inst $net]
+    if { $inst eq "NULL" || ![string match macro_clock_delay_* [$inst getName]] } {
+      break
+    }
+    set chain [linsert $chain 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Slow and fast tap of a macro clock pin, from the mean arrival at the given
+# register clock pins.
+proc measure_tap { pin registers } {
+  set late 0.0
+  set early 0.0
+  foreach register $registers {
+    set late [expr { $late + [get_property $register arrival_max_rise] }]
+    set early [expr { $early + [get_property $register arrival_min_rise] }]
+  }
+  return [list [expr { $late / [llength $registers] - [get_property $pin arrival_max_rise] }] \
+    [expr { $early / [llength $registers] - [get_property $pin arrival_min_rise] }]]
+}
+
+proc unused_inst_name { prefix } {
+  set block [ord::get_db_block]
+  for { set index 0 } { [$block findInst $prefix$index] ne "NULL" } { incr index } {}
+  return $prefix$index
+}
+
+# Takes a delay cell out of its chain; the loads of its output join its input net.
+proc remove_tap_cell { inst } {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  lappend ::tap_rerouted_nets $input_net
+}
+
+proc tune_macro_taps { slew_limit apply } {
+  set block [ord::get_db_block]
+  unset_timing_derate
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if { [string match *CLK $pin_name] && [$iterm getNet] ne "NULL" } {
+        lappend pins [list [$inst getName] $pin_name $iterm]
+      }
+    }
+  }
+
+  # measure
+  set moves {}
+  set outside 0
+  foreach entry $pins {
+    lassign $entry inst_name pin_name iterm
+    set registers [clock_tap::launching_registers $inst_name $pin_name]
+    set chain [tap_chain $iterm]
+    if { [llength $registers] == 0 || [llength $chain] == 0 } {
+      utl::error FLW 952 "$inst_name/$pin_name has [llength $registers] launching registers and [llength $chain] delay cells"
+    }
+    set pin [get_pins $inst_name/$pin_name]
+    lassign [measure_tap $pin $registers] slow fast
+    set chain_input [get_pins [[lindex $chain 0] getName]/A]
+    set cell_slow [expr { ([get_property $pin arrival_max_rise] - [get_property $chain_input arrival_max_rise]) / [llength $chain] }]
+    set cell_fast [expr { ([get_property $pin arrival_min_rise] - [get_property $chain_input arrival_min_rise]) / [llength $chain] }]
+    set slew [get_property $pin slew_max]
+    if { [tap_margin $slow $fast] < 0.0 } {
+      incr outside
+    }
+
+    # Cells added (positive) or taken out (negative) for the most margin. A
+    # tap inside both windows moves only for 10 ps more margin, so that the
+    # rounds do not swing a chain back and forth.
+    set best 0
+    if { $slew > $slew_limit } {
+      set best strengthen
+    } else {
+      set best_margin [tap_margin $slow $fast]
+      set gain [expr { $best_margin < 0.0 ? 0.0 : 0.01 }]
+      for { set count [expr { 1 - [llength $chain] }] } { $count <= 3 } { incr count } {
+        set margin [tap_margin [expr { $slow - $count * $cell_slow }] [expr { $fast - $count * $cell_fast }]]
+        if { $margin > $best_margin + $gain } {
+          set best $count
+          set best_margin $margin
+        }
+      }
+    }
+    puts [format "SRAM tap %s/%s: slow %.3f ns, fast %.3f ns, slew %.3f ns, %d cells of %.3f / %.3f ns, change %s" \
+      $inst_name $pin_name $slow $fast $slew [llength $chain] $cell_slow $cell_fast $best]
+
+    # A whole cell is about 0.1 ns at slow, while the weight RAMs' windows
+    # overlap by about as much, so a tap left close to an edge tries its first
+    # cell one size up and down. Only the master changes, so the extraction
+    # still holds and the trial is timed exactly.
+    if { $apply && $best eq "0" && [tap_margin $slow $fast] < 0.03 } {
+      set first [lindex $chain 0]
+      set kept [$first getMaster]
+      set best_margin [tap_margin $slow $fast]
+      foreach master_name { sg13g2_buf_1 sg13g2_buf_4 } {
+        $first swapMaster [[ord::get_db] findMaster $master_name]
+        lassign [measure_tap $pin $registers] trial_slow trial_fast
+        puts [format "SRAM tap %s/%s: slow %.3f ns, fast %.3f ns with its first cell a %s" \
+          $inst_name $pin_name $trial_slow $trial_fast $master_name]
+        if { [tap_margin $trial_slow $trial_fast] > $best_margin + 0.002 } {
+          set kept [$first getMaster]
+          set best_margin [tap_margin $trial_slow $trial_fast]
+        }
+      }
+      $first swapMaster $kept
+    }
+    if { $apply && $best ne "0" } {
+      lappend moves [list $chain $best]
+    }
+  }
+
+  # change the chains
+  set strong [[ord::get_db] findMaster $::env(ECO_MACRO_BUFFER)]
+  foreach move $moves {
+    lassign $move chain count
+    if { $count eq "strengthen" } {
+      [lindex $chain end] swapMaster $strong
+    } elseif { $count < 0 } {
+      foreach inst [lrange $chain 0 [expr { -$count - 1 }]] {
+        remove_tap_cell $inst
+      }
+    } else {
+      set first [lindex $chain 0]
+      lassign [clock_tap::center $first] x y
+      set input [$first findITerm A]
+      for { set step 0 } { $step < $count } { incr step } {
+        set cell [clock_tap::insert_buffer [$input getNet] [list $input] sg13g2_buf_2 \
+          [unused_inst_name macro_clock_delay_eco] $x $y]
+        set input [$cell findITerm A]
+      }
+    }
+  }
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  puts "ECO touch-up: $outside SRAM clock taps outside the windows, [llength $moves] chains changed"
+  return $outside
+}
+
+# Pins over their slew, capacitance or fanout limit at any loaded corner,
+# except the pad cells' board-side pins, whose board load sign-off judges
+# against the pads' own tables. A line of the report that is neither a violation nor part of
+# its layout counts as a violation too.
+proc electrical_violations { } {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set count 0
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if { $line eq "" || [regexp {^(max (slew|capacitance|fanout)|Pin\s+Limit.*|-+)$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)$} $line -> pin_name] } {
+      puts "ECO touch-up: unparsed check line '$line'"
+      incr count
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin ne "" && [get_property $pin lib_pin_name] eq "pad"
+         && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isPad] } {
+      continue
+    }
+    puts "ECO touch-up: over its limit: $line"
+    incr count
+  }
+  return $count
 }

@@ -12,13 +12,15 @@ source [file join $::flow_dir eco_common.tcl]
 # parasitics stay as they were. Routed wires run longer than the placement
 # estimate that the repair sees for its own new nets (a buffer's net into the
 # four weight RAMs' address pins came out at 422 fF on release3), so the
-# flow runs three rounds, each on the previous one's extraction.
+# flow runs rounds, each on the previous one's extraction, until one leaves
+# nothing to repair.
 load_spef $::env(RESULTS_DIR)/$::env(ECO_TOUCHUP_SPEF)
 report_timing_state "touch-up before"
 set before [cell_masters]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
+tune_macro_taps $::env(ECO_MACRO_CLOCK_SLEW_LIMIT) 1
 
 # The test controls are constants under the functional constraints, so the
 # repair would leave their nets alone, while sign-off still holds them to the
@@ -44,7 +46,7 @@ report_timing_state "touch-up before routing"
 legalize_changed $before
 
 # INCREMENTAL ROUTING
-set nets [changed_nets $before]
+set nets [lsort -unique [concat [changed_nets $before] $::tap_rerouted_nets]]
 foreach net $nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -59,3 +61,18 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 extract_and_load $::env(RESULTS_DIR)/eco_touchup.spef
 report_timing_state "touch-up after"
+
+# ROUND STATUS
+# make runs another round while this one leaves a miss that the rounds repair.
+set setup [expr { [sta::worst_slack_cmd max] * 1e9 }]
+set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
+set electrical [electrical_violations]
+set taps [tune_macro_taps $::env(ECO_MACRO_CLOCK_SLEW_LIMIT) 0]
+set status [open $::env(RESULTS_DIR)/eco_touchup.status w]
+if { $setup >= 0.0 && $hold >= 0.0 && $electrical == 0 && $taps == 0 } {
+  puts $status clean
+} else {
+  puts $status [format "open: setup %.3f ns, hold %.3f ns, %d pins over a limit, %d SRAM taps outside" \
+    $setup $hold $electrical $taps]
+}
+close $status
