@@ -585,6 +585,14 @@ tap (0.5 ns) leaves DIN hold about 0.3 ns short at slow, and buffering every pin
 early, and a project script measures the tap of every macro at both corners. The tap also shortens the
 read paths.
 
+Each macro clock pin is fed from its group's clock mux through a root buffer, a leaf buffer beside the
+macro and a chain of ``sg13g2_buf_2`` delay cells of its own. After the tree the chains are set on the
+placement estimate. Every ECO touch-up round then adds or removes whole cells on the routed extraction,
+so that each pin sits where it has the most margin in both windows. A cell is worth about 0.1 ns at slow
+and 0.045 ns at fast, and the fast tap comes out at 0.40 to 0.46 times the slow one, so the fast limit
+alone asks for about 0.95 to 1.0 ns at slow. The weight RAMs, at the low end of that ratio, have only
+about 0.1 ns of slow window left.
+
 Every SRAM output is registered beside the macro, and every long wire (weight channels to crossbar,
 crossbar to banks) starts at a flop.
 
