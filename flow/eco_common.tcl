@@ -110,6 +110,33 @@ proc route_and_repair_antennas { } {
   }
 }
 
+# Every signal net of each macro that one of the given nets reaches. The
+# detailed router finds access points only for the pins of the nets that it
+# routes again, and when a later iteration rips up a neighbour on the same
+# macro edge it stops on that pin (DRT-1231 on weight RAM 3's A_DIN[30] in
+# the sixth release run's first round, a net that the round had not touched).
+proc macro_nets { nets } {
+  set macros [dict create]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getType] eq "BLOCK" } {
+        dict set macros [$inst getName] $inst
+      }
+    }
+  }
+  set macro_nets {}
+  dict for { name inst } $macros {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend macro_nets $net
+      }
+    }
+  }
+  return $macro_nets
+}
+
 # Nets on every cell that a repair added or resized, whose wires no longer
 # reach the pins. Repairs that move loads between nets without changing a
 # cell (pin swaps, gate cloning, buffer removal) are left out of the rounds

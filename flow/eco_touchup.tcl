@@ -46,7 +46,8 @@ report_timing_state "touch-up before routing"
 legalize_changed $before
 
 # INCREMENTAL ROUTING
-set nets [lsort -unique [concat [changed_nets $before] $::tap_rerouted_nets]]
+set nets [concat [changed_nets $before] $::tap_rerouted_nets]
+set nets [lsort -unique [concat $nets [macro_nets $nets]]]
 foreach net $nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
