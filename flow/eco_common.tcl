@@ -110,31 +110,41 @@ proc route_and_repair_antennas { } {
   }
 }
 
-# Every signal net of each macro that one of the given nets reaches. The
-# detailed router finds access points only for the pins of the nets that it
-# routes again, and when a later iteration rips up a neighbour on the same
-# macro edge it stops on that pin (DRT-1231 on weight RAM 3's A_DIN[30] in
-# the sixth release run's first round, a net that the round had not touched).
-proc macro_nets { nets } {
-  set macros [dict create]
+# Signal nets on the macro pins within a distance of the macro pins that the
+# given nets reach. The detailed router finds access points only for the pins
+# of the nets that it routes again, and when a later iteration rips up a
+# neighbour on the same macro edge it stops on that pin (DRT-1231 on weight
+# RAM 3's A_DIN[30] in the sixth release run's first round, a net that the
+# round had not touched). Every net of such a macro was too many: 2,959 nets
+# routed again took setup from +0.31 to -2.25 ns.
+proc macro_neighbour_nets { nets distance } {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr { $distance * $units }]
+  set touched {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { [[$inst getMaster] getType] eq "BLOCK" } {
-        dict set macros [$inst getName] $inst
+        set box [$iterm getBBox]
+        lappend touched [list $inst [$box xCenter] [$box yCenter]]
       }
     }
   }
-  set macro_nets {}
-  dict for { name inst } $macros {
+  set neighbours {}
+  foreach entry $touched {
+    lassign $entry inst x y
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        lappend macro_nets $net
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      if { abs([$box xCenter] - $x) <= $reach && abs([$box yCenter] - $y) <= $reach } {
+        lappend neighbours $net
       }
     }
   }
-  return $macro_nets
+  return [lsort -unique $neighbours]
 }
 
 # Nets on every cell that a repair added or resized, whose wires no longer
@@ -241,8 +251,8 @@ proc compare_x { first second } {
 }
 
 # A net whose routed slew at a standard-cell input is over the limit (slow
-# corner), or whose driver is over its slew or capacitance limit, gets a
-# buf_8 beside its driver. repair_design sees such a net at its placement
+# corner), or whose driver is over its slew, capacitance or fanout limit,
+# gets a buf_8 beside its driver for every eight loads. repair_design sees such a net at its placement
 # estimate: on release4 an sg13g2_nand3_1 in the readout drove 360 fF
 # across the bank tower at 4.8 ns, and repair_design left it alone. It also
 # leaves nets driven by pad cells, whose core-side output (p2c, 1.2 ns) drove
@@ -262,9 +272,9 @@ proc buffer_slow_nets { limit } {
       dict set nets [get_full_name $net] 1
     }
   }
-  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
   foreach line [split $report "\n"] {
-    if { [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+\s+)?\(VIOLATED\)} $line -> pin_name] } {
       set pin [get_pins -quiet $pin_name]
       if { $pin ne "" && [get_property $pin direction] eq "output" } {
         dict set nets [get_full_name [get_nets -of_objects $pin]] 1
@@ -501,7 +511,8 @@ proc electrical_violations { } {
     if { $line eq "" || [regexp {^(max (slew|capacitance|fanout)|Pin\s+Limit.*|-+)$} $line] } {
       continue
     }
-    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)$} $line -> pin_name] } {
+    # The fanout rows print no slack.
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+\s+)?\(VIOLATED\)$} $line -> pin_name] } {
       puts "ECO touch-up: unparsed check line '$line'"
       incr count
       continue

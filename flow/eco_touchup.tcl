@@ -22,14 +22,19 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
 tune_macro_taps $::env(ECO_MACRO_CLOCK_SLEW_LIMIT) 1
 
-# The test controls are constants under the functional constraints, so the
-# repair would leave their nets alone, while sign-off still holds them to the
-# slew limit (4.4 ns on scan_en's branches on release3).
+# Slew, capacitance and fanout are repaired by buffers beside the drivers and
+# at the SRAM pins, not by repair_design. Its new nets have no parasitics in
+# this session (EST-0027), so it sizes their buffers for no wire at all: on
+# release5 a fanout buffer of its came out driving 609 fF, and in the sixth
+# release run's first round its sg13g2_buf_1 cells drove up to 548 fF at
+# 3.4 ns and took setup to -2.25 ns. The test controls are constants under
+# the functional constraints, so they are freed meanwhile, since sign-off
+# still holds their nets to the slew limit (4.4 ns on scan_en's branches on
+# release3).
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {test_mode scan_en}]
 buffer_slow_nets $::env(ECO_NET_SLEW_LIMIT)
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 buffer_slow_macro_pins $::env(ECO_MACRO_SLEW_LIMIT)
 buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
 
@@ -39,15 +44,16 @@ buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
 set ::test_hold_modes { shift capture }
 set ::shift_hold_estimate 0
 uplevel #0 [list source [file join $::flow_dir shift_hold.tcl]]
+# Setup is repaired by sizing only, for the same reason.
 repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_SETUP_MARGIN) -repair_tns 100 \
-  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_timing_state "touch-up before routing"
 legalize_changed $before
 
 # INCREMENTAL ROUTING
 set nets [concat [changed_nets $before] $::tap_rerouted_nets]
-set nets [lsort -unique [concat $nets [macro_nets $nets]]]
+set nets [lsort -unique [concat $nets [macro_neighbour_nets $nets 50]]]
 foreach net $nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
