@@ -244,6 +244,18 @@ proc buffer_slow_macro_pins { limit } {
   puts "ECO touch-up: $index SRAM input nets over [expr { $limit * 1e3 }] ps buffered at their pins"
 }
 
+# Loads on a driver pin's net, without antenna diodes: sign-off does not count
+# them into the fanout, and the antenna repair puts up to seven on one net.
+proc gate_loads { driver } {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    if { ![string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
 proc compare_x { first second } {
   set first_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $first]] getLocation] 0]
   set second_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $second]] getLocation] 0]
@@ -273,12 +285,18 @@ proc buffer_slow_nets { limit } {
     }
   }
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set section ""
   foreach line [split $report "\n"] {
-    if { [regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+\s+)?\(VIOLATED\)} $line -> pin_name] } {
+    regexp {^max (slew|capacitance|fanout)$} $line -> section
+    if { [regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)} $line -> pin_name limit] } {
       set pin [get_pins -quiet $pin_name]
-      if { $pin ne "" && [get_property $pin direction] eq "output" } {
-        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      if { $pin eq "" || [get_property $pin direction] ne "output" } {
+        continue
       }
+      if { $section eq "fanout" && [llength [gate_loads $pin]] <= $limit } {
+        continue
+      }
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
   set index 0
@@ -288,10 +306,19 @@ proc buffer_slow_nets { limit } {
       continue
     }
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if { [[$driver_inst getMaster] getType] eq "BLOCK" || [llength [get_ports -quiet -of_objects [get_nets $net_name]]] } {
+    if { [llength [get_ports -quiet -of_objects [get_nets $net_name]]] } {
       continue
     }
-    lassign [$driver_inst getLocation] x y
+
+    # An SRAM output over its capacitance limit (0.06 pF) gets its buffer at
+    # the pin, so that the buffer drives the wire to the capture register.
+    if { [[$driver_inst getMaster] getType] eq "BLOCK" } {
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    } else {
+      lassign [$driver_inst getLocation] x y
+    }
     set core [$block getCoreArea]
     set x [expr { min(max($x, [$core xMin] + 10 * $units), [$core xMax] - 10 * $units) }]
     set y [expr { min(max($y, [$core yMin] + 10 * $units), [$core yMax] - 10 * $units) }]
@@ -299,8 +326,7 @@ proc buffer_slow_nets { limit } {
 
     # Loads are split between buffers in groups of eight, the Liberty fanout
     # limit: one buffer for a net of twelve loads broke it on release5.
-    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-    set loads [lsort -command compare_x $loads]
+    set loads [lsort -command compare_x [gate_loads $driver]]
     for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
       insert_buffer -buffer_cell $::env(ECO_NET_BUFFER) -load_pins [lrange $loads $first [expr { $first + 7 }]] \
         -location $location -buffer_name eco_net_buffer_$index -net_name eco_net_$index
@@ -506,13 +532,15 @@ proc tune_macro_taps { slew_limit apply } {
 proc electrical_violations { } {
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
   set count 0
+  set section ""
   foreach line [split $report "\n"] {
     set line [string trim $line]
+    regexp {^max (slew|capacitance|fanout)$} $line -> section
     if { $line eq "" || [regexp {^(max (slew|capacitance|fanout)|Pin\s+Limit.*|-+)$} $line] } {
       continue
     }
     # The fanout rows print no slack.
-    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+\s+)?\(VIOLATED\)$} $line -> pin_name] } {
+    if { ![regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)$} $line -> pin_name limit] } {
       puts "ECO touch-up: unparsed check line '$line'"
       incr count
       continue
@@ -520,6 +548,9 @@ proc electrical_violations { } {
     set pin [get_pins -quiet $pin_name]
     if { $pin ne "" && [get_property $pin lib_pin_name] eq "pad"
          && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isPad] } {
+      continue
+    }
+    if { $pin ne "" && $section eq "fanout" && [llength [gate_loads $pin]] <= $limit } {
       continue
     }
     puts "ECO touch-up: over its limit: $line"
