@@ -288,12 +288,12 @@ proc buffer_slow_nets { limit } {
   set section ""
   foreach line [split $report "\n"] {
     regexp {^max (slew|capacitance|fanout)$} $line -> section
-    if { [regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)} $line -> pin_name limit] } {
+    if { [regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)} $line -> pin_name row_limit] } {
       set pin [get_pins -quiet $pin_name]
       if { $pin eq "" || [get_property $pin direction] ne "output" } {
         continue
       }
-      if { $section eq "fanout" && [llength [gate_loads $pin]] <= $limit } {
+      if { $section eq "fanout" && [llength [gate_loads $pin]] <= $row_limit } {
         continue
       }
       dict set nets [get_full_name [get_nets -of_objects $pin]] 1
@@ -540,7 +540,7 @@ proc electrical_violations { } {
       continue
     }
     # The fanout rows print no slack.
-    if { ![regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)$} $line -> pin_name limit] } {
+    if { ![regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)$} $line -> pin_name row_limit] } {
       puts "ECO touch-up: unparsed check line '$line'"
       incr count
       continue
@@ -550,7 +550,7 @@ proc electrical_violations { } {
          && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isPad] } {
       continue
     }
-    if { $pin ne "" && $section eq "fanout" && [llength [gate_loads $pin]] <= $limit } {
+    if { $pin ne "" && $section eq "fanout" && [llength [gate_loads $pin]] <= $row_limit } {
       continue
     }
     puts "ECO touch-up: over its limit: $line"
