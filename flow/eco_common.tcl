@@ -332,6 +332,17 @@ proc buffer_slow_nets { limit } {
         -location $location -buffer_name eco_net_buffer_$index -net_name eco_net_$index
       incr index
     }
+
+    # The net's antenna diodes guarded gates that now hang on the buffers,
+    # and left on the driver's net they keep its wire as long as before (in
+    # the sixth release run one net stayed at 4.08 ns through six rounds), so
+    # they are taken out and the round's antenna repair puts back what the
+    # new wires need.
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      if { [string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]] } {
+        odb::dbInst_destroy [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      }
+    }
   }
   puts "ECO touch-up: [dict size $nets] nets over [expr { $limit * 1e3 }] ps at a cell input or over a driver's\
     capacitance limit, $index buffers at their drivers"
