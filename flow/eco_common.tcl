@@ -115,8 +115,8 @@ proc route_and_repair_antennas { } {
 # of the nets that it routes again, and when a later iteration rips up a
 # neighbour on the same macro edge it stops on that pin (DRT-1231 on weight
 # RAM 3's A_DIN[30] in the sixth release run's first round, a net that the
-# round had not touched). Every net of such a macro was too many: 2,959 nets
-# routed again took setup from +0.31 to -2.25 ns.
+# round had not touched), and 50 um was not enough (A_BIST_DIN[7] of the same
+# macro in a later round).
 proc macro_neighbour_nets { nets distance } {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr { $distance * $units }]
@@ -270,7 +270,7 @@ proc compare_x { first second } {
 # leaves nets driven by pad cells, whose core-side output (p2c, 1.2 ns) drove
 # scan_in[1]'s net at 1.23 ns on release5; their buffer goes to the nearest
 # point of the core. Nets on a port face the board and are left alone.
-proc buffer_slow_nets { limit } {
+proc slow_nets { limit } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set nets [dict create]
@@ -299,8 +299,14 @@ proc buffer_slow_nets { limit } {
       dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
+  return [dict keys $nets]
+}
+
+proc buffer_nets_at_drivers { net_names limit } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set index 0
-  foreach net_name [dict keys $nets] {
+  foreach net_name $net_names {
     set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
     if { [llength $driver] != 1 } {
       continue
@@ -327,24 +333,49 @@ proc buffer_slow_nets { limit } {
     # Loads are split between buffers in groups of eight, the Liberty fanout
     # limit: one buffer for a net of twelve loads broke it on release5.
     set loads [lsort -command compare_x [gate_loads $driver]]
+    set groups {}
     for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
-      insert_buffer -buffer_cell $::env(ECO_NET_BUFFER) -load_pins [lrange $loads $first [expr { $first + 7 }]] \
+      set group [lrange $loads $first [expr { $first + 7 }]]
+      insert_buffer -buffer_cell $::env(ECO_NET_BUFFER) -load_pins $group \
         -location $location -buffer_name eco_net_buffer_$index -net_name eco_net_$index
+      lappend groups $group
       incr index
     }
 
-    # The net's antenna diodes guarded gates that now hang on the buffers,
-    # and left on the driver's net they keep its wire as long as before (in
-    # the sixth release run one net stayed at 4.08 ns through six rounds), so
-    # they are taken out and the round's antenna repair puts back what the
-    # new wires need.
+    # The net's antenna diodes guard gates that now hang on the buffers, and
+    # left on the driver's net they keep its wire as long as before (in the
+    # sixth release run one net stayed at 4.08 ns through six rounds). Each
+    # moves to the new net whose loads lie nearest. Destroying them instead
+    # crashed the antenna repair later in the round (signal 11 in
+    # RepairAntennas::setDiodeLoc).
     foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-      if { [string match *antenna* [get_property [get_cells -of_objects $pin] ref_name]] } {
-        odb::dbInst_destroy [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set diode [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if { ![string match *antenna* [[$diode getMaster] getName]] } {
+        continue
       }
+      lassign [$diode getLocation] diode_x diode_y
+      set nearest ""
+      set nearest_distance 0
+      foreach group $groups {
+        foreach load $group {
+          lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+          set distance [expr { abs($load_x - $diode_x) + abs($load_y - $diode_y) }]
+          if { $nearest eq "" || $distance < $nearest_distance } {
+            set nearest $load
+            set nearest_distance $distance
+          }
+        }
+      }
+      if { $nearest eq "" } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set target [[sta::sta_to_db_pin $nearest] getNet]
+      $iterm disconnect
+      $iterm connect $target
     }
   }
-  puts "ECO touch-up: [dict size $nets] nets over [expr { $limit * 1e3 }] ps at a cell input or over a driver's\
+  puts "ECO touch-up: [llength $net_names] nets over [expr { $limit * 1e3 }] ps at a cell input or over a driver's\
     capacitance limit, $index buffers at their drivers"
 }
 

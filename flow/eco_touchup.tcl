@@ -18,9 +18,6 @@ load_spef $::env(RESULTS_DIR)/$::env(ECO_TOUCHUP_SPEF)
 report_timing_state "touch-up before"
 set before [cell_masters]
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental -allow_congestion
-tune_macro_taps $::env(ECO_MACRO_CLOCK_SLEW_LIMIT) 1
 
 # Slew, capacitance and fanout are repaired by buffers beside the drivers and
 # at the SRAM pins, not by repair_design. Its new nets have no parasitics in
@@ -31,9 +28,17 @@ tune_macro_taps $::env(ECO_MACRO_CLOCK_SLEW_LIMIT) 1
 # the functional constraints, so they are freed meanwhile, since sign-off
 # still holds their nets to the slew limit (4.4 ns on scan_en's branches on
 # release3).
+unset_case_analysis [get_ports {test_mode scan_en}]
+set slow [slow_nets $::env(ECO_NET_SLEW_LIMIT)]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental -allow_congestion
+tune_macro_taps $::env(ECO_MACRO_CLOCK_SLEW_LIMIT) 1
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports {test_mode scan_en}]
-buffer_slow_nets $::env(ECO_NET_SLEW_LIMIT)
+buffer_nets_at_drivers $slow $::env(ECO_NET_SLEW_LIMIT)
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 buffer_slow_macro_pins $::env(ECO_MACRO_SLEW_LIMIT)
 buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
@@ -44,7 +49,7 @@ buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
 set ::test_hold_modes { shift capture }
 set ::shift_hold_estimate 0
 uplevel #0 [list source [file join $::flow_dir shift_hold.tcl]]
-# Setup is repaired by sizing only, for the same reason.
+# Setup is repaired by sizing only, since a new buffer would be judged without its wire.
 repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_SETUP_MARGIN) -repair_tns 100 \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -53,7 +58,7 @@ legalize_changed $before
 
 # INCREMENTAL ROUTING
 set nets [concat [changed_nets $before] $::tap_rerouted_nets]
-set nets [lsort -unique [concat $nets [macro_neighbour_nets $nets 50]]]
+set nets [lsort -unique [concat $nets [macro_neighbour_nets $nets 150]]]
 foreach net $nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]

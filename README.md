@@ -87,6 +87,16 @@ Open (each in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect: the compact outlines did not route.
 - SRAM clock taps of three pins at slow and twelve at fast.
 
+Since release 1.0 the ECO touch-up rounds tune every SRAM clock tap on the routed extraction, buffer
+slow nets beside their drivers instead of calling `repair_design`, repair setup by sizing only, and repeat
+until a round leaves no miss. On a copy of release5's ECO result one such round (run t6b) met setup
+(+0.314 ns) and hold (+0.058 ns) in every mode, cleared every slew and capacitance pin, and put all 30
+taps inside both windows, with sign-off's slack, electrical, clocks, routing and antenna items passing
+(run records, SRAM taps and the last misses on the routed extraction). That was not a release: the sixth
+release run, with these scripts from a clean checkout, stopped three times in its touch-up stage on
+causes that the later commits address, and the last of them has so far run only on a copy of that run's
+ECO stage (run records, Sixth release run). The figures above therefore stay release5's.
+
 Signals on Metal2 to Metal5 are measured by the project's own check, `make check-signal-layers`, which
 runs inside `make signoff`: every routed signal wire and via is on Metal2 to Metal5, and signal shapes
 above Metal5 lie only inside pad and bond pad cells. The sign-off command has no item for it.
