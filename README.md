@@ -93,9 +93,12 @@ until a round leaves no miss. On a copy of release5's ECO result one such round 
 (+0.314 ns) and hold (+0.058 ns) in every mode, cleared every slew and capacitance pin, and put all 30
 taps inside both windows, with sign-off's slack, electrical, clocks, routing and antenna items passing
 (run records, SRAM taps and the last misses on the routed extraction). That was not a release: the sixth
-release run, with these scripts from a clean checkout, stopped three times in its touch-up stage on
-causes that the later commits address, and the last of them has so far run only on a copy of that run's
-ECO stage (run records, Sixth release run). The figures above therefore stay release5's.
+release run, with these scripts from a clean checkout, stopped or stalled four times in its touch-up
+stage on causes that later commits address, and the last of them has run only on a copy of that run's
+ECO stage result (run t7), where three rounds left sign-off's slack, electrical, clocks, routing and
+antenna items passing (setup +0.319 ns, hold +0.066 ns) and every tap inside both windows, but not through
+a whole `make signoff` with DRC, LVS and the netlist checks (run records, Sixth release run). The figures
+above therefore stay release5's.
 
 Signals on Metal2 to Metal5 are measured by the project's own check, `make check-signal-layers`, which
 runs inside `make signoff`: every routed signal wire and via is on Metal2 to Metal5, and signal shapes
