@@ -262,17 +262,16 @@ proc compare_x { first second } {
   return [expr { $first_x - $second_x }]
 }
 
-# A net whose routed slew at a standard-cell input is over the limit (slow
-# corner), or whose driver is over its slew, capacitance or fanout limit,
-# gets a buf_8 beside its driver for every eight loads. repair_design sees such a net at its placement
-# estimate: on release4 an sg13g2_nand3_1 in the readout drove 360 fF
-# across the bank tower at 4.8 ns, and repair_design left it alone. It also
-# leaves nets driven by pad cells, whose core-side output (p2c, 1.2 ns) drove
-# scan_in[1]'s net at 1.23 ns on release5; their buffer goes to the nearest
-# point of the core. Nets on a port face the board and are left alone.
+# Nets whose routed slew at a standard-cell input is over the limit (slow
+# corner), or whose driver is over its slew, capacitance or fanout limit.
+# buffer_nets_at_drivers gives each a buf_8 beside its driver for every
+# eight gate loads. repair_design sees such a net at its placement estimate:
+# on release4 an sg13g2_nand3_1 in the readout drove 360 fF across the bank
+# tower at 4.8 ns, and repair_design left it alone. It also leaves nets
+# driven by pad cells, whose core-side output (p2c, 1.2 ns) drove scan_in[1]'s
+# net at 1.23 ns on release5; their buffer goes to the nearest point of the
+# core. Nets on a port face the board and are left alone.
 proc slow_nets { limit } {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
   set nets [dict create]
   foreach pin [get_pins -hierarchical *] {
     if { [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit } {
@@ -307,6 +306,10 @@ proc buffer_nets_at_drivers { net_names limit } {
   set units [$block getDbUnitsPerMicron]
   set index 0
   foreach net_name $net_names {
+    # The tap tuning may have taken out a delay cell's net since.
+    if { [get_nets -quiet $net_name] eq "" } {
+      continue
+    }
     set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
     if { [llength $driver] != 1 } {
       continue
