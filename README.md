@@ -96,8 +96,9 @@ taps inside both windows, with sign-off's slack, electrical, clocks, routing and
 release run, with these scripts from a clean checkout, stopped or stalled four times in its touch-up
 stage on causes that later commits address, and the last of them has run only on a copy of that run's
 ECO stage result (run t7), where three rounds left sign-off's slack, electrical, clocks, routing and
-antenna items passing (setup +0.319 ns, hold +0.066 ns) and every tap inside both windows, but not through
-a whole `make signoff` with DRC, LVS and the netlist checks (run records, Sixth release run). The figures
+antenna items passing (setup +0.319 ns, hold +0.066 ns), every tap inside both windows, and DRC and LVS
+clean on its sealed and filled GDS, but not through a whole `make signoff` with the netlist checks and the
+rest of sign-off (run records, Sixth release run). The figures
 above therefore stay release5's.
 
 Signals on Metal2 to Metal5 are measured by the project's own check, `make check-signal-layers`, which
