@@ -256,6 +256,33 @@ proc gate_loads { driver } {
   return $loads
 }
 
+# Rows of the slew, capacitance and fanout limit report as {pin section
+# limit line}, fanout rows of antenna-diode loads alone left out; a row that
+# does not parse comes back with an empty pin name. The fanout rows print no
+# slack.
+proc limit_violations { } {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set rows {}
+  set section ""
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    regexp {^max (slew|capacitance|fanout)$} $line -> section
+    if { $line eq "" || [regexp {^(max (slew|capacitance|fanout)|Pin\s+Limit.*|-+)$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)$} $line -> pin_name row_limit] } {
+      lappend rows [list "" $section "" $line]
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin ne "" && $section eq "fanout" && [llength [gate_loads $pin]] <= $row_limit } {
+      continue
+    }
+    lappend rows [list $pin_name $section $row_limit $line]
+  }
+  return $rows
+}
+
 proc compare_x { first second } {
   set first_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $first]] getLocation] 0]
   set second_x [lindex [[sta::sta_to_db_inst [get_cells -of_objects $second]] getLocation] 0]
@@ -283,18 +310,9 @@ proc slow_nets { limit } {
       dict set nets [get_full_name $net] 1
     }
   }
-  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-  set section ""
-  foreach line [split $report "\n"] {
-    regexp {^max (slew|capacitance|fanout)$} $line -> section
-    if { [regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)} $line -> pin_name row_limit] } {
-      set pin [get_pins -quiet $pin_name]
-      if { $pin eq "" || [get_property $pin direction] ne "output" } {
-        continue
-      }
-      if { $section eq "fanout" && [llength [gate_loads $pin]] <= $row_limit } {
-        continue
-      }
+  foreach row [limit_violations] {
+    set pin [get_pins -quiet [lindex $row 0]]
+    if { $pin ne "" && [get_property $pin direction] eq "output" } {
       dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
@@ -575,17 +593,10 @@ proc tune_macro_taps { slew_limit apply } {
 # against the pads' own tables. A line of the report that is neither a violation nor part of
 # its layout counts as a violation too.
 proc electrical_violations { } {
-  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
   set count 0
-  set section ""
-  foreach line [split $report "\n"] {
-    set line [string trim $line]
-    regexp {^max (slew|capacitance|fanout)$} $line -> section
-    if { $line eq "" || [regexp {^(max (slew|capacitance|fanout)|Pin\s+Limit.*|-+)$} $line] } {
-      continue
-    }
-    # The fanout rows print no slack.
-    if { ![regexp {^(\S+)\s+(\S+)\s+\S+\s+(-\S+\s+)?\(VIOLATED\)$} $line -> pin_name row_limit] } {
+  foreach row [limit_violations] {
+    lassign $row pin_name section row_limit line
+    if { $pin_name eq "" } {
       puts "ECO touch-up: unparsed check line '$line'"
       incr count
       continue
@@ -593,9 +604,6 @@ proc electrical_violations { } {
     set pin [get_pins -quiet $pin_name]
     if { $pin ne "" && [get_property $pin lib_pin_name] eq "pad"
          && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isPad] } {
-      continue
-    }
-    if { $pin ne "" && $section eq "fanout" && [llength [gate_loads $pin]] <= $row_limit } {
       continue
     }
     puts "ECO touch-up: over its limit: $line"
