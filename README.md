@@ -81,11 +81,13 @@ Closed:
   three corners; the own checks, the netlist simulations and the hand-off views (`make handoff`).
 - Functional setup and hold at every corner; clock-pin slew and port skew.
 
-Open (each in signoff/pending with its figure and cause):
-- Capture-mode hold on a few scan-enable pins of one clock gate group.
-- A few slew and capacitance pins at slow, and one macro BIST clock pin's slew.
+Open in release 1.0 (the table above): capture-mode hold on a few scan-enable pins of one clock gate
+group; a few slew and capacitance pins at slow and one macro BIST clock pin's slew; SRAM clock taps of
+three pins at slow and twelve at fast. Their pending rows are removed, since the current touch-up rounds
+cleared all three on the trial runs below; the next release run judges them with no row to fall back on.
+
+Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect: the compact outlines did not route.
-- SRAM clock taps of three pins at slow and twelve at fast.
 
 Since release 1.0 the ECO touch-up rounds tune every SRAM clock tap on the routed extraction, buffer
 slow nets beside their drivers instead of calling `repair_design`, repair setup by sizing only, and repeat
