@@ -591,7 +591,10 @@ placement estimate. Every ECO touch-up round then adds or removes whole cells on
 so that each pin sits where it has the most margin in both windows. A cell is worth about 0.1 ns at slow
 and 0.045 ns at fast, and the fast tap comes out at 0.40 to 0.46 times the slow one, so the fast limit
 alone asks for about 0.95 to 1.0 ns at slow. The weight RAMs, at the low end of that ratio, have only
-about 0.1 ns of slow window left.
+about 0.05 to 0.1 ns of slow window left, less than a cell. Where whole cells leave a pin within 0.03 ns
+of an edge, the round also tries one to three cells ahead of the last one as ``sg13g2_buf_1`` or
+``sg13g2_buf_4`` (each such cell moves the tap by about 0.005 to 0.025 ns), alone and together with
+whole cells added or removed, and keeps the combination with the most margin.
 
 Every SRAM output is registered beside the macro, and every long wire (weight channels to crossbar,
 crossbar to banks) starts at a flop.

@@ -517,44 +517,62 @@ proc tune_macro_taps { slew_limit apply } {
     # Cells added (positive) or taken out (negative) for the most margin. A
     # tap inside both windows moves only for 10 ps more margin, so that the
     # rounds do not swing a chain back and forth.
-    set best 0
+    set current [tap_margin $slow $fast]
+    set gain [expr { $current < 0.0 ? 0.0 : 0.01 }]
+    set best [list 0 "" 0]
+    set best_margin $current
     if { $slew > $slew_limit } {
       set best strengthen
     } else {
-      set best_margin [tap_margin $slow $fast]
-      set gain [expr { $best_margin < 0.0 ? 0.0 : 0.01 }]
-      for { set count [expr { 1 - [llength $chain] }] } { $count <= 3 } { incr count } {
-        set margin [tap_margin [expr { $slow - $count * $cell_slow }] [expr { $fast - $count * $cell_fast }]]
-        if { $margin > $best_margin + $gain } {
-          set best $count
-          set best_margin $margin
-        }
-      }
-    }
-    puts [format "SRAM tap %s/%s: slow %.3f ns, fast %.3f ns, slew %.3f ns, %d cells of %.3f / %.3f ns, change %s" \
-      $inst_name $pin_name $slow $fast $slew [llength $chain] $cell_slow $cell_fast $best]
+      set trials [list [list "" 0 $slow $fast]]
 
-    # A whole cell is about 0.1 ns at slow, while the weight RAMs' windows
-    # overlap by about as much, so a tap left close to an edge tries its first
-    # cell one size up and down. Only the master changes, so the extraction
-    # still holds and the trial is timed exactly.
-    if { $apply && $best eq "0" && [tap_margin $slow $fast] < 0.03 } {
-      set first [lindex $chain 0]
-      set kept [$first getMaster]
-      set best_margin [tap_margin $slow $fast]
-      foreach master_name { sg13g2_buf_1 sg13g2_buf_4 } {
-        $first swapMaster [[ord::get_db] findMaster $master_name]
-        lassign [measure_tap $pin $registers] trial_slow trial_fast
-        puts [format "SRAM tap %s/%s: slow %.3f ns, fast %.3f ns with its first cell a %s" \
-          $inst_name $pin_name $trial_slow $trial_fast $master_name]
-        if { [tap_margin $trial_slow $trial_fast] > $best_margin + 0.002 } {
-          set kept [$first getMaster]
-          set best_margin [tap_margin $trial_slow $trial_fast]
+      # A whole cell is about 0.1 ns at slow, while the weight RAMs' windows
+      # overlap by about half that. A tap that whole cells leave near an edge
+      # also tries one to three cells ahead of the last one a size up or down,
+      # alone and with whole cells more or fewer. Only masters change in the
+      # trial, so the extraction still holds and it is timed exactly.
+      set whole_margin $current
+      for { set count [expr { 1 - [llength $chain] }] } { $count <= 3 } { incr count } {
+        set whole_margin [expr { max($whole_margin, [tap_margin [expr { $slow - $count * $cell_slow }] \
+          [expr { $fast - $count * $cell_fast }]]) }]
+      }
+      if { $apply && $whole_margin < 0.03 } {
+        foreach master_name { sg13g2_buf_1 sg13g2_buf_4 } {
+          set master [[ord::get_db] findMaster $master_name]
+          for { set swapped 1 } { $swapped <= min(3, [llength $chain] - 1) } { incr swapped } {
+            set cells [lrange $chain end-$swapped end-1]
+            set kept [lmap cell $cells { $cell getMaster }]
+            foreach cell $cells {
+              $cell swapMaster $master
+            }
+            lassign [measure_tap $pin $registers] trial_slow trial_fast
+            foreach cell $cells master_kept $kept {
+              $cell swapMaster $master_kept
+            }
+            puts [format "SRAM tap %s/%s: slow %.3f ns, fast %.3f ns with %d cells a %s" \
+              $inst_name $pin_name $trial_slow $trial_fast $swapped $master_name]
+            lappend trials [list $master_name $swapped $trial_slow $trial_fast]
+          }
         }
       }
-      $first swapMaster $kept
+
+      # Cells are taken out at the leaf end, so the resized ones stay.
+      foreach trial $trials {
+        lassign $trial master_name swapped trial_slow trial_fast
+        for { set count [expr { 1 + $swapped - [llength $chain] }] } { $count <= 3 } { incr count } {
+          set margin [tap_margin [expr { $trial_slow - $count * $cell_slow }] \
+            [expr { $trial_fast - $count * $cell_fast }]]
+          if { $margin > $best_margin + $gain } {
+            set best [list $count $master_name $swapped]
+            set best_margin $margin
+          }
+        }
+      }
     }
-    if { $apply && $best ne "0" } {
+    set unchanged [expr { $best eq [list 0 "" 0] }]
+    puts [format "SRAM tap %s/%s: slow %.3f ns, fast %.3f ns, slew %.3f ns, %d cells of %.3f / %.3f ns, change %s" \
+      $inst_name $pin_name $slow $fast $slew [llength $chain] $cell_slow $cell_fast [expr { $unchanged ? "none" : $best }]]
+    if { $apply && !$unchanged } {
       lappend moves [list $chain $best]
     }
   }
@@ -562,14 +580,22 @@ proc tune_macro_taps { slew_limit apply } {
   # change the chains
   set strong [[ord::get_db] findMaster $::env(ECO_MACRO_BUFFER)]
   foreach move $moves {
-    lassign $move chain count
-    if { $count eq "strengthen" } {
+    lassign $move chain change
+    if { $change eq "strengthen" } {
       [lindex $chain end] swapMaster $strong
-    } elseif { $count < 0 } {
+      continue
+    }
+    lassign $change count master_name swapped
+    if { $swapped > 0 } {
+      foreach inst [lrange $chain end-$swapped end-1] {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+      }
+    }
+    if { $count < 0 } {
       foreach inst [lrange $chain 0 [expr { -$count - 1 }]] {
         remove_tap_cell $inst
       }
-    } else {
+    } elseif { $count > 0 } {
       set first [lindex $chain 0]
       lassign [clock_tap::center $first] x y
       set input [$first findITerm A]
