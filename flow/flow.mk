@@ -133,7 +133,8 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 # In a trial on release3 the rounds took slow-corner slew misses from 180 pins
 # to 98, 52 and 8: each one's new nets route longer than it estimated. A round
 # follows another until one leaves no miss behind (eco_touchup.status), and
-# release5's third round still left one net over its limits.
+# release5's third round still left one net over its limits. A round that
+# ends as the one before it did has found nothing more to change.
 ECO_TOUCHUP_ROUNDS = 1 2 3 4 5 6
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(ECO_VARIANT)
 
@@ -148,7 +149,7 @@ eco:
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	spef=eco_output.spef; for round in $(ECO_TOUCHUP_ROUNDS); do \
+	spef=eco_output.spef; last=; for round in $(ECO_TOUCHUP_ROUNDS); do \
 	  rm -f $(ECO_RESULTS)/eco_touchup.status; \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_touchup.tcl) \
 	    RUN_LOG_NAME_STEM=6_0_touchup_$$round ECO_TOUCHUP_SPEF=$$spef || exit 1; \
@@ -156,6 +157,8 @@ eco:
 	  test -f $(ECO_RESULTS)/eco_touchup.status || { echo "FAIL: round $$round wrote no status"; exit 1; }; \
 	  echo "ECO touch-up round $$round: $$(cat $(ECO_RESULTS)/eco_touchup.status)"; \
 	  grep -qx clean $(ECO_RESULTS)/eco_touchup.status && break; \
+	  test "$$(cat $(ECO_RESULTS)/eco_touchup.status)" = "$$last" && { echo "ECO touch-up: round $$round left what the round before it left"; break; }; \
+	  last="$$(cat $(ECO_RESULTS)/eco_touchup.status)"; \
 	done; true
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(ECO_VARIANT) seal-fill
