@@ -6,6 +6,7 @@
 # steps and the written SDC see the functional mode only. ::test_hold_modes
 # lists the modes (shift first). With ::shift_hold_estimate set, parasitics are
 # estimated from the placement; otherwise the ones already loaded are kept.
+# With ::test_hold_repair set to 0, hold is only measured, into ::test_hold_slack.
 unset_case_analysis [get_ports test_clk]
 unset_case_analysis [get_ports {scan_in[*]}]
 foreach mode $::test_hold_modes {
@@ -51,7 +52,12 @@ foreach mode $::test_hold_modes {
     }
   }
 
-  puts [format "Hold in %s mode before repair: %.3f ns" $mode [expr { [sta::worst_slack_cmd min] * 1e9 }]]
+  set ::test_hold_slack($mode) [expr { [sta::worst_slack_cmd min] * 1e9 }]
+  if { [info exists ::test_hold_repair] && !$::test_hold_repair } {
+    puts [format "Hold in %s mode: %.3f ns" $mode $::test_hold_slack($mode)]
+    continue
+  }
+  puts [format "Hold in %s mode before repair: %.3f ns" $mode $::test_hold_slack($mode)]
   repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
   if { $::shift_hold_estimate } {
     detailed_placement
