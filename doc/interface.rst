@@ -384,7 +384,7 @@ Scan:
 
 A chain that borrows flops from a lower group ends on one of them, so its tail group can differ from its
 own group and can change when the chains are stitched on a new placement. The stitching report of each
-layout gives the tail groups (``tail_group``). For the release3 and release5 (release 1.0) layouts they are:
+layout gives the tail groups (``tail_group``). For the release3 and release9 (release 1.1) layouts they are:
 
 .. list-table::
    :header-rows: 1

@@ -1,17 +1,20 @@
 Hearthstone-SNE test procedures
 ===============================
 
-Hearthstone-SNE is tested in two ways. Full scan covers the 3,551 flops of the release3 and release5 layouts in eight
-chains, shifted by four staggered clocks that the chip divides from ``test_clk``. Memory BIST covers the ten
-SRAM macros and is started over SPI. The ports, registers and rules that a tester program relies on are
-stated in the interface description (Hearthstone-SNE interface). This note adds what the program needs
-beyond them: the times at the pins, the reset sequence in test mode, the chain order of the layout, the
-BIST wait and the reload that follows BIST.
+Hearthstone-SNE is tested in two ways. Full scan covers the 3,551 flops of the release3 and release9 layouts
+in eight chains, shifted by four staggered clocks that the chip divides from ``test_clk``. Memory BIST covers
+the ten SRAM macros and is started over SPI. The ports, registers and rules that a tester program relies on
+are stated in the interface description (Hearthstone-SNE interface). This note adds what the program needs
+beyond them: the times at the pins, the reset sequence in test mode, the chain order of the layout, the BIST
+wait and the reload that follows BIST.
 
-Figures name their sources. Timing figures at the pins come from an OpenSTA session on release3's final
-database (``6_final.odb`` of the ``base_eco`` variant) with its extracted parasitics, the capacitance
-scaled by 1.12 at the slow corner and 0.88 at the fast corner as sign-off reads them, and
-``constraints/shift.sdc`` or ``constraints/capture.sdc``.
+Figures name their sources. Slacks at the pins come from the sign-off timing reports of the release9 run
+(release 1.1, commit c8f276d) in the shift and capture modes. They read the final database (``6_final.odb``
+of the ``base_eco`` variant) with its extracted parasitics, the capacitance scaled by 1.12 at the slow
+corner and 0.88 at the fast corner, and ``constraints/shift.sdc`` or ``constraints/capture.sdc``. The
+clock delays, the ``scan_in`` window and the ``scan_en`` delay below come from an OpenSTA session with the
+same parasitics and constraints on release3's final database. That session has not been repeated on
+release9, so those figures are release3's.
 
 Scan
 ----
@@ -81,7 +84,8 @@ Finding the cycle
 
 In test mode ``spi_miso`` carries ``shift_clk0`` (the interface, Scan procedure), so each rising edge of
 ``spi_miso`` marks the start of a shift cycle. It passes the divider, a clock mux and the MISO pad with its
-5 pF load, so it lags the ``test_clk`` edge that caused it:
+5 pF load, so it lags the ``test_clk`` edge that caused it. The lags below were measured on release3 and not
+on release9:
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +102,7 @@ In test mode ``spi_miso`` carries ``shift_clk0`` (the interface, Scan procedure)
 
 The constraints time the scan pins against the shift clocks at the divider output, not against
 ``spi_miso``. We therefore use ``spi_miso`` only to find which ``test_clk`` rising edge starts the cycle
-(T0 below) and place every tester time from the ``test_clk`` edges. The MISO lag is almost all of the
+(T0 below) and place every tester time from the ``test_clk`` edges. The MISO lag is about as large as the
 ``scan_out`` hold margin at the fast corner (below), so a strobe taken from the ``spi_miso`` edge has
 none to spare.
 
@@ -140,16 +144,18 @@ of the chain's last flop (its tail clock). At the pins this becomes:
      - falling
      - drive ``scan_in[6]``, ``scan_in[7]``
 
-The chain table below gives each chain's tail clock. Margins on release3 (shift mode, worst chain):
+The chain table below gives each chain's tail clock. Margins in shift mode, worst chain:
 
-- ``scan_in`` may change from 1.5 ns to 10.6 ns after its group's ``test_clk`` edge at both corners, the
-  10 ns window shifted by the divider delay. At the window's edges the hold slack is 0.17 ns (chain 0,
-  fast) and the setup slack 0.29 ns (chain 5, fast). Chain 5 is the tight one because its head is a
-  group 3 flop that clocks 10 ns after its own group's edge. Driving at 5 ns leaves more than 3 ns either
-  way, which is why we do.
-- ``scan_out`` settles at least 29.8 ns before its strobe at the slow corner, and changes no sooner than
-  2.3 ns after the constrained strobe edge at the fast corner. A strobe at the ``test_clk`` edge comes 0.6
-  to 1.7 ns ahead of the constrained one, which only adds hold margin.
+- On release3 ``scan_in`` may change from 1.5 ns to 10.6 ns after its group's ``test_clk`` edge at both
+  corners, the 10 ns window shifted by the divider delay. The window was not measured on release9. At the
+  edges of the constrained window, release9's sign-off gives a hold slack of 0.07 ns (chain 3, fast) and a
+  setup slack of 0.44 ns (chain 5, fast). Chain 5 is the tight one for setup because its head is a group 3
+  flop that clocks 10 ns after its own group's edge. Driving at 5 ns leaves more than 3 ns either way of
+  the release3 window, which is why we do.
+- On release9 ``scan_out`` settles at least 30.3 ns before its strobe at the slow corner, and changes no
+  sooner than 2.5 ns after the constrained strobe edge at the fast corner. A strobe at the ``test_clk``
+  edge comes one divider delay (0.6 to 1.7 ns on release3) ahead of the constrained one, which only adds
+  hold margin.
 
 Capture
 ~~~~~~~
@@ -167,9 +173,10 @@ during the pause. A pattern's capture then runs as follows:
 #. Pause ``test_clk`` again after that group 3 edge, drive ``scan_en`` high, and resume at least 10 ns
    later with the first shift cycle of the unload.
 
-A change of ``scan_en`` at its pin reaches the farthest scan enable 11.8 ns later at the slow corner.
-``constraints/capture.sdc`` launches it at the group 3 edge and gives it until the next group 0 edge, 10 ns
-with ``test_clk`` running, which it meets with 0.36 ns of slack. The pause adds to that margin.
+On release3 a change of ``scan_en`` at its pin reached the farthest scan enable 11.8 ns later at the slow
+corner, and that delay was not measured on release9. ``constraints/capture.sdc`` launches it at the group 3
+edge and gives it until the next group 0 edge, 10 ns with ``test_clk`` running, which release9 meets with
+3.00 ns of slack at the slow corner. The pause adds to that margin.
 
 Chains
 ~~~~~~
@@ -206,9 +213,9 @@ missing or describes other chains. ``make scan-order-bad`` shows three of these 
 of the database (``tests/cases/chain_order_rising_phase.tcl``, ``tests/cases/chain_order_uneven.tcl``)
 and without a report.
 
-The table below was generated by ``scripts/scan_order.tcl`` from the release5 run (a clean checkout of
-commit 5089f95 through ``make signoff``, the release 1.0 layout), with ``make scan-order FLOW_VARIANT=base_eco`` and
-``FLOW_WORK`` set to that run's flow folder. A new layout needs a new table.
+The table below was generated by ``scripts/scan_order.tcl`` from the release9 run (release 1.1, commit
+c8f276d), with ``make scan-order FLOW_VARIANT=base_eco`` and ``FLOW_WORK`` set to that run's flow folder.
+A new layout needs a new table.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +296,8 @@ commit 5089f95 through ``make signoff``, the release 1.0 layout), with ``make sc
 The latency ``L`` is the number of shift cycles from driving a bit on ``scan_in[k]`` to strobing it on
 ``scan_out[k]``. It is the chain length ``n`` plus one, or ``n`` when the head clocks later in the cycle
 than the chain's group edge (the interface, Scan procedure), as for chain 1 (the MISO flop at 20 ns) and
-chain 5 (a group 3 head). The netlist scan simulations of release3 and release5 measured the same latencies on all
-eight chains (959 shift cycles, 512 random bits a chain, no mismatch).
+chain 5 (a group 3 head). The netlist scan simulations of release3 and release9 measured the same
+latencies on all eight chains (959 shift cycles, 512 random bits a chain, no mismatch).
 
 Loading and unloading
 ~~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +310,7 @@ latency ``L``:
 - Load. After cycle ``S - 1``, position ``i`` holds the bit driven in cycle ``S - L + n - 1 - i``. The
   tail's bit is driven in cycle ``S - L``, and the head's in cycle ``S - L + n - 1``.
 
-All chains shift together, so ``S`` is the largest latency, 445 cycles on release3 (17.8 us). A chain
+All chains shift together, so ``S`` is the largest latency, 445 cycles on release9 (17.8 us). A chain
 with a smaller latency takes don't-care bits before its own, and a chain whose latency exceeds its length
 takes one after its head's bit, in cycle ``S - 1``, which no flop keeps.
 
@@ -427,7 +434,7 @@ Seen from the host, the count starts at rising SCLK edge 56 of the start frame, 
      - ``irq`` rises
 
 At 120 MHz that is 170.78 us (one cycle more with the late synchronization). An RTL simulation put
-``irq`` at the 20,494th edge, and release3's netlist BIST simulation measured the interrupt 170.79 us and
+``irq`` at the 20,494th edge, and release9's netlist BIST simulation measured the interrupt 170.79 us and
 170.80 us after the start request. That bench prints 20,496 cycles because it divides by 8.333 ns while its
 clock runs at 8.334 ns (the half period rounds to 1 ps). In its own cycles it is about 20,494. The tester
 waits for ``irq``, polls ``BIST_RESULT.done``, or waits 20,500 ``clk`` cycles (171 us at 120 MHz) after
@@ -443,8 +450,8 @@ To show that every macro's compare and fail flag work, a second run is started w
 0x00000003 (``start`` and ``invert``). Every compare then expects the inverse of the data, so all ten flags
 must be set: ``BIST_RESULT`` reads 0x000103FF and ``STATUS`` 0x0000000A. A clear flag in this run marks a
 macro whose failure would go unseen. ``invert`` stays set and reads back in ``BIST_CONTROL`` until the next
-accepted write, so the next ordinary run writes 0x00000001. The netlist BIST simulation makes both runs on release3
-and checks the flags, ``done`` and ``STATUS`` bits 2 to 4.
+accepted write, so the next ordinary run writes 0x00000001. The netlist BIST simulation makes both runs on
+release9 and checks the flags, ``done`` and ``STATUS`` bits 2 to 4.
 
 Reloading the memories
 ~~~~~~~~~~~~~~~~~~~~~~
