@@ -9,48 +9,47 @@ staggered chains and memory BIST.
 
 ![layout](runs/layout.png)
 
-Release 1.0 is the layout of run `release5`: `make signoff FLOW_CORES=8` on a clean checkout of commit
-5089f95 (1 hour 44 minutes), judged again by `signoff run signoff/hearthstone.toml --release` on the same
-build with the constraints of commit cfc2c7f (the sign-off of record, whose figures are in
-runs/signoff.csv). The design is **not signed off**: the release run gives `SIGNOFF FAIL hearthstone (not
-signed off): 26 passed; failed: slack, electrical, goals`, on capture-mode hold at five scan-enable pins, a
-few slew and capacitance pins and the die-area goal, and the project's checks miss utilization, the die
-aspect and the SRAM clock taps. The release note (doc/release.rst) lists what the release holds and its
-known limits.
+Release 1.1 is the layout of run `release9`: `make signoff FLOW_CORES=8` on a clean checkout of commit
+c8f276d (1 hour 43 minutes), judged again by `signoff run signoff/hearthstone.toml --release` on the same build
+(the sign-off of record, whose figures are in runs/signoff.csv). The design is **not signed off**: the
+release run gives `SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals`. Every timing, electrical, clock, layout and verification check
+passes; what stays open is the die-area goal, and among the project's checks utilization and the die
+aspect, because the compact outlines did not route. The release note (doc/release.rst) lists what the
+release holds and its known limits.
 
-| target | specification | measured (release5) |
+| target | specification | measured (release9) |
 |---|---|---|
-| core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.329 ns, met in func, bist, shift and capture |
-| hold, all modes and corners | WNS >= 0 | met in func, bist and shift; capture -0.23 / -0.31 / -0.39 ns (slow / typical / fast) on 2 to 5 scan-enable pins of bank RAM 2's capture gates |
+| core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.309 ns, met in func, bist, shift and capture |
+| hold, all modes and corners | WNS >= 0 | met, +0.065 ns worst (shift and capture, fast) |
 | throughput | >= 3.8 synapses a cycle | 3.987 (bench `test=workload`) |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 18 of 18 items; 100% lines, 99.4% branches; 26 of 30 and 17 of 20 |
 | gate-level bench | every run on both netlists | 24 of 24 items |
-| size | about 31,000 cells (ceiling 62,000) | 20,266 logic cells in the netlist, 28,786 placed (495,397 um2) |
-| utilization | 52% of the free area | 40.3% (the routable die is wider than the outline goal) |
+| size | about 31,000 cells (ceiling 62,000) | 20,266 logic cells in the netlist, 28,586 placed (493,473 um2) |
+| utilization | 52% of the free area | 40.1% (the routable die is wider than the outline goal) |
 | die | at most 4,650,000 um2, near-square (aspect at most 1.15) | 5,171,933 um2, aspect 1.269 |
 | scan | 8 chains equal within one flop, shift with staggered clocks on the final netlist | 444 x 7 and 443; `SCAN PASS: 8 chains, 959 shift cycles, capture of 1236 flops with 16 clock gates held shut` |
 | BIST | passes on all ten macros on the final netlist | `BIST PASS: all ten fail flags clear, and all ten set with invert` |
 | four-state reset | no control output unknown after reset | `FOUR-STATE PASS: 348 signal checks` |
-| clocks | port skew and clock-pin slew within the specification's limits | met (clock-pin slew 113 ps at typical, port skew 0.89 ns) |
+| clocks | port skew and clock-pin slew within the specification's limits | met (clock-pin slew 133 ps at typical, port skew 0.93 ns) |
 | routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) |
-| slew and capacitance | Liberty and SDC limits | slow 14 slew and 1 capacitance pins over; typical and fast 1 and 1 |
-| hold buffers | under 8% of cell area | 2.51% |
-| static IR drop | 2% per rail at 1.25 x power | see below; 0.26% in sign-off |
-| SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | 3 pins short at slow (0.55 to 0.85 ns), 12 at fast (0.33 to 0.40 ns) |
+| slew and capacitance | Liberty and SDC limits | no pin over at any corner |
+| hold buffers | under 8% of cell area | 2.36% |
+| static IR drop | 2% per rail at 1.25 x power | see below; 0.27% in sign-off |
+| SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | all 30 pins inside: 0.940 to 1.081 ns at slow, 0.417 to 0.497 ns at fast |
 | DRC, LVS | clean | clean (the kit's decks, with Activ and GatPoly fill and density); LVS clean |
-| sign-off | SIGNOFF PASS in four modes, two corners | SIGNOFF FAIL, not signed off (see below) |
+| sign-off | SIGNOFF PASS in four modes, two corners | not signed off: only the die-area goal open (see below) |
 
 Static IR drop, the project's check on the final layout at the slow corner, with the kit's sheet and via
-resistances and six pads a rail (release5):
+resistances and six pads a rail (release9):
 
 | workload | activity | power | rail | drop | drop at 1.25 x power | limit |
 |---|---|---|---|---|---|---|
-| dense recurrent burst (func) | RTL simulation of the dense steps | 66.5 mW | VDD | 4.79 mV | 5.99 mV (0.55%) | 2% |
-| | | | VSS | 4.52 mV | 5.65 mV (0.52%) | 2% |
-| all chains shifting random data (shift) | netlist scan simulation, 512 shift cycles | 23.6 mW | VDD | 1.43 mV | 1.79 mV (0.17%) | 2% |
-| | | | VSS | 1.55 mV | 1.94 mV (0.18%) | 2% |
+| dense recurrent burst (func) | RTL simulation of the dense steps | 66.3 mW | VDD | 4.77 mV | 5.96 mV (0.55%) | 2% |
+| | | | VSS | 4.55 mV | 5.69 mV (0.53%) | 2% |
+| all chains shifting random data (shift) | netlist scan simulation, 512 shift cycles | 23.5 mW | VDD | 1.43 mV | 1.79 mV (0.17%) | 2% |
+| | | | VSS | 1.64 mV | 2.05 mV (0.19%) | 2% |
 
-Sign-off's own IR item reads 3.18 mV (0.26%) at 1.20 V on its whole-bench power of 30.7 mW. The
+Sign-off's own IR item reads 3.21 mV (0.27%) at 1.20 V on its whole-bench power of 30.6 mW. The
 difference from the project's figure is explained in runs/index.rst (Own IR check against sign-off's).
 
 ## Status
@@ -62,13 +61,11 @@ review rows N1 to N6), and check-only copies of the host command registers for t
 their two-cycle paths (bcef782). The die outline stays 2,562.24 x 2,018.52 um with a core of
 1,887.36 x 1,338.12 um; outlines at the die-area goal did not route (run records, Compact outline trials).
 
-Sign-off on release5 with 5089f95's own files: `make signoff` gave SIGNOFF FAIL, 23 checks pass; failed
-slack, clocks, sdc and record; open electrical and the die-area goal, and `--release` on that build failed
-slack, clocks, electrical, sdc, goals and record. slack and clocks failed only on pending rows that nothing
-failed under any more. sdc rejected a 5 ns minimum delay on scan_en and the functional inputs in capture
-mode, which that commit had added; cfc2c7f removes it, and with it capture-mode hold misses by up to
-0.39 ns on the five pins above. The `--release` run with cfc2c7f's constraints on the same build passes 26
-checks, among them sdc, clocks and record.
+`make signoff` on release9 gave `SIGNOFF FAIL hearthstone (not signed off): 27 passed; failed: record;
+open: goals`. record failed only because runs/signoff.csv still held release 1.0's figures. A `--record`
+run on the same build wrote them and gave `SIGNOFF OPEN hearthstone (not signed off): 27 passed; open:
+goals`, and the `--release` run above followed it. The project's checks in the run all passed except
+utilization (40.1% against 50% to 54%, and the die aspect).
 
 Closed:
 - Specification, interface, integration notes, test procedures, protocol models and design review table
@@ -79,29 +76,19 @@ Closed:
   stitching, clock trees with early SRAM taps, routing, an ECO stage with incremental touch-up rounds, GDS
   with seal ring, metal fill and Activ and GatPoly fill; the whole sign-off command in all four modes at
   three corners; the own checks, the netlist simulations and the hand-off views (`make handoff`).
-- Functional setup and hold at every corner; clock-pin slew and port skew.
-
-Open in release 1.0 (the table above): capture-mode hold on a few scan-enable pins of one clock gate
-group; a few slew and capacitance pins at slow and one macro BIST clock pin's slew; SRAM clock taps of
-three pins at slow and twelve at fast. Their pending rows are removed, since the current touch-up rounds
-cleared all three on the trial runs below; the next release run judges them with no row to fall back on.
+- Setup and hold in every mode at every corner, capture-mode hold included; slew, capacitance and fanout
+  at every corner; clock-pin slew and port skew; every SRAM clock tap inside both windows. The touch-up
+  rounds set the taps on the routed extraction, buffer slow nets beside their drivers, repair setup by
+  sizing, repair test-mode hold, and repeat until a round leaves no miss on its own extraction (run
+  records, Seventh to ninth release runs).
 
 Open (in signoff/pending with its figure and cause):
-- The die-area goal, utilization and the die aspect: the compact outlines did not route.
+- The die-area goal, utilization and the die aspect: the compact outlines did not route in six trials,
+  so the towers floorplan stays (run records, Compact outline trials).
 
-Since release 1.0 the ECO touch-up rounds tune every SRAM clock tap on the routed extraction, buffer
-slow nets beside their drivers instead of calling `repair_design`, repair setup by sizing only, and repeat
-until a round leaves no miss. On a copy of release5's ECO result one such round (run t6b) met setup
-(+0.314 ns) and hold (+0.058 ns) in every mode, cleared every slew and capacitance pin, and put all 30
-taps inside both windows, with sign-off's slack, electrical, clocks, routing and antenna items passing
-(run records, SRAM taps and the last misses on the routed extraction). That was not a release: the sixth
-release run, with these scripts from a clean checkout, stopped or stalled four times in its touch-up
-stage on causes that later commits address, and the last of them has run only on a copy of that run's
-ECO stage result (run t7), where three rounds left sign-off's slack, electrical, clocks, routing and
-antenna items passing (setup +0.319 ns, hold +0.066 ns), every tap inside both windows, and DRC and LVS
-clean on its sealed and filled GDS, but not through a whole `make signoff` with the netlist checks and the
-rest of sign-off (run records, Sixth release run). The figures
-above therefore stay release5's.
+The clock nets' wider spacing rules stay off after the tree: with them, global routing dropped them one
+net at a time in the crowded weight channel mouths and took 25 minutes against 4 to 6 (run records,
+Crossbar fence trial and First release run).
 
 Signals on Metal2 to Metal5 are measured by the project's own check, `make check-signal-layers`, which
 runs inside `make signoff`: every routed signal wire and via is on Metal2 to Metal5, and signal shapes
