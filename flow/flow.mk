@@ -155,10 +155,11 @@ eco:
 	    RUN_LOG_NAME_STEM=6_0_touchup_$$round ECO_TOUCHUP_SPEF=$$spef || exit 1; \
 	  spef=eco_touchup.spef; \
 	  test -f $(ECO_RESULTS)/eco_touchup.status || { echo "FAIL: round $$round wrote no status"; exit 1; }; \
-	  echo "ECO touch-up round $$round: $$(cat $(ECO_RESULTS)/eco_touchup.status)"; \
-	  grep -qx clean $(ECO_RESULTS)/eco_touchup.status && break; \
-	  test "$$(cat $(ECO_RESULTS)/eco_touchup.status)" = "$$last" && { echo "ECO touch-up: round $$round left what the round before it left"; break; }; \
-	  last="$$(cat $(ECO_RESULTS)/eco_touchup.status)"; \
+	  status="$$(cat $(ECO_RESULTS)/eco_touchup.status)"; \
+	  echo "ECO touch-up round $$round: $$status"; \
+	  test "$$status" = clean && break; \
+	  test "$$status" = "$$last" && { echo "ECO touch-up: round $$round left what the round before it left"; break; }; \
+	  last="$$status"; \
 	done; true
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(ECO_VARIANT) seal-fill
