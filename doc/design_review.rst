@@ -250,3 +250,57 @@ for every row.
      - The event capture flops stay at their pads on a short ``evt_clk`` tree, and the 9 ns and 2 ns
        event budgets are checked in the new floorplan.
      - port budgets and hold on the event inputs in sign-off
+
+First late change
+-----------------
+
+The plan for the class-change interrupt (release 1.3) was given, with the requirements and the released
+interface, specification, register file, readout and test procedures, to a reviewer who had no part in it.
+The reviewer looked for faults in ordinary operation, at resets and mode changes, and against the scan and
+ECO budgets, read the sign-off command's rules for a frozen layout, and ran nothing. The plan was corrected
+for every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - LC1
+     - high
+     - Release 1.2's chains are 444 x 7 and 443 (3,551 flops). A copy of the previous class in the register
+       file would add four flops, six in all, and even one new flop in the register file's chain gives 445
+       against 443, so the chain-length check fails. A group 0 flop added at the tail of chain 6 or 7,
+       which hold group 3 flops only, would also move that ``scan_out`` from the 30 ns strobe to 0 ns.
+     - Three new flops: a change flag in the readout, where the old and the new class are both present,
+       and the status and enable bits. Each goes into a different chain, chain 7 takes the flag, and no
+       chain's last flop changes group. The ECO writes the new stitching report.
+     - stitching report of the ECO layout (445, 445 and 444 x 6, tail groups as in release 1.2); chain
+       check and scan shift simulation with staggered clocks on the ECO netlist
+   * - LC2
+     - medium
+     - Read-data bit 4 and the ``irq`` level flop get new next-state cones. Copying the synthesized cones
+       in and sweeping the released gates left without load removes released cells, and the frozen
+       placement comparison fails on every one, since only the new flops were exempt.
+     - Gates are added in front of the released D pins of those two flops, so that no released cell is
+       removed. A cell that must go is listed as an exception with its reason.
+     - frozen comparison in the ``hearthstone_eco`` sign-off (cells removed 0, cells moved 0)
+   * - LC3
+     - low
+     - The ECO level has the base level's limits, with the die-area goal at 4,650,000 um2, and its outline
+       is frozen at release 1.2's 5,011,097 um2. The pending row ``hearthstone:goals:die_area_um2`` does
+       not cover the name ``hearthstone_eco``, so the level would end SIGNOFF FAIL instead of OPEN.
+     - The ECO level has its own pending row for the goal, with release 1.2's figure and the frozen
+       outline as the cause.
+     - the ECO level's own pending row; its sign-off verdict, with the goal open
+   * - LC4
+     - low
+     - The plan set the bit in the cycle in which ``CLASS`` updates, one cycle before ``step_done``. A read
+       in that cycle would see ``IRQ_STATUS`` = 0x10 with ``step_done`` still 0, ``hs_regs`` cannot see
+       that edge without new ports, and the RTL and the patched reference model would disagree by a cycle.
+     - The bit is set at the same edge as ``step_done``'s bit, from the change flag or ``CLASS.valid``
+       low.
+     - patched bench run ``test=irq``: bits 0 and 4 rise in the same cycle, on RTL and on the ECO netlist

@@ -187,7 +187,8 @@ Registers are 32 bits wide. Unlisted bits read 0 and ignore writes. Every regist
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] ``step_done``, [1] ``event_loss``, [2] ``bist_done``, [3] ``spi_error``
+     - [0] ``step_done``, [1] ``event_loss``, [2] ``bist_done``, [3] ``spi_error``, [4] ``class_change``
+       (release 1.3)
    * - 0x0004
      - ``IRQ_ENABLE``
      - RW
@@ -312,6 +313,12 @@ Outcomes when requests meet
      - ignored (``stopped`` is 0), ``spi_error`` with cause 2
    * - an ``IRQ_STATUS`` event in the same cycle as a write of 1 to its bit
      - the event wins and the bit stays set
+   * - ``class_change`` set in the same cycle as a write of 1 to bit 4
+     - the set wins and the bit stays set
+   * - first step after an engine reset (or after ``rst_n``)
+     - ``step_done`` and ``class_change`` are both set, whatever the class
+   * - a step whose class equals the class reported at the previous ``step_done``, with ``CLASS.valid`` 1
+     - ``step_done`` is set and ``class_change`` is not
    * - ``run`` cleared during a step
      - the step completes, including its sweep and interrupt
    * - ``engine_reset`` and ``run`` set in the same write
@@ -351,6 +358,16 @@ level of at least 1 us. It comes straight from a flop.
      - BIST finishes
    * - ``spi_error``
      - a frame is ignored, or an access is refused or unmapped
+   * - ``class_change``
+     - at the same edge as ``step_done``, when the step's class differs from the class reported at the
+       previous ``step_done``, or ``CLASS.valid`` was 0 before the step (the first step after ``rst_n`` or
+       an engine reset)
+
+``class_change`` is new in release 1.3. A host that needs only gesture changes can leave ``step_done``
+disabled and enable ``class_change``, so that it wakes once per change of class rather than once per step.
+When the bit is set, ``CLASS`` already holds the new class. The comparison runs across engine stops and
+BIST, and only ``rst_n`` and the engine reset start it afresh. On release 1.2 and release 1.1, bit 4 of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes, as any unlisted bit does.
 
 Procedures
 ----------
@@ -384,35 +401,36 @@ Scan:
 
 A chain that borrows flops from a lower group ends on one of them, so its tail group can differ from its
 own group and can change when the chains are stitched on a new placement. The stitching report of each
-layout gives the tail groups (``tail_group``). For the release3 and release9 (release 1.1) layouts they are:
+layout gives the tail groups (``tail_group``). Each entry below is the tail group, with the time at which
+``scan_out`` is sampled:
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - group
-     - tail group
-     - ``scan_out`` sampled at
+     - release3 and release9 (release 1.1)
+     - release13 (release 1.2)
    * - 0, 1
      - 0
-     - 0
-     - 0 ns
+     - 0 (0 ns)
+     - 0 (0 ns)
    * - 2, 3
      - 1
-     - 1
-     - 10 ns
+     - 1 (10 ns)
+     - 1 (10 ns)
    * - 4
      - 2
-     - 1
-     - 10 ns
+     - 1 (10 ns)
+     - 2 (20 ns)
    * - 5
      - 2
-     - 0
-     - 0 ns
+     - 0 (0 ns)
+     - 0 (0 ns)
    * - 6, 7
      - 3
-     - 3
-     - 30 ns
+     - 3 (30 ns)
+     - 3 (30 ns)
 
 Times are within the 40 ns shift cycle, counted from the rising ``test_clk`` edge that raises ``shift_clk0``.
 ``spi_miso`` shows which edge that is, but it lags the divider output by 2 to 7 ns, so the tester times the

@@ -1,30 +1,50 @@
-Hearthstone-SNE release 1.1
+Hearthstone-SNE release 1.2
 ===========================
 
-Release 1.1 is the layout of run release9 in the run records: ``make signoff FLOW_CORES=8`` on a clean
-checkout of commit c8f276d. The sign-off of record is ``signoff run signoff/hearthstone.toml --release``
-on the same build:
+Release 1.2 is the layout of run release13 in the run records: ``make signoff FLOW_CORES=8`` on a clean
+checkout of commit 3e098ba, the compact plan. The sign-off of record is
+``signoff run signoff/hearthstone.toml --record`` on the same build, which wrote runs/signoff.csv:
 
 .. code-block:: text
 
-   SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals
+   SIGNOFF OPEN hearthstone (not signed off): 27 passed; open: goals
 
-It is **not signed off**: the release bars allow nothing open, and the die-area goal is open. Every other
+``--release`` on the same build, run before ``--record``, gave ``SIGNOFF FAIL hearthstone (not signed off):
+27 passed; failed: goals, record``, its record item on release 1.1's figures. It is **not signed off**: the
+release bars allow nothing open, and the die-area goal is open. Every other
 check of the sign-off command passes, in all four modes at the slow, typical and fast corners. Among the
-project's own checks only utilization (and with it the die aspect) fails, for the same reason as the die
-area. The hand-off views (``make handoff``) come from the same final database, and ``MANIFEST.txt``
-lists each file with its size, checksum, commit and run.
+project's own checks only utilization and the die aspect fail, for the same reason as the die area. The
+hand-off views (``make handoff``) come from the same final database, and ``MANIFEST.txt`` lists each file
+with its size, checksum, commit and run.
 
-Release 1.1 replaces release 1.0 (run release5). The RTL, the floorplan and the constraints (as of
-cfc2c7f) are those of release 1.0. The SRAM tap setting after the clock tree counts only the launching
-registers on each macro's own clock, and the ECO stage's touch-up rounds changed, so the layout differs
-from the clock tree on.
+The die-area goal, the 52% utilization and the aspect are a target missed by three different attempts:
+the towers at the goal's outline (22 route trials, in which every spacing overflowed the cut through the
+macro rows), the compact plan (this release, the best routed figure), and a count of five other
+arrangements at the goal, none of which passes. No further outline work is planned for this macro set and
+metal stack (run records, Routing budget, Compact outline trials and Arrangement count at the goal).
+
+Release 1.2 replaces release 1.1 (run release9). Function, interface, constraints and test procedures are
+unchanged. What changed is the floorplan and the clocking of the macros:
+
+- The compact plan: 60 um side margins, a 200 um strip between the towers with rows to 4 um of the
+  macros' sides, 40 um under the keep-out and a pad ring closed to signal wires, for a die of
+  5,011,097 um2 (3.1% under release 1.1).
+- Each macro clock branch follows a planned path through the open core with a repeater every 250 um at
+  most, and global routing and the ECO stage report and re-drive any macro clock net routed over 1.5
+  times its Manhattan length.
+- The 32 host staging registers and their clock gate stand together on the row nearest their loads in
+  weight channel C1, on a clock branch of their own.
+- The ECO stage's touch-up status judges slew, capacitance and fanout with the test controls freed.
+
+The chains were stitched again on the new placement, with the same lengths (444 x 7 and 443). Chain 4 now
+ends on a group 2 flop, so the tester samples ``scan_out[4]`` at 20 ns into the shift cycle, where it
+sampled at 10 ns on release 1.1 (Hearthstone-SNE interface, Scan). Every other tail group is unchanged.
 
 What the release holds
 ----------------------
 
-- The full design: 56 pads, ten SRAM macros and 28,586 placed standard cells (493,473 um2) on a
-  2,562.24 x 2,018.52 um die with seal ring and fill.
+- The full design: 56 pads, ten SRAM macros and 28,747 placed standard cells (492,840 um2) on a
+  2,482.56 x 2,018.52 um die with seal ring and fill.
 - Sign-off in all four modes at the slow, typical and fast corners, with its own extraction.
 - Simulations of the final netlist: scan shift through all eight chains with the staggered clocks and one
   capture, BIST on all ten macros with the inverted check, and the four-state reset.
@@ -40,23 +60,23 @@ Figures
    :header-rows: 1
 
    * - item
+     - release 1.2
      - release 1.1
-     - release 1.0
    * - setup, slow corner with OCV, all four modes
+     - +0.350 ns
      - +0.309 ns
-     - +0.329 ns
    * - hold, all modes and corners
+     - met, +0.052 ns worst (capture and shift, fast)
      - met, +0.065 ns worst
-     - capture -0.23 / -0.31 / -0.39 ns (slow / typical / fast) on 2 to 5 scan-enable pins
    * - clock-pin slew, port skew
+     - met (132 ps, 0.82 ns against 1.2 ns)
      - met (133 ps at typical, 0.93 ns)
-     - met (113 ps at typical, 0.89 ns)
    * - slew / capacitance pins over
      - none at any corner
-     - slow 14 / 1, typical 1 / 1, fast 1 / 1
+     - none at any corner
    * - SRAM clock taps outside the window
+     - none (0.956 to 1.081 ns at slow, 0.426 to 0.492 ns at fast)
      - none (0.940 to 1.081 ns at slow, 0.417 to 0.497 ns at fast)
-     - 3 pins at slow, 12 at fast
    * - DRC, LVS, antennas, routing
      - clean
      - clean
@@ -70,22 +90,26 @@ Figures
      - scan shift and capture, BIST and inverted BIST, four-state reset: pass
      - pass
    * - static IR drop at 1.25 x power (VDD / VSS)
+     - dense burst 0.64% / 0.58% (66.6 mW), shift 0.20% / 0.19% (23.3 mW); sign-off 0.26%
      - dense burst 0.55% / 0.53% (66.3 mW), shift 0.17% / 0.19% (23.5 mW); sign-off 0.27%
-     - dense burst 0.55% / 0.52%, shift 0.17% / 0.18%; sign-off 0.26%
    * - hold buffers
-     - 2.36% of the cell area
-     - 2.51%
+     - 2.18% of the cell area
+     - 2.36%
    * - utilization, die, aspect
+     - 43.4%, 5,011,097 um2, 1.230
      - 40.1%, 5,171,933 um2, 1.269
-     - 40.3%, 5,171,933 um2, 1.269
 
 Known limits
 ------------
 
-- The die is 11% over the area goal, with 40.1% utilization and an aspect of 1.269, because the compact
-  outlines did not route (run records, Compact outline trials).
+- The die is 7.8% over the area goal, with 43.4% utilization and an aspect of 1.230. The cut through the
+  macro rows limits the core width: at the goal's width 141 um are open there, 520 Metal2 and Metal4
+  tracks (364 at 70% use), against 501 nets with every cell at its unit's home, and at the released cell
+  area the goal's rows would be 0.67 to 0.80 full after halos in any arrangement counted.
 - The weight RAMs' clock taps have a slow window of about 0.05 to 0.1 ns, less than one delay cell. The
-  touch-up rounds reach it by resizing chain cells, and the tightest pin of this release is 0.017 ns above
-  the fast limit (weight RAM 3's A_BIST_CLK at 0.417 ns).
+  touch-up rounds reach it by resizing chain cells.
+- The router can still take a planned macro clock hop round a congested corridor (706 um for 446 um at
+  global routing in this run). The ECO stage re-drives such a net along its own global route, which adds
+  latency that the tap chains must give back.
 - Figures on SRAM timing use the kit's Liberty views at each corner; none rests on an abstract or a
   typical-only model.

@@ -575,7 +575,7 @@ follows from these limits:
 - Core 1,807.7 x 1,338.1 um, ``c`` = 163.7 um, keep-out 362.9 um, die 2,482.6 x 2,018.5 um (5.01 mm2,
   aspect 1.23).
 - Free area 1.134 mm2, so 52% would need 0.59 mm2 of cells. The design places 0.41 mm2 (35.8%) and
-  0.49 mm2 (43.4%) after routing (run release12).
+  0.49 mm2 (43.4%) after routing (run release13, release 1.2).
 
 Its first run through sign-off (release10) routed clean but failed port skew in capture mode, and four
 SRAM clock taps stayed outside their windows (run records, Tenth release run). Both came from placement
@@ -583,8 +583,8 @@ across the weight channels: the clock branch from channel C1 to C2 routed 3 mm r
 and the host staging registers spread over both channels. Both are designed out (Floorplan, and SRAM
 clock tap), and the compact plan is the one built. Its second run (release12) passed every clock item and
 failed one electrical pin that the ECO stage's round status did not judge (run records, Eleventh release
-run), so release 1.1 is still the release of record. Release 1.1's floorplan stays buildable with
-``FLOORPLAN_PLAN=release11``:
+run). With that status fixed, its third run (release13) is release 1.2 (run records, Twelfth release run).
+Release 1.1's floorplan stays buildable with ``FLOORPLAN_PLAN=release11``:
 
 .. math::
 
@@ -602,6 +602,10 @@ through each weight channel. The gates are conservative: they also fail release 
 which routed, because a unit's home is a point and the placer spreads it over the next region.
 
 The die-area goal, the utilization target and the aspect stay open in both, limited by the cut above.
+Three different attempts have now missed them: the towers at the goal's outline, the compact plan (the
+best routed figure) and the count of five other arrangements. At the released cell area the goal's rows
+would be 0.67 to 0.80 full after halos in any of them, so no further outline work is planned for this
+macro set and metal stack.
 
 Floorplan
 ~~~~~~~~~
@@ -750,3 +754,114 @@ From that pass's measured cell area (463,305 um2 after routing), the 52% rule gi
 0.891 mm2, so with the routable core width of 1,887.36 um the core would be 1,887.36 x 1,159 um and the
 die 2,561.4 x 1,833 um. That core is lower than the pad ring allows, so the die outline stays
 2,562.24 x 2,018.52 um with a core of 1,887.36 x 1,338.12 um, and utilization is the listed miss.
+
+Late change: class-change interrupt
+-----------------------------------
+
+Release 1.3 adds one interrupt source, ``class_change``, to release 1.2 (the compact plan's layout) and
+changes nothing else. In always-on use the host should wake only when the gesture changes, and
+``step_done`` wakes it at every step.
+The new bit is set at the same edge as ``step_done`` when the step's class differs from the class reported
+at the previous ``step_done``, or when ``CLASS.valid`` was 0 before the step. It has a status bit, an enable
+bit and the same 128-cycle minimum level on ``irq`` as the other sources (Hearthstone-SNE interface,
+Registers and Interrupt). Every other register, bit and timing is as released.
+
+Change flag
+~~~~~~~~~~~
+
+``CLASS`` is held in the sequencer and is already new when ``step_done`` reaches ``hs_regs``, so the
+register file could only compare classes with a copy of its own (four more flops). We make the comparison
+in ``hs_readout`` instead, where the old and the new class are both present at the sweep's end: the finished
+sweep's best index (``best_index_q``) and the class that the readout loaded at the previous sweep's end
+(``class_id``). At the edge that loads the class, outside an engine reset, the flag flop ``class_change``
+takes their inequality and holds it until the next sweep's end. ``hs_regs`` sets ``IRQ_STATUS[4]`` with
+``step_done`` when the flag is 1 or ``CLASS.valid`` is 0.
+
+The flag is reset by ``rst_n`` only. It is loaded again at every sweep's end before ``step_done`` reads it,
+so an engine-reset clear would change nothing. After an engine reset the readout's class is 0, and the flag
+alone would miss a first class of 0. ``CLASS.valid``, which the engine reset clears, covers that step.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Release 1.2 carries no spare cells, so the change is an all-layer ECO on its final database with the
+placement frozen.
+
+- ``rtl/`` and ``tb/`` stay as released, so that make rebuilds release 1.2's database from them. The RTL,
+  reference model and testbench changes are patches in ``eco/``, which make applies to a copy under
+  ``build/``.
+- The patched RTL is synthesized. The ECO level's equivalence check compares the final netlist with that
+  synthesis, and the new flops take the names that synthesis gives them so that the check pairs them.
+- ``flow/class_change.tcl`` adds the three flops and their gates to release 1.2's final database. The two
+  released registers whose next state changes (read-data bit 4 and the ``irq`` level flop) get gates in
+  front of their released D pins, so that no released cell is removed.
+- A released net with under 1 ns of setup slack that a new gate loads more than 40 um from its driver goes
+  through a buffer beside the driver, so that the released paths see one small pin and no new wire.
+- Each new cell starts at the centre of the released cells that it connects to and is legalized into the
+  nearest gap, with every released cell locked.
+- Each new flop joins a clock leaf of its scan group, the reset branch of its unit and a scan-enable branch,
+  each with room under the fanout limit of 8.
+- Only the nets whose pins changed lose their wires and are routed again. Antenna repair, fill and the
+  supply connections follow.
+- The touch-up rounds of the release's ECO stage run only when the change leaves its own timing or
+  electrical status not clean.
+
+Scan
+~~~~
+
+Release 1.2's 3,551 scan flops form chains of 444 flops, except chain 7 with 443. The three new flops go
+into three different chains, so that the chains stay within one flop of each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - unit
+     - group
+     - chain
+   * - ``class_change``
+     - readout
+     - 3
+     - 7
+   * - ``irq_status_q[4]``
+     - registers
+     - 0
+     - one of the chains with a group 0 stretch (0, 1 or 5), the pair that adds the least wire
+   * - ``irq_enable_q[4]``
+     - registers
+     - 0
+     - the other chain of that pair
+
+The chains are then 445, 445 and 444 x 6 (3,554 flops). A new flop goes between two neighbours whose
+phases enclose its own, never at a chain's head or tail. No chain's last flop changes group, so every
+``scan_out`` keeps its strobe (Hearthstone-SNE interface, Scan). The ECO writes a new stitching report,
+which the chain check and the scan shift simulation read.
+
+Targets
+~~~~~~~
+
+The change has its own sign-off level, ``hearthstone_eco``, with the limits of ``hearthstone``, a frozen
+comparison against release 1.2's final database and equivalence against the patched RTL's synthesis. Its
+outline is release 1.2's, so the die-area goal stays open at this level too, with a pending row of its
+own. The frozen comparison gives the figures below, and ``class_change.rpt`` holds the flow's own count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - cells added
+     - at most 60: the three flops, at most 40 gates and buffers, and the antenna repair's diodes
+   * - released cells removed
+     - 0
+   * - released cells moved
+     - 0
+   * - nets rerouted
+     - the flow takes the wires off only the nets whose pins changed; with the neighbours that the detailed
+       router reroutes to clear spacing, at most 200 in sign-off's count
+   * - outline, ports, pins and pin order
+     - as release 1.2
+   * - clock tree
+     - as release 1.2, except the three new flops as added sinks
+
+The ECO run's figures go here once it has run (figures: run record, Late change).

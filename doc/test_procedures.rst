@@ -1,21 +1,21 @@
 Hearthstone-SNE test procedures
 ===============================
 
-Hearthstone-SNE is tested in two ways. Full scan covers the 3,551 flops of the release3 and release9 layouts
-in eight chains, shifted by four staggered clocks that the chip divides from ``test_clk``. Memory BIST covers
-the ten SRAM macros and is started over SPI. The ports, registers and rules that a tester program relies on
-are stated in the interface description (Hearthstone-SNE interface). This note adds what the program needs
-beyond them: the times at the pins, the reset sequence in test mode, the chain order of the layout, the BIST
-wait and the reload that follows BIST.
+Hearthstone-SNE is tested in two ways. Full scan covers the 3,551 flops of the release3, release9 and
+release13 layouts in eight chains, shifted by four staggered clocks that the chip divides from
+``test_clk``. Memory BIST covers the ten SRAM macros and is started over SPI. The ports, registers and
+rules that a tester program relies on are stated in the interface description (Hearthstone-SNE
+interface). This note adds what the program needs beyond them: the times at the pins, the reset sequence
+in test mode, the chain order of the layout, the BIST wait and the reload that follows BIST.
 
-Figures name their sources. Slacks at the pins come from the sign-off timing reports of the release9 run
-(release 1.1, commit c8f276d) in the shift and capture modes. They read the final database (``6_final.odb``
+Figures name their sources. Slacks at the pins come from the sign-off timing reports of the release13 run
+(release 1.2, commit 3e098ba) in the shift and capture modes. They read the final database (``6_final.odb``
 of the ``base_eco`` variant) with its extracted parasitics, the capacitance scaled by 1.12 at the slow
 corner and 0.88 at the fast corner, and ``constraints/shift.sdc`` or ``constraints/capture.sdc``. The
-clock lags, the ``scan_in`` window and the ``scan_en`` delay below come from ``make test-figures`` on the
-same database with sign-off's extraction of release9 (``scripts/test_figures.tcl``, one corner in each
-session), run after the release with the script of commit 598dc79. On release3's database the same script
-gives the lags that release3's own session gave, to the 0.01 ns quoted.
+clock lags, the ``scan_in`` window and the ``scan_en`` delay below come from ``make test-figures`` in the
+same run, on the same database with sign-off's extraction (``scripts/test_figures.tcl``, one corner in
+each session). On release3's database the same script gives the lags that release3's own session gave, to
+the 0.01 ns quoted.
 
 Scan
 ----
@@ -85,7 +85,7 @@ Finding the cycle
 
 In test mode ``spi_miso`` carries ``shift_clk0`` (the interface, Scan procedure), so each rising edge of
 ``spi_miso`` marks the start of a shift cycle. It passes the divider, a clock mux and the MISO pad with its
-5 pF load, so it lags the ``test_clk`` edge that caused it. On release9:
+5 pF load, so it lags the ``test_clk`` edge that caused it. On release13:
 
 .. list-table::
    :header-rows: 1
@@ -94,11 +94,11 @@ In test mode ``spi_miso`` carries ``shift_clk0`` (the interface, Scan procedure)
      - slow corner
      - fast corner
    * - shift clocks at the divider output
-     - 1.21 to 1.49 ns
-     - 0.50 to 0.62 ns
+     - 0.94 to 1.23 ns
+     - 0.38 to 0.49 ns
    * - ``shift_clk0`` at the ``spi_miso`` pin
-     - 6.11 to 6.84 ns
-     - 2.57 to 2.87 ns
+     - 5.95 to 6.65 ns
+     - 2.56 to 2.85 ns
 
 The constraints time the scan pins against the shift clocks at the divider output, not against
 ``spi_miso``. We therefore use ``spi_miso`` only to find which ``test_clk`` rising edge starts the cycle
@@ -146,17 +146,17 @@ of the chain's last flop (its tail clock). At the pins this becomes:
 
 The chain table below gives each chain's tail clock. Margins in shift mode, worst chain:
 
-- On release9 ``scan_in`` may change at its pad from 1.13 ns to 11.12 ns after its group's ``test_clk``
-  edge at both corners (1.13 to 12.91 ns at slow, 0.55 to 11.12 ns at fast). These are the times at
+- On release13 ``scan_in`` may change at its pad from 0.80 ns to 11.04 ns after its group's ``test_clk``
+  edge at both corners (0.80 to 12.61 ns at slow, 0.43 to 11.04 ns at fast). These are the times at
   which the chain heads' hold or setup slack reaches zero, with the constraints' uncertainty and 5% OCV,
   so they are a little narrower at the early end than the 10 ns window shifted by the divider lag. At
-  the edges of the constrained window, release9's sign-off gives a hold slack of 0.07 ns (chain 3, fast)
-  and a setup slack of 0.44 ns (chain 5, fast). Chain 5 is the tight one for setup because its head is a
-  group 3 flop that clocks 10 ns after its own group's edge. Driving at 5 ns leaves more than 3.8 ns
+  the edges of the constrained window, release13's sign-off gives a hold slack of 0.05 ns (chain 4, fast)
+  and a setup slack of 0.49 ns (chain 5, fast). Chain 5 is the tight one for setup because its head is a
+  group 3 flop that clocks 10 ns after its own group's edge. Driving at 5 ns leaves more than 4.1 ns
   either way, which is why we do.
-- On release9 ``scan_out`` settles at least 30.3 ns before its strobe at the slow corner, and changes no
-  sooner than 2.5 ns after the constrained strobe edge at the fast corner. A strobe at the ``test_clk``
-  edge comes one divider lag (0.50 to 1.49 ns) ahead of the constrained one, which only adds hold margin.
+- On release13 ``scan_out`` settles at least 29.1 ns before its strobe at the slow corner, and changes no
+  sooner than 2.8 ns after the constrained strobe edge at the fast corner. A strobe at the ``test_clk``
+  edge comes one divider lag (0.38 to 1.23 ns) ahead of the constrained one, which only adds hold margin.
 
 Capture
 ~~~~~~~
@@ -174,10 +174,12 @@ during the pause. A pattern's capture then runs as follows:
 #. Pause ``test_clk`` again after that group 3 edge, drive ``scan_en`` high, and resume at least 10 ns
    later with the first shift cycle of the unload.
 
-On release9 a change of ``scan_en`` at its pad reaches the farthest scan enable 9.93 ns later at the slow
-corner (10.22 ns from the port, with the board driver's model). ``constraints/capture.sdc`` launches it at the group 3
-edge and gives it until the next group 0 edge, 10 ns with ``test_clk`` running, which release9 meets with
-3.00 ns of slack at the slow corner. The pause adds to that margin.
+On release13 a change of ``scan_en`` at its pad reaches the farthest scan enable 11.48 ns later at the slow
+corner (11.77 ns from the port, with the board driver's model), on a group 3 flop that next clocks 40 ns
+after the launch. ``constraints/capture.sdc`` launches it at the group 3 edge and gives it until the next
+group 0 edge, 10 ns with ``test_clk`` running. The group 0 flops clock about 4 ns after their
+``test_clk`` edge at the slow corner, so release13 meets this with 1.79 ns of slack
+(``u_core/u_queue/event_head_code[5]``). The pause adds to that margin.
 
 Chains
 ~~~~~~
@@ -214,8 +216,8 @@ missing or describes other chains. ``make scan-order-bad`` shows three of these 
 of the database (``tests/cases/chain_order_rising_phase.tcl``, ``tests/cases/chain_order_uneven.tcl``)
 and without a report.
 
-The table below was generated by ``scripts/scan_order.tcl`` from the release9 run (release 1.1, commit
-c8f276d), with ``make scan-order FLOW_VARIANT=base_eco`` and ``FLOW_WORK`` set to that run's flow folder.
+The table below is ``build/handoff/scan_chains_table.rst`` of the release13 run (release 1.2, commit
+3e098ba), which ``make scan-order FLOW_VARIANT=base_eco`` wrote in that run from its final database.
 A new layout needs a new table.
 
 .. list-table::
@@ -232,9 +234,9 @@ A new layout needs a new table.
    * - 0
      - 0
      - 444
-     - ``u_core/u_regs/staging_q\[4\]$_DFF_PN0_``
+     - ``u_core/u_regs/staging_q\[9\]$_DFF_PN0_``
      - 0 ns
-     - ``u_core/u_queue/spike_unread\[5\]$_DFF_PN0_``
+     - ``u_core/u_queue/spike_count\[4\]$_DFF_PN0_``
      - ``shift_clk0`` (0 ns)
      - 445
    * - 1
@@ -242,63 +244,64 @@ A new layout needs a new table.
      - 444
      - ``u_core/u_spi/spi_miso$_DFF_NN0_``
      - 20 ns
-     - ``u_core/u_spi/transmit_q\[22\]$_DFF_PN0_``
+     - ``u_core/u_spi/spi_wdata\[23\]$_DFFE_PN0P_``
      - ``shift_clk0`` (0 ns)
      - 444
    * - 2
      - 1
      - 444
-     - ``u_core/u_weight_ram_0/a_rdata\[0\]$_DFF_P_``
+     - ``u_core/u_xbar/g_bank\[1\].head_entry_q\[4\]$_DFF_PN0_``
      - 10 ns
-     - ``u_core/u_weight_ram_3/a_rdata\[0\]$_DFF_P_``
+     - ``u_core/u_xbar/g_skid\[0\].slot_q\[45\]$_DFF_PN0_``
      - ``shift_clk1`` (10 ns)
      - 445
    * - 3
      - 1
      - 444
-     - ``u_core/u_xbar/g_bank\[0\].head_entry_q\[5\]$_DFF_PN0_``
+     - ``u_core/u_xbar/g_bank\[0\].head_entry_q\[1\]$_DFF_PN0_``
      - 10 ns
-     - ``u_core/u_weight_ram_3/u_bist_adapter_a/fail$_DFFE_PN0P_``
+     - ``u_core/u_xbar/word_load$_DFF_PN0_``
      - ``shift_clk1`` (10 ns)
      - 445
    * - 4
      - 2
      - 444
-     - ``u_core/u_bank_0/read_weight_q\[5\]$_DFF_PN0_``
+     - ``u_core/u_bank_0/newer_data_q\[10\]$_DFF_PN0_``
      - 20 ns
-     - ``u_core/u_xbar/g_bank\[1\].head_entry_q\[12\]$_DFF_PN0_``
-     - ``shift_clk1`` (10 ns)
+     - ``u_core/u_lane_1/leaked_membrane_q\[0\]$_DFF_PN0_``
+     - ``shift_clk2`` (20 ns)
      - 445
    * - 5
      - 2
      - 444
-     - ``u_core/u_bank_ram_2/a_rdata\[10\]$_DFF_P_``
+     - ``u_core/u_bank_ram_2/a_rdata\[12\]$_DFF_P_``
      - 30 ns
-     - ``u_core/u_regs/host_bank_cs\[1\]$_DFF_PN0_``
+     - ``u_core/u_regs/host_bank_wdata\[23\]$_DFF_PN0_``
      - ``shift_clk0`` (0 ns)
      - 444
    * - 6
      - 3
      - 444
-     - ``u_core/u_bank_2/read_weight_q\[4\]$_DFF_PN0_``
+     - ``u_core/u_bank_2/read_weight_q\[3\]$_DFF_PN0_``
      - 30 ns
-     - ``u_core/u_fetch/expand_group\[0\]$_DFFE_PN0P_``
+     - ``u_core/u_fetch/expand_group\[2\]$_DFFE_PN0P_``
      - ``shift_clk3`` (30 ns)
      - 445
    * - 7
      - 3
      - 443
-     - ``u_core/g_lanes_2_3.u_lane_2/lane_wdata\[26\]$_DFF_PN0_``
+     - ``u_core/g_lanes_2_3.u_lane_2/base_threshold_q\[3\]$_DFF_PN0_``
      - 30 ns
-     - ``u_core/g_lanes_2_3.u_lane_3/base_threshold_q\[15\]$_DFF_PN0_``
+     - ``u_core/g_lanes_2_3.u_lane_3/threshold_readout_q$_DFF_PN0_``
      - ``shift_clk3`` (30 ns)
      - 444
 
 The latency ``L`` is the number of shift cycles from driving a bit on ``scan_in[k]`` to strobing it on
 ``scan_out[k]``. It is the chain length ``n`` plus one, or ``n`` when the head clocks later in the cycle
 than the chain's group edge (the interface, Scan procedure), as for chain 1 (the MISO flop at 20 ns) and
-chain 5 (a group 3 head). The netlist scan simulations of release3 and release9 measured the same
-latencies on all eight chains (959 shift cycles, 512 random bits a chain, no mismatch).
+chain 5 (a group 3 head). The netlist scan simulation of release13 measured these latencies on all eight
+chains (959 shift cycles, 512 random bits a chain, no mismatch), as those of release3 and release9 did for
+their own tables.
 
 Loading and unloading
 ~~~~~~~~~~~~~~~~~~~~~
@@ -311,7 +314,7 @@ latency ``L``:
 - Load. After cycle ``S - 1``, position ``i`` holds the bit driven in cycle ``S - L + n - 1 - i``. The
   tail's bit is driven in cycle ``S - L``, and the head's in cycle ``S - L + n - 1``.
 
-All chains shift together, so ``S`` is the largest latency, 445 cycles on release9 (17.8 us). A chain
+All chains shift together, so ``S`` is the largest latency, 445 cycles on release13 (17.8 us). A chain
 with a smaller latency takes don't-care bits before its own, and a chain whose latency exceeds its length
 takes one after its head's bit, in cycle ``S - 1``, which no flop keeps.
 
@@ -435,7 +438,7 @@ Seen from the host, the count starts at rising SCLK edge 56 of the start frame, 
      - ``irq`` rises
 
 At 120 MHz that is 170.78 us (one cycle more with the late synchronization). An RTL simulation put
-``irq`` at the 20,494th edge, and release9's netlist BIST simulation measured the interrupt 170.79 us and
+``irq`` at the 20,494th edge, and release13's netlist BIST simulation measured the interrupt 170.79 us and
 170.80 us after the start request. That bench prints 20,496 cycles because it divides by 8.333 ns while its
 clock runs at 8.334 ns (the half period rounds to 1 ps). In its own cycles it is about 20,494. The tester
 waits for ``irq``, polls ``BIST_RESULT.done``, or waits 20,500 ``clk`` cycles (171 us at 120 MHz) after
@@ -452,7 +455,7 @@ To show that every macro's compare and fail flag work, a second run is started w
 must be set: ``BIST_RESULT`` reads 0x000103FF and ``STATUS`` 0x0000000A. A clear flag in this run marks a
 macro whose failure would go unseen. ``invert`` stays set and reads back in ``BIST_CONTROL`` until the next
 accepted write, so the next ordinary run writes 0x00000001. The netlist BIST simulation makes both runs on
-release9 and checks the flags, ``done`` and ``STATUS`` bits 2 to 4.
+release13 and checks the flags, ``done`` and ``STATUS`` bits 2 to 4.
 
 Reloading the memories
 ~~~~~~~~~~~~~~~~~~~~~~

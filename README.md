@@ -9,47 +9,47 @@ staggered chains and memory BIST.
 
 ![layout](runs/layout.png)
 
-Release 1.1 is the layout of run `release9`: `make signoff FLOW_CORES=8` on a clean checkout of commit
-c8f276d (1 hour 43 minutes), judged again by `signoff run signoff/hearthstone.toml --release` on the same build
-(the sign-off of record, whose figures are in runs/signoff.csv). The design is **not signed off**: the
-release run gives `SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals`. Every timing, electrical, clock, layout and verification check
-passes; what stays open is the die-area goal, and among the project's checks utilization and the die
-aspect, because the compact outlines did not route. The release note (doc/release.rst) lists what the
-release holds and its known limits.
+Release 1.2 is the layout of run `release13`: `make signoff FLOW_CORES=8` on a clean checkout of commit
+3e098ba (2 hours 35 minutes), judged again on the same build by `signoff run signoff/hearthstone.toml
+--record`, the sign-off of record, whose figures are in runs/signoff.csv: `SIGNOFF OPEN hearthstone (not
+signed off): 27 passed; open: goals`. The design is **not signed off**, for one reason alone: the die-area
+goal, and with it the 52% utilization and the die aspect, is a target that three different attempts have
+missed (below). Every timing, electrical, clock, layout and verification check passes. The release note
+(doc/release.rst) lists what the release holds, what changed from release 1.1 and its known limits.
 
-| target | specification | measured (release9) |
+| target | specification | measured (release13) |
 |---|---|---|
-| core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.309 ns, met in func, bist, shift and capture |
-| hold, all modes and corners | WNS >= 0 | met, +0.065 ns worst (shift and capture, fast) |
+| core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.350 ns, met in func, bist, shift and capture |
+| hold, all modes and corners | WNS >= 0 | met, +0.052 ns worst (shift and capture, fast) |
 | throughput | >= 3.8 synapses a cycle | 3.987 (bench `test=workload`) |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 18 of 18 items; 100% lines, 99.4% branches; 26 of 30 and 17 of 20 |
 | gate-level bench | every run on both netlists | 24 of 24 items |
-| size | about 31,000 cells (ceiling 62,000) | 20,266 logic cells in the netlist, 28,586 placed (493,473 um2) |
-| utilization | 52% of the free area | 40.1% (the routable die is wider than the outline goal) |
-| die | at most 4,650,000 um2, near-square (aspect at most 1.15) | 5,171,933 um2, aspect 1.269 |
+| size | about 31,000 cells (ceiling 62,000) | 20,266 logic cells in the netlist, 28,747 placed (492,840 um2) |
+| utilization | 52% of the free area | 43.4%, missed by three attempts (below) |
+| die | at most 4,650,000 um2, near-square (aspect at most 1.15) | 5,011,097 um2, aspect 1.230, missed by three attempts (below) |
 | scan | 8 chains equal within one flop, shift with staggered clocks on the final netlist | 444 x 7 and 443; `SCAN PASS: 8 chains, 959 shift cycles, capture of 1236 flops with 16 clock gates held shut` |
 | BIST | passes on all ten macros on the final netlist | `BIST PASS: all ten fail flags clear, and all ten set with invert` |
 | four-state reset | no control output unknown after reset | `FOUR-STATE PASS: 348 signal checks` |
-| clocks | port skew and clock-pin slew within the specification's limits | met (clock-pin slew 133 ps at typical, port skew 0.93 ns) |
+| clocks | port skew and clock-pin slew within the specification's limits | met (clock-pin slew 132 ps, port skew 0.82 ns against 1.2 ns) |
 | routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) |
 | slew and capacitance | Liberty and SDC limits | no pin over at any corner |
-| hold buffers | under 8% of cell area | 2.36% |
-| static IR drop | 2% per rail at 1.25 x power | see below; 0.27% in sign-off |
-| SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | all 30 pins inside: 0.940 to 1.081 ns at slow, 0.417 to 0.497 ns at fast |
+| hold buffers | under 8% of cell area | 2.18% |
+| static IR drop | 2% per rail at 1.25 x power | see below; 0.26% in sign-off |
+| SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | all 30 pins inside: 0.956 to 1.081 ns at slow, 0.426 to 0.492 ns at fast |
 | DRC, LVS | clean | clean (the kit's decks, with Activ and GatPoly fill and density); LVS clean |
 | sign-off | SIGNOFF PASS in four modes, two corners | not signed off: only the die-area goal open (see below) |
 
 Static IR drop, the project's check on the final layout at the slow corner, with the kit's sheet and via
-resistances and six pads a rail (release9):
+resistances and six pads a rail (release13):
 
 | workload | activity | power | rail | drop | drop at 1.25 x power | limit |
 |---|---|---|---|---|---|---|
-| dense recurrent burst (func) | RTL simulation of the dense steps | 66.3 mW | VDD | 4.77 mV | 5.96 mV (0.55%) | 2% |
-| | | | VSS | 4.55 mV | 5.69 mV (0.53%) | 2% |
-| all chains shifting random data (shift) | netlist scan simulation, 512 shift cycles | 23.5 mW | VDD | 1.43 mV | 1.79 mV (0.17%) | 2% |
-| | | | VSS | 1.64 mV | 2.05 mV (0.19%) | 2% |
+| dense recurrent burst (func) | RTL simulation of the dense steps | 66.6 mW | VDD | 5.50 mV | 6.87 mV (0.64%) | 2% |
+| | | | VSS | 5.01 mV | 6.26 mV (0.58%) | 2% |
+| all chains shifting random data (shift) | netlist scan simulation, 512 shift cycles | 23.3 mW | VDD | 1.69 mV | 2.11 mV (0.20%) | 2% |
+| | | | VSS | 1.62 mV | 2.02 mV (0.19%) | 2% |
 
-Sign-off's own IR item reads 3.21 mV (0.27%) at 1.20 V on its whole-bench power of 30.6 mW. The
+Sign-off's own IR item reads 3.07 mV (0.26%) at 1.20 V on its whole-bench power of 31.0 mW. The
 difference from the project's figure is explained in runs/index.rst (Own IR check against sign-off's).
 
 ## Status
@@ -58,37 +58,27 @@ The RTL is frozen at bf971c3, with three later changes for reasons from the rout
 specification's RTL freeze section): the host read data narrowed (9946c63), the accumulate pipeline split
 so that the weight words have a cycle of their own to reach the crossbar (cf71a7d, reviewed as design
 review rows N1 to N6), and check-only copies of the host command registers for the assertion that holds
-their two-cycle paths (bcef782). Release 1.1's die is 2,562.24 x 2,018.52 um with a core of
-1,887.36 x 1,338.12 um.
+their two-cycle paths (bcef782). Release 1.2 is the compact plan (`FLOORPLAN_PLAN=compact`, the default):
+a core of 1,807.68 x 1,338.12 um in a die of 2,482.56 x 2,018.52 um. `FLOORPLAN_PLAN=release11` builds
+release 1.1's floorplan.
 
-The outline was sized again from a routing budget: `runs/route_budget.tcl` counts the nets that must cross
-each cut of a floorplan and sets them against the tracks there, and a region table sets each region's cells
-against its rows (tables in runs/, run records, Routing budget and Arrangement count at the goal). The
-limiting cut runs through the macro rows, where only the side margins and the strip between the towers are
-open below Metal5. At the die-area goal 141 um are open there, 520 Metal2 and Metal4 tracks (364 at 70%
-use), against 659 nets in the placed design and 501 with every cell at its unit's home. Five other
-arrangements counted at the goal, with turned SRAMs among them, pass no gate pair either. The compact plan,
-`FLOORPLAN_PLAN=compact` and now the default, has a core of 1,807.68 x 1,338.12 um and a die of
-5,011,097 um2 (3.1% under release 1.1); `FLOORPLAN_PLAN=release11` builds release 1.1's floorplan.
-
-The compact plan's first run through `make signoff` (release10) failed port skew and four SRAM taps. Both
-causes are designed out (run records, Compact plan's clock causes): macro clock branches follow a planned
-path through the open core with a repeater every 250 um at most, global routing and the ECO stage report
-any macro clock net routed over 1.5 times its Manhattan length and the ECO stage re-drives it, and the host
-staging registers stand together with their clock gate beside their loads. Its second run, release12
-(commit 547dc58, 2 hours 19 minutes), passed every clock item (port skew 0.82 ns against 1.2, every SRAM
-tap inside both windows) with setup +0.350 ns and hold +0.052 ns, and failed one pin of the electrical
-item: a scan-enable buffer drove 310.8 fF against 300 in capture mode, which the ECO touch-up status did
-not see because it judged the functional mode only. That is fixed in 4427a73: a fourth touch-up round
-with it on a copy of release12's result (t12, not a release) buffered that net, and sign-off then failed
-only record, on release 1.1's figures. Release 1.1 stays the release of record until a clean
-`make signoff` of the compact plan passes (run records, Eleventh release run).
-
-`make signoff` on release9 gave `SIGNOFF FAIL hearthstone (not signed off): 27 passed; failed: record;
-open: goals`. record failed only because runs/signoff.csv still held release 1.0's figures. A `--record`
+`make signoff` on release13 gave `SIGNOFF FAIL hearthstone (not signed off): 27 passed; failed: record;
+open: goals`. record failed only because runs/signoff.csv still held release 1.1's figures. A `--record`
 run on the same build wrote them and gave `SIGNOFF OPEN hearthstone (not signed off): 27 passed; open:
-goals`, and the `--release` run above followed it. The project's checks in the run all passed except
-utilization (40.1% against 50% to 54%, and the die aspect).
+goals`. The `--release` run, which ran first, gave `SIGNOFF FAIL hearthstone (not signed off): 27 passed;
+failed: goals, record`, its record item on release 1.1's figures. The project's checks in the run all passed except utilization (43.4% against 50% to 54%) and the
+die aspect (1.230 against 1.15).
+
+The die-area goal is missed by three different attempts, and no further outline job is planned for this
+macro set and metal stack (run records, Routing budget, Compact outline trials and Arrangement count at
+the goal):
+- The towers at the goal's outline: 22 route trials, in which every spacing overflowed the cut through
+  the macro rows. At the goal 141 um are open there, 520 Metal2 and Metal4 tracks (364 at 70% use),
+  against 659 nets in the placed design and 501 with every cell at its unit's home.
+- The compact plan, this release: 5,011,097 um2, 43.4%, aspect 1.230, the best routed figure.
+- A count of five other arrangements at the goal, with turned SRAMs among them (`runs/route_budget.tcl`
+  with its region table): none passes both gates, and at the released cell area the goal's rows would be
+  0.67 to 0.80 full after halos in any of them.
 
 Closed:
 - Specification, interface, integration notes, test procedures, protocol models and design review table
@@ -96,23 +86,16 @@ Closed:
 - Full RTL at full size; the self-checking bench and its reference model pass every run, with coverage and
   mutants at their bars.
 - Constraints for the four modes; the flow from a clean checkout through synthesis, scan insertion and
-  stitching, clock trees with early SRAM taps, routing, an ECO stage with incremental touch-up rounds, GDS
-  with seal ring, metal fill and Activ and GatPoly fill; the whole sign-off command in all four modes at
-  three corners; the own checks, the netlist simulations and the hand-off views (`make handoff`).
+  stitching, clock trees with early SRAM taps and planned macro clock paths, routing, an ECO stage with
+  incremental touch-up rounds, GDS with seal ring, metal fill and Activ and GatPoly fill; the whole
+  sign-off command in all four modes at three corners; the own checks, the netlist simulations and the
+  hand-off views (`make handoff`).
 - Setup and hold in every mode at every corner, capture-mode hold included; slew, capacitance and fanout
-  at every corner; clock-pin slew and port skew; every SRAM clock tap inside both windows. The touch-up
-  rounds set the taps on the routed extraction, buffer slow nets beside their drivers, repair setup by
-  sizing, repair test-mode hold, and repeat until a round leaves no miss on its own extraction (run
-  records, Seventh to ninth release runs).
-
-The test procedures' clock lags, `scan_in` window and farthest `scan_en` delay, which were release3's,
-are now measured on release9's final database by `make test-figures` (part of `make signoff` from
-a7ecab5 on).
+  at every corner with the test controls freed; clock-pin slew and port skew; every SRAM clock tap inside
+  both windows (run records, Compact plan's clock causes and Twelfth release run).
 
 Open (in signoff/pending with its figure and cause):
-- The die-area goal, utilization and the die aspect, limited by the cut through the macro rows (above).
-  The compact plan (5,011,097 um2, 43.4%, aspect 1.230 in release12) is not yet released: its release run
-  failed one electrical pin, fixed since, and needs one more clean `make signoff`.
+- The die-area goal, utilization and the die aspect, a target missed by three attempts (above).
 
 The clock nets' wider spacing rules stay off after the tree: with them, global routing dropped them one
 net at a time in the crowded weight channel mouths and took 25 minutes against 4 to 6 (run records,
