@@ -664,3 +664,33 @@ proc electrical_violations { } {
   }
   return $count
 }
+
+# Writes clean, or what is open, for make to decide on another round.
+# Test-mode hold is judged on the routed wires too: in the eighth release run
+# the round's own repair left capture mode at +0.057 ns before routing, and
+# sign-off read -0.444 ns after it. The test controls are freed for the pin
+# limits, since sign-off judges their nets in the test modes: in release12 a
+# buffer on scan_en's branch to four clock gates drove 310.8 fF against 300
+# once the antenna repair had added its diodes, and every round read clean in
+# the functional mode.
+proc write_round_status { path } {
+  set setup [expr { [sta::worst_slack_cmd max] * 1e9 }]
+  set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set electrical [electrical_violations]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set taps [tune_macro_taps $::env(ECO_MACRO_CLOCK_SLEW_LIMIT) 0]
+  set ::test_hold_modes { shift capture }
+  set ::shift_hold_estimate 0
+  set ::test_hold_repair 0
+  uplevel #0 [list source [file join $::flow_dir shift_hold.tcl]]
+  set test_hold [expr { min($::test_hold_slack(shift), $::test_hold_slack(capture)) }]
+  set status [open $path w]
+  if { $setup >= 0.0 && $hold >= 0.0 && $test_hold >= 0.0 && $electrical == 0 && $taps == 0 } {
+    puts $status clean
+  } else {
+    puts $status [format "open: setup %.3f ns, hold %.3f ns, test-mode hold %.3f ns, %d pins over a limit, %d SRAM taps outside" \
+      $setup $hold $test_hold $electrical $taps]
+  }
+  close $status
+}

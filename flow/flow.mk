@@ -14,7 +14,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 # the target.
 PLACE_UTILIZATION_BAND ?= 30 47
 
-.PHONY: synth floorplan place cts grt route final seal-fill activ-fill-bad image handoff eco place-ci check-place check-floorplan check-place-fails check-place-modes-fails check-floorplan-fails
+.PHONY: synth floorplan place cts grt route final seal-fill activ-fill-bad image handoff eco class-change-layout class-change-touchup place-ci check-place check-floorplan check-place-fails check-place-modes-fails check-floorplan-fails
 
 synth:
 	$(ORFS) synth
@@ -140,6 +140,25 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_TOUCHUP_ROUNDS = 1 2 3 4 5 6
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(ECO_VARIANT)
 
+# Touch-up rounds on the ECO result of variant $(1), from its eco_output.spef.
+# A round follows another until one leaves no miss behind, or ends as the one
+# before it did.
+define touchup_rounds
+	spef=eco_output.spef; last=; for round in $(ECO_TOUCHUP_ROUNDS); do \
+	  rm -f $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(1)/eco_touchup.status; \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/eco_touchup.tcl) \
+	    RUN_LOG_NAME_STEM=6_0_touchup_$$round ECO_TOUCHUP_SPEF=$$spef || exit 1; \
+	  spef=eco_touchup.spef; \
+	  test -f $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(1)/eco_touchup.status || \
+	    { echo "FAIL: round $$round wrote no status"; exit 1; }; \
+	  status="$$(cat $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(1)/eco_touchup.status)"; \
+	  echo "ECO touch-up round $$round: $$status"; \
+	  test "$$status" = clean && break; \
+	  test "$$status" = "$$last" && { echo "ECO touch-up: round $$round left what the round before it left"; break; }; \
+	  last="$$status"; \
+	done; true
+endef
+
 eco:
 	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "FAIL: no routed database in $(FLOW_RESULTS)"; exit 1; }
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/sdc/$(ECO_VARIANT) $(FLOW_WORK)/reports/ihp-sg13g2/hearthstone/$(ECO_VARIANT)
@@ -151,17 +170,42 @@ eco:
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	spef=eco_output.spef; last=; for round in $(ECO_TOUCHUP_ROUNDS); do \
-	  rm -f $(ECO_RESULTS)/eco_touchup.status; \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_touchup.tcl) \
-	    RUN_LOG_NAME_STEM=6_0_touchup_$$round ECO_TOUCHUP_SPEF=$$spef || exit 1; \
-	  spef=eco_touchup.spef; \
-	  test -f $(ECO_RESULTS)/eco_touchup.status || { echo "FAIL: round $$round wrote no status"; exit 1; }; \
-	  status="$$(cat $(ECO_RESULTS)/eco_touchup.status)"; \
-	  echo "ECO touch-up round $$round: $$status"; \
-	  test "$$status" = clean && break; \
-	  test "$$status" = "$$last" && { echo "ECO touch-up: round $$round left what the round before it left"; break; }; \
-	  last="$$status"; \
-	done; true
+	$(call touchup_rounds,$(ECO_VARIANT))
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(ECO_VARIANT) seal-fill
+
+# LATE CHANGE
+# The class-change interrupt as an ECO on the release's final database
+# (RELEASE_BASE): new cells go into gaps beside their loads, no released cell
+# moves, and only the nets whose pins changed are routed again. The changed
+# RTL's synthesis must already stand in the variant (make eco-synth). Touch-up
+# rounds run as in the base ECO, once the change's own status is not clean.
+RELEASE_BASE        ?= base_eco
+CLASS_CHANGE_VARIANT = class_change
+RELEASE_RESULTS      = $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(RELEASE_BASE)
+CLASS_CHANGE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(CLASS_CHANGE_VARIANT)
+CLASS_CHANGE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/hearthstone/$(CLASS_CHANGE_VARIANT)
+
+class-change-layout:
+	@for input in $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(RELEASE_RESULTS)/6_final.spef \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/hearthstone/$(RELEASE_BASE)/scan_chains.rpt $(CLASS_CHANGE_RESULTS)/1_2_yosys.v; do \
+	  test -s $$input || { echo "FAIL: no $$input"; exit 1; }; \
+	done
+	mkdir -p $(CLASS_CHANGE_REPORTS) $(FLOW_WORK)/sdc/$(CLASS_CHANGE_VARIANT)
+	rm -f $(addprefix $(CLASS_CHANGE_RESULTS)/,6_final* 6_1_* eco_* 5_route.sdc 3_place.*) $(CLASS_CHANGE_REPORTS)/scan_chains.rpt
+	cp $(FLOW_WORK)/sdc/$(RELEASE_BASE)/hearthstone.sdc $(FLOW_WORK)/sdc/$(CLASS_CHANGE_VARIANT)/
+	cp $(RELEASE_RESULTS)/3_place.odb $(RELEASE_RESULTS)/3_place.sdc $(RELEASE_RESULTS)/5_route.sdc $(CLASS_CHANGE_RESULTS)/
+	cp $(RELEASE_RESULTS)/6_final.odb $(CLASS_CHANGE_RESULTS)/6_1_fill.odb
+	cp $(RELEASE_RESULTS)/6_final.sdc $(CLASS_CHANGE_RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_RESULTS)/6_final.spef $(CLASS_CHANGE_RESULTS)/eco_start.spef
+	$(ORFS) FLOW_VARIANT=$(CLASS_CHANGE_VARIANT) run RUN_SCRIPT=$(abspath flow/class_change.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_class_change \
+	  ECO_START_CHAINS=$(abspath $(FLOW_WORK)/reports/ihp-sg13g2/hearthstone/$(RELEASE_BASE)/scan_chains.rpt)
+	@test -s $(CLASS_CHANGE_REPORTS)/scan_chains.rpt || { echo "FAIL: the change wrote no stitching report"; exit 1; }
+	status="$$(cat $(CLASS_CHANGE_RESULTS)/eco_touchup.status)"; echo "ECO class change: $$status"; \
+	  test "$$status" = clean || $(MAKE) --no-print-directory -f flow/flow.mk class-change-touchup
+	$(ORFS) FLOW_VARIANT=$(CLASS_CHANGE_VARIANT) do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(CLASS_CHANGE_VARIANT) seal-fill
+
+class-change-touchup:
+	$(call touchup_rounds,$(CLASS_CHANGE_VARIANT))
