@@ -26,11 +26,13 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 include scripts/sim.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # The whole chip from a clean checkout: flow to the routed database, the ECO stage on it up to the sealed and
 # filled GDS, the sign-off command, the project's own checks and the hand-off views, all on the ECO stage's
-# result. Each part runs even if an earlier one fails, and the target fails if any did.
+# result (release 1.2), and then the class-change interrupt as an ECO on that result with its own level. Each
+# part runs even if an earlier one fails, and the target fails if any did.
 RELEASE_VARIANT = $(FLOW_VARIANT)_eco
 
 release:
@@ -45,12 +47,17 @@ signoff:
 	-$(MAKE) -k sim-checks checks checks-bad pinout-bad scan-order-bad test-figures test-figures-bad \
 	  FLOW_VARIANT=$(RELEASE_VARIANT); \
 	  echo $$? > build/signoff/checks_status
-	$(MAKE) pinout scan-order handoff FLOW_VARIANT=$(RELEASE_VARIANT)
+	-$(MAKE) pinout scan-order handoff FLOW_VARIANT=$(RELEASE_VARIANT); \
+	  echo $$? > build/signoff/handoff_status
+	-$(MAKE) class-change; \
+	  echo $$? > build/signoff/class_change_status
 	test "$$(cat build/signoff/status)" = 0
 	test "$$(cat build/signoff/checks_status)" = 0
+	test "$$(cat build/signoff/handoff_status)" = 0
+	test "$$(cat build/signoff/class_change_status)" = 0
 
 # CI
-test: signoff-ci place-ci early
+test: signoff-ci signoff-ci-eco place-ci early
 
 clean:
 	rm -rf build/*

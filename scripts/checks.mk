@@ -5,7 +5,7 @@ include flow/flow.mk
 endif
 
 CHECKS_DIR  = build/checks/$(FLOW_VARIANT)
-CHECKS_SIM  = build/checks/sim
+CHECKS_SIM ?= build/checks/sim
 CHECKS_RUN  = $(ORFS) LOG_DIR=$(abspath $(CHECKS_DIR)) run
 PYTHON_EXE ?= python3
 
@@ -111,8 +111,11 @@ check-tm2-spacing-bad:
 
 # STATIC IR DROP
 # The dense burst's activity comes from an RTL simulation of the testbench, and the shift activity from
-# the scan simulation of the netlist.
-IR_SIM_SOURCES = $(sort $(wildcard rtl/*.sv)) tb/hs_reference_model.sv tb/hearthstone_tb.sv scripts/ir_trace.sv
+# the scan simulation of the netlist. IR_RTL and IR_BENCH can name patched copies of rtl/ and tb/.
+IR_RTL        ?= rtl
+IR_BENCH      ?= tb
+IR_SIM_SOURCES = $(sort $(wildcard $(IR_RTL)/*.sv)) $(IR_BENCH)/hs_reference_model.sv $(IR_BENCH)/hearthstone_tb.sv \
+                 scripts/ir_trace.sv
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -120,10 +123,10 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v) \
   scripts/ir_pads.sv
 
-$(CHECKS_SIM)/obj/ir_trace: $(IR_SIM_SOURCES) tb/hearthstone_tb_tests.svh $(CELL_MODELS)
+$(CHECKS_SIM)/obj/ir_trace: $(IR_SIM_SOURCES) $(IR_BENCH)/hearthstone_tb_tests.svh $(CELL_MODELS)
 	@mkdir -p $(CHECKS_SIM)
 	verilator --binary --timing --timescale 1ns/1ps --trace-saif -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-SPECIFYIGN -j 4 --Mdir $(CHECKS_SIM)/obj --top-module ir_trace -o ir_trace -Itb \
+	  -Wno-SPECIFYIGN -j 4 --Mdir $(CHECKS_SIM)/obj --top-module ir_trace -o ir_trace -I$(IR_BENCH) \
 	  $(CELL_MODELS) $(SRAM_MODELS) $(IR_SIM_SOURCES) > $(CHECKS_SIM)/build.log 2>&1
 
 $(CHECKS_SIM)/dense.saif: $(CHECKS_SIM)/obj/ir_trace

@@ -5,26 +5,49 @@ SIM_DATABASE ?= $(firstword $(wildcard $(addprefix $(SIM_RESULTS)/,6_final.odb 5
                 $(SIM_RESULTS)/3_place.odb)
 SIM_CHAINS   ?= $(FLOW_WORK)/reports/ihp-sg13g2/hearthstone/$(FLOW_VARIANT)/scan_chains.rpt
 SIM_OPENROAD  = openroad -exit -no_init -threads 4
+SIM_DIR      ?= build/sim
 
-.PHONY: sim-checks four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad
+.PHONY: sim-checks four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad four-state-netlist \
+        four-state-netlist-bad
 
 sim-checks: four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad
 
 # FOUR-STATE RTL SIMULATION
+FOUR_STATE_DESIGN ?= design.json
+
 four-state:
-	SIM_WORK=build/sim/four_state tclsh scripts/four_state_sim.tcl
+	SIM_WORK=$(SIM_DIR)/four_state SIM_DESIGN=$(FOUR_STATE_DESIGN) tclsh scripts/four_state_sim.tcl
 
 # The event FIFO's write pointer has no reset value, so it is unknown after reset.
 four-state-bad:
-	mkdir -p build/sim/bad/four_state_lost_reset
-	SIM_WORK=build/sim/bad/four_state_lost_reset SIM_CASE=tests/cases/four_state_lost_reset.tcl \
-	  tclsh scripts/four_state_sim.tcl > build/sim/bad/four_state_lost_reset/result.txt; \
-	  status=$$?; cat build/sim/bad/four_state_lost_reset/result.txt; test $$status -ne 0
-	grep -q "u_event_rx.write_binary_q is unknown after reset" build/sim/bad/four_state_lost_reset/result.txt
+	mkdir -p $(SIM_DIR)/bad/four_state_lost_reset
+	SIM_WORK=$(SIM_DIR)/bad/four_state_lost_reset SIM_DESIGN=$(FOUR_STATE_DESIGN) \
+	  SIM_CASE=tests/cases/four_state_lost_reset.tcl \
+	  tclsh scripts/four_state_sim.tcl > $(SIM_DIR)/bad/four_state_lost_reset/result.txt; \
+	  status=$$?; cat $(SIM_DIR)/bad/four_state_lost_reset/result.txt; test $$status -ne 0
+	grep -q "u_event_rx.write_binary_q is unknown after reset" $(SIM_DIR)/bad/four_state_lost_reset/result.txt
+
+# FOUR-STATE NETLIST SIMULATION
+# The same sequence on the netlist of SIM_DATABASE, with the kit's cell and SRAM models. FOUR_STATE_REGISTERS
+# adds registers to those that the RTL check names.
+FOUR_STATE_REGISTERS ?=
+
+four-state-netlist:
+	SIM_WORK=$(SIM_DIR)/four_state_netlist SIM_DATABASE=$(SIM_DATABASE) SIM_REGISTERS="$(FOUR_STATE_REGISTERS)" \
+	  $(SIM_OPENROAD) scripts/four_state_sim.tcl
+
+# The interrupt flop's data pin is left open, so irq is unknown from the first clock edge after reset.
+four-state-netlist-bad:
+	mkdir -p $(SIM_DIR)/bad/four_state_netlist_open_data
+	SIM_WORK=$(SIM_DIR)/bad/four_state_netlist_open_data SIM_DATABASE=$(SIM_DATABASE) \
+	  SIM_CASE=tests/cases/four_state_netlist_open_data.tcl \
+	  $(SIM_OPENROAD) scripts/four_state_sim.tcl > $(SIM_DIR)/bad/four_state_netlist_open_data/result.txt; \
+	  status=$$?; cat $(SIM_DIR)/bad/four_state_netlist_open_data/result.txt; test $$status -ne 0
+	grep -q "FAIL: .* irq is unknown" $(SIM_DIR)/bad/four_state_netlist_open_data/result.txt
 
 # SCAN SHIFT AND CAPTURE ON THE NETLIST
 # The passing run also records the shift activity, which the static IR drop check reads for its shift mode.
-SCAN_SIM_DIR  ?= build/sim
+SCAN_SIM_DIR  ?= $(SIM_DIR)
 SCAN_ACTIVITY ?= $(SCAN_SIM_DIR)/scan/shift_activity.vcd
 SCAN_SIM_RUN   = SIM_WORK=$(SCAN_SIM_DIR)/scan SIM_ACTIVITY=$(abspath $(SCAN_ACTIVITY)) SIM_DATABASE=$(SIM_DATABASE) \
                  SIM_CHAINS=$(SIM_CHAINS) $(SIM_OPENROAD) scripts/scan_shift_sim.tcl
@@ -73,13 +96,13 @@ scan-sim-bad:
 
 # BIST ON THE NETLIST
 bist-sim:
-	SIM_WORK=build/sim/bist SIM_DATABASE=$(SIM_DATABASE) $(SIM_OPENROAD) scripts/bist_netlist_sim.tcl
+	SIM_WORK=$(SIM_DIR)/bist SIM_DATABASE=$(SIM_DATABASE) $(SIM_OPENROAD) scripts/bist_netlist_sim.tcl
 
 # Weight SRAM 2's fail flag is tied low, so the run with inverted expectation misses flag 4.
 bist-sim-bad:
-	mkdir -p build/sim/bad/bist_fail_flag_tied
-	SIM_WORK=build/sim/bad/bist_fail_flag_tied SIM_CASE=tests/cases/bist_fail_flag_tied.tcl \
+	mkdir -p $(SIM_DIR)/bad/bist_fail_flag_tied
+	SIM_WORK=$(SIM_DIR)/bad/bist_fail_flag_tied SIM_CASE=tests/cases/bist_fail_flag_tied.tcl \
 	  SIM_DATABASE=$(SIM_DATABASE) $(SIM_OPENROAD) scripts/bist_netlist_sim.tcl \
-	  > build/sim/bad/bist_fail_flag_tied/result.txt; \
-	  status=$$?; cat build/sim/bad/bist_fail_flag_tied/result.txt; test $$status -ne 0
-	grep -q "fail flag 4 is 0, expected 1" build/sim/bad/bist_fail_flag_tied/result.txt
+	  > $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt; \
+	  status=$$?; cat $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt; test $$status -ne 0
+	grep -q "fail flag 4 is 0, expected 1" $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt

@@ -114,17 +114,18 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 
 | command | what it does |
 |---|---|
-| `make test` | CI: sign-off of lock, design, bench, coverage and mutants, the flow through detailed placement with its checks, and the early sign-off check |
+| `make test` | CI: sign-off of lock, design, bench, coverage and mutants, the same lock, design and bench items of `hearthstone_eco` on the patched sources, the flow through detailed placement with its checks, and the early sign-off check |
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the Murphi protocol models, outside CI (about six minutes) |
 | `make place` | synthesis, floorplan and placement (ORFS, results in build/flow/) |
-| `make signoff` | the chip from a clean checkout: flow, ECO stage, sealed and filled GDS, the sign-off command, the own checks and simulations, and the hand-off views |
+| `make signoff` | the chip from a clean checkout: flow, ECO stage, sealed and filled GDS, the sign-off command, the own checks and simulations, and the hand-off views (release 1.2), then `make class-change` on its result (release 1.3) |
 | `make` | the flow, the ECO stage and the hand-off views in build/handoff/ |
 | `make handoff` | from the final database: GDS with seal ring and fill, LEF, Liberty and SPEF per corner, netlist, SDC per mode, and MANIFEST.txt listing each file with its run and commit |
 | `make pinout scan-order` | the pinout and the scan chain order from the final database, as csv in build/handoff/ |
 | `make test-figures` | the test clocks' lags, the `scan_in` window and the farthest `scan_en` delay on the final database with sign-off's extraction, one corner a session (build/procedures/test_figures.txt) |
 | `make sim-checks` | own simulations on the final netlist: four-state reset, staggered scan shift with one capture, and BIST, each with its must-fail cases |
 | `make checks checks-bad` | own physical checks (clock tap, hold buffers, utilization, TopMetal2 spacing, IR drop in both workloads, signal layers) and their must-fail cases |
+| `make class-change` | the class-change interrupt (release 1.3) alone, from release 1.2's final database in build/flow: the patched sources and their synthesis, the ECO on the routed database (`flow/class_change.tcl`), the sign-off of `hearthstone_eco`, the own checks and simulations on its result and its hand-off views in build/handoff_eco/ |
 
 `build/` is the only output folder.
 
@@ -134,6 +135,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `hearthstone` |
 | tb/ | testbench, reference model, open bench items |
+| eco/ | the class-change interrupt's RTL and testbench patches, its make targets and checks |
 | model/ | Murphi models of the crossbar replay and the bank read-modify-write |
 | constraints/ | one SDC per mode: func, bist, shift, capture, and the files they source |
 | flow/ | ORFS configuration and the project's Tcl hooks, ECO stage, fill and hand-off |
