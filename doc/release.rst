@@ -9,9 +9,9 @@ checkout of commit 3e098ba, the compact plan. The sign-off of record is
 
    SIGNOFF OPEN hearthstone (not signed off): 27 passed; open: goals
 
-``--release`` on the same build, run before ``--record``, gave ``SIGNOFF FAIL hearthstone (not signed off):
-27 passed; failed: goals, record``, its record item on release 1.1's figures. It is **not signed off**: the
-release bars allow nothing open, and the die-area goal is open. Every other
+``--release`` on the same build gave ``SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals``
+once ``--record`` had written the figures (run before it, it failed record too, on release 1.1's figures).
+It is **not signed off**: the release bars allow nothing open, and the die-area goal is open. Every other
 check of the sign-off command passes, in all four modes at the slow, typical and fast corners. Among the
 project's own checks only utilization and the die aspect fail, for the same reason as the die area. The
 hand-off views (``make handoff``) come from the same final database, and ``MANIFEST.txt`` lists each file

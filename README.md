@@ -65,8 +65,8 @@ release 1.1's floorplan.
 `make signoff` on release13 gave `SIGNOFF FAIL hearthstone (not signed off): 27 passed; failed: record;
 open: goals`. record failed only because runs/signoff.csv still held release 1.1's figures. A `--record`
 run on the same build wrote them and gave `SIGNOFF OPEN hearthstone (not signed off): 27 passed; open:
-goals`. The `--release` run, which ran first, gave `SIGNOFF FAIL hearthstone (not signed off): 27 passed;
-failed: goals, record`, its record item on release 1.1's figures. The project's checks in the run all passed except utilization (43.4% against 50% to 54%) and the
+goals`. `--release` then gave `SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals` (run
+before `--record`, it had failed record too, on release 1.1's figures). The project's checks in the run all passed except utilization (43.4% against 50% to 54%) and the
 die aspect (1.230 against 1.15).
 
 The die-area goal is missed by three different attempts, and no further outline job is planned for this
