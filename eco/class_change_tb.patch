@@ -196,7 +196,7 @@
      reload_known();
      step_after_reset("rst_n during both soft resets");
  
-@@ -1976,33 +1988,152 @@
+@@ -1976,33 +1988,153 @@
      expect_miso_quiet("reset test");
    endtask
  
@@ -319,6 +319,7 @@
 +    longint rise_after [4];
 +    int rises;
 +    int previous;
++    int repeated_classes [4] = '{1, 6, 11, 15};
  
      power_on();
      check(irq === 1'b0, "irq low after rst_n");
@@ -355,7 +356,7 @@
  
      // ENABLE RAISES IRQ FOR A BIT ALREADY SET
      write_word(IRQ_ENABLE, SPI_FAULT);
-@@ -2024,25 +2155,213 @@
+@@ -2024,25 +2156,225 @@
  
      // MINIMUM WIDTH WHEN CLEARED AT ONCE
      // The clearing frame waits before its last edge until irq rises, so the status is cleared a few
@@ -426,6 +427,17 @@
 +    class_step(no_events, 1, "class change with class_change enabled");
 +    compare_interrupt("class change with class_change enabled");
 +    check(irq_rises == rises + 1, "a class change raises irq once");
++
++    // The argmax ends with one group of four readouts, so a repeat is tried in each group
++    foreach (repeated_classes[i]) begin
++      string what;
++      what = $sformatf("class %0d repeated", repeated_classes[i]);
++      set_readouts(repeated_classes[i], 4000);
++      class_step(no_events, model.class_index != repeated_classes[i], $sformatf("class %0d taken", repeated_classes[i]));
++      clear_irq_bits(STEP_DONE | CLASS_CHANGE);
++      class_step(no_events, 0, what);
++      compare_interrupt(what);
++    end
 +
 +    // SAME EDGE AS STEP_DONE
 +    // Aligned steps that change the class, enabled by step_done alone or by class_change alone, must
@@ -515,7 +527,8 @@
 +
 +    // MID-TRAFFIC
 +    // The engine runs while the bus keeps sending. After each step the host reads and clears the status
-+    // while the next step's inputs arrive; a step spans about 7 us on the bus, the host's frames under 5 us.
++    // while the next step's inputs arrive. A step spans about 7 us on the bus and the host's frames take
++    // under 5 us.
 +    begin
 +      int plan [$];
 +      int changes;
@@ -574,7 +587,7 @@
      // EVENT LOSS
      write_word(IRQ_ENABLE, EVENT_LOSS);
      write_word(CONTROL, ENGINE_RESET);
-@@ -2058,9 +2377,10 @@
+@@ -2058,9 +2390,10 @@
      write_word(CONTROL, 0);
  
      // IRQ UNDER RST_N
@@ -586,7 +599,7 @@
      check(irq === 1'b1, "irq high before rst_n");
      rst_n = 0;
      #(20.0);
-@@ -2069,7 +2389,8 @@
+@@ -2069,12 +2402,14 @@
      rst_n = 1;
      #(100.0);
      expect_word(IRQ_STATUS, 0, "rst_n clears IRQ_STATUS");
@@ -596,6 +609,46 @@
    endtask
  
    // BIST
+   task automatic test_bist();
+     logic [31:0] value;
++    logic [3:0] class_before;
+     int known [$];
+     int channels [$];
+     bit ok;
+@@ -2131,7 +2466,9 @@
+     write_word(BIST_CONTROL, 32'h0);
+ 
+     // RELOAD AND RUN
+-    // Inputs and the next end-of-step code after BIST are discarded; the rings start empty.
++    // Inputs and the next end-of-step code after BIST are discarded; the rings start empty. CLASS is kept,
++    // and the next step's class is compared with it.
++    class_before = model.class_index;
+     model.engine_reset();
+     model.forget_memories();
+     for (int i = 0; i < 5; i++) send_ignored(i % 4);
+@@ -2142,12 +2479,22 @@
+     read_word(SYNAPSE_COUNT, value);
+     model.synapse_count = value;
+     model.class_valid = 1;
++    model.class_index = class_before;
+     bist_network(known);
++
++    // The class before BIST leads again, so that the first step repeats it
++    set_state(READOUT_FIRST + int'(class_before), {16'd0, 16'd20000});
+     for (int s = 0; s < 3; s++) begin
+       random_channels(channels, $urandom_range(1, 6), 0, 3);
+       send_step(channels);
+     end
++    write_word(IRQ_STATUS, STEP_DONE | CLASS_CHANGE);
+     step_now("after BIST 1");
++    if (model.class_change_known)
++      expect_word(IRQ_STATUS, model.class_changed ? STEP_DONE | CLASS_CHANGE : STEP_DONE,
++                  $sformatf("after BIST 1: class %0d after class %0d before BIST", model.class_index, class_before),
++                  STEP_DONE | CLASS_CHANGE);
++    else note("after BIST 1: class_change not compared, a readout state is unknown");
+     step_now("after BIST 2");
+     step_now("after BIST 3");
+     compare_class("after BIST");
 --- a/tb/hearthstone_tb.sv
 +++ b/tb/hearthstone_tb.sv
 @@ -43,6 +43,7 @@

@@ -19,6 +19,83 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_core/u_readout/class_change*", "u_core/u_regs/irq_status_q*4*", "u_core/u_regs/irq_enable_q*4*"]
 reason = "the change flag and the status and enable bits of the class-change interrupt are new scan flops on the core clock"
 
+# MUTANTS
+# Mutants are drawn on the modules that the change patches (hs_regs and hs_readout) and on the wiring of
+# hs_core and the top, which cannot be kept without hiding the changed modules. Every other unit is as
+# released and was drawn on at the hearthstone level. hs_bist_adapter sits only inside kept SRAM wrappers.
+
+[[mutants.keep]]
+module = "hs_lane"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_bank"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_bist"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_clock_mux"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_event_rx"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_fetch"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_queue"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_reset_sync"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_sequencer"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_spi"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_sram_1p_512x32"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_sram_1p_512x64"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_sram_2p_256x32"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_sram_2p_512x16"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_test_clocks"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_xbar"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_clock_gate"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
+module = "hs_sync"
+reason = "released unit, unchanged by the class-change patch"
+
 # From here on the tables repeat the hearthstone level's, and change with them.
 [power]
 mode = "func"
