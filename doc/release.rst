@@ -1,5 +1,124 @@
-Hearthstone-SNE release 1.2
-===========================
+Hearthstone-SNE releases
+========================
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one more interrupt source, ``class_change`` (bit 4 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``), so that a host in always-on use can wake only when the gesture changes (Hearthstone-SNE
+interface, Interrupt). Nothing else changes. It is an ECO on release 1.2's final database: release 1.2's RTL,
+bench and scripts stay as they are, the RTL and bench changes are patches in ``eco/``, and
+``flow/class_change.tcl`` adds the new cells to the routed layout (specification, Late change). Its sign-off
+level is ``hearthstone_eco``, with the same limits as ``hearthstone``, a frozen comparison against release
+1.2's final database and equivalence against the patched RTL's synthesis.
+
+The layout is run eco13: ``make class-change FLOW_CORES=4`` on a clean checkout of commit 7bdbd0c, on a
+copy of release13's build (release 1.2). The sign-off of record is ``signoff run
+signoff/hearthstone_eco.toml --record`` on that layout with the bench patch and mutant draw of commit
+f040c98, which change no file that the layout is built from:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hearthstone_eco (not signed off): 28 passed; open: goals
+
+It is **not signed off**, for the same reason as release 1.2: the die-area goal is open, and an ECO keeps
+release 1.2's outline, so the level lists the goal in its own pending row.
+
+What the change added
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target (specification, Late change)
+     - release 1.3
+   * - cells added
+     - at most 60
+     - 30: three scan flops, 25 gates, two buffers beside released drivers
+   * - released cells removed
+     - 0
+     - 0
+   * - released cells moved
+     - 0
+     - 0
+   * - released cells resized
+     - not set
+     - 0
+   * - nets rerouted
+     - at most 200 in sign-off's count
+     - 131 (the flow took the wires off 64, the router rerouted neighbours)
+   * - outline, ports, pins, pin order, clock tree
+     - as release 1.2, the three flops added as clock sinks
+     - as release 1.2 (frozen 7 of 7)
+   * - equivalence with the patched RTL's synthesis
+     - proved
+     - 6 of 6 items
+   * - scan chains
+     - within one flop, no tail changes group
+     - 445, 445 and 444 x 6; every tail as in release 1.2
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.2
+   * - setup, slow corner with OCV, all four modes
+     - +0.348 ns
+     - +0.350 ns
+   * - hold, all modes and corners
+     - met, +0.050 ns worst (capture and shift, fast)
+     - met, +0.052 ns worst
+   * - clock-pin slew, port skew
+     - met (134 ps, 0.82 ns against 1.2 ns)
+     - met (132 ps, 0.82 ns)
+   * - slew / capacitance pins over
+     - none at any corner
+     - none at any corner
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+   * - bench, gate-level bench, coverage, mutants
+     - 18 of 18 (patched bench), 24 of 24, 100% lines and 99.4% branches, 27 of 30 and 20 of 20 (drawn on the changed modules)
+     - 18 of 18, 24 of 24, 100% lines and 99.4% branches, 26 of 30 and 17 of 20
+   * - netlist simulations
+     - scan shift and capture (960 shift cycles), BIST and inverted BIST, four-state on the ECO netlist and on the patched RTL: pass
+     - scan shift and capture, BIST and inverted BIST, four-state reset: pass
+   * - static IR drop, sign-off
+     - 0.26% (31.0 mW)
+     - 0.26% (31.0 mW)
+   * - cells, area
+     - 28,784 placed, 493,364 um2
+     - 28,747 placed, 492,840 um2
+   * - utilization, die, aspect
+     - 43.5%, 5,011,097 um2, 1.230
+     - 43.4%, 5,011,097 um2, 1.230
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Those of release 1.2 below, the die-area goal first.
+- The new flop of chain 7 sits 288 um of scan wire from its neighbours in the chain and the enable bit of
+  chain 0 361 um, since no flop of those chains stands near the register file or the readout. Shift
+  timing holds (hold +0.050 ns at fast), but the wires stay in the layout.
+- The change flag is loaded at the sweep's end from the readout's best index, and an engine reset does not
+  clear it; the first step after the reset is covered by ``CLASS.valid`` (specification, Late change).
+- The level's mutants are drawn on the changed modules. Three survive in their released logic and have no
+  test yet: ``command_wdata_q`` and ``stage_q`` of ``hs_regs`` never reset, and ``stopped`` stuck at 1 in
+  the weight RAM's host select. On another draw (seed 2) the rate fell to 25 of 30, under the 85% bar, all
+  survivors again in released logic of ``hs_regs`` and ``hs_readout``.
+- The patched bench tries a clear in the same cycle as a set for bits 0 and 4 only, checks a change across
+  BIST only as a repeat, and discriminates the ``CLASS.valid`` term only with a first class of 0.
+- ``make signoff`` builds release 1.2 and then release 1.3 in one run from a clean checkout, but that whole
+  sequence has not run in one piece: release 1.2's part ran as release13 (commit 3e098ba), and the change
+  ran as eco13 on a copy of its build.
+
+Release 1.2
+-----------
 
 Release 1.2 is the layout of run release13 in the run records: ``make signoff FLOW_CORES=8`` on a clean
 checkout of commit 3e098ba, the compact plan. The sign-off of record is
@@ -40,8 +159,8 @@ The chains were stitched again on the new placement, with the same lengths (444 
 ends on a group 2 flop, so the tester samples ``scan_out[4]`` at 20 ns into the shift cycle, where it
 sampled at 10 ns on release 1.1 (Hearthstone-SNE interface, Scan). Every other tail group is unchanged.
 
-What the release holds
-----------------------
+What release 1.2 holds
+~~~~~~~~~~~~~~~~~~~~~~
 
 - The full design: 56 pads, ten SRAM macros and 28,747 placed standard cells (492,840 um2) on a
   2,482.56 x 2,018.52 um die with seal ring and fill.
@@ -53,8 +172,8 @@ What the release holds
 - The integration notes (Hearthstone-SNE integration notes), the test procedures (Hearthstone-SNE test
   procedures) and the interface (Hearthstone-SNE interface).
 
-Figures
--------
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +218,8 @@ Figures
      - 43.4%, 5,011,097 um2, 1.230
      - 40.1%, 5,171,933 um2, 1.269
 
-Known limits
-------------
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The die is 7.8% over the area goal, with 43.4% utilization and an aspect of 1.230. The cut through the
   macro rows limits the core width: at the goal's width 141 um are open there, 520 Metal2 and Metal4

@@ -864,4 +864,7 @@ own. The frozen comparison gives the figures below, and ``class_change.rpt`` hol
    * - clock tree
      - as release 1.2, except the three new flops as added sinks
 
-The ECO run's figures go here once it has run (figures: run record, Late change).
+Release 1.3 (run eco13) added 30 cells (three flops, 25 gates and two buffers beside released drivers),
+removed and moved none, and sign-off counts 131 nets rerouted, of which the flow took the wires off 64.
+Setup is +0.348 ns against release 1.2's +0.350 ns, and hold +0.050 ns against +0.052 ns (run records,
+Late change trials and Late change release run).

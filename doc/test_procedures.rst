@@ -2,7 +2,7 @@ Hearthstone-SNE test procedures
 ===============================
 
 Hearthstone-SNE is tested in two ways. Full scan covers the 3,551 flops of the release3, release9 and
-release13 layouts in eight chains, shifted by four staggered clocks that the chip divides from
+release13 layouts (3,554 in release 1.3) in eight chains, shifted by four staggered clocks that the chip divides from
 ``test_clk``. Memory BIST covers the ten SRAM macros and is started over SPI. The ports, registers and
 rules that a tester program relies on are stated in the interface description (Hearthstone-SNE
 interface). This note adds what the program needs beyond them: the times at the pins, the reset sequence
@@ -303,6 +303,15 @@ chain 5 (a group 3 head). The netlist scan simulation of release13 measured thes
 chains (959 shift cycles, 512 random bits a chain, no mismatch), as those of release3 and release9 did for
 their own tables.
 
+Release 1.3 adds three flops to this layout (specification, Late change): the class-change flag to chain 7
+before ``u_core/g_lanes_2_3.u_lane_3/result_fire``, the ``IRQ_STATUS[4]`` flop to chain 1 before
+``u_core/u_regs/host_bank_wdata[2]`` and the ``IRQ_ENABLE[4]`` flop to chain 0 before
+``u_core/u_queue/event_head[14]``. Chains 0 and 1 then hold 445 flops and chain 7 444, with latencies of
+446, 445 and 445 cycles. Heads, tails, tail groups and every other chain are as in the table above, so
+every ``scan_out`` keeps its strobe. ``make class-change`` writes the release 1.3 table as
+``build/handoff_eco/scan_chains_table.rst``, and the netlist scan simulation of run eco13 measured these
+latencies (960 shift cycles, no mismatch).
+
 Loading and unloading
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -314,7 +323,8 @@ latency ``L``:
 - Load. After cycle ``S - 1``, position ``i`` holds the bit driven in cycle ``S - L + n - 1 - i``. The
   tail's bit is driven in cycle ``S - L``, and the head's in cycle ``S - L + n - 1``.
 
-All chains shift together, so ``S`` is the largest latency, 445 cycles on release13 (17.8 us). A chain
+All chains shift together, so ``S`` is the largest latency, 445 cycles on release13 (17.8 us) and 446 on
+release 1.3 (17.84 us). A chain
 with a smaller latency takes don't-care bits before its own, and a chain whose latency exceeds its length
 takes one after its head's bit, in cycle ``S - 1``, which no flop keeps.
 

@@ -9,35 +9,44 @@ staggered chains and memory BIST.
 
 ![layout](runs/layout.png)
 
+Release 1.3 is release 1.2 with one more interrupt source, `class_change`, made as an ECO on release 1.2's
+final database (run `eco13`: `make class-change FLOW_CORES=4` on a clean checkout of 7bdbd0c, on a copy of
+release13's build). It adds 30 cells and moves or removes none, and its own sign-off level,
+`hearthstone_eco`, proves it equivalent to the patched RTL and holds the rest of the layout frozen. Its
+sign-off of record, `--record` with the final bench (f040c98), gives `SIGNOFF OPEN hearthstone_eco (not signed off): 28 passed; open: goals`.
+
 Release 1.2 is the layout of run `release13`: `make signoff FLOW_CORES=8` on a clean checkout of commit
 3e098ba (2 hours 35 minutes), judged again on the same build by `signoff run signoff/hearthstone.toml
 --record`, the sign-off of record, whose figures are in runs/signoff.csv: `SIGNOFF OPEN hearthstone (not
-signed off): 27 passed; open: goals`. The design is **not signed off**, for one reason alone: the die-area
-goal, and with it the 52% utilization and the die aspect, is a target that three different attempts have
-missed (below). Every timing, electrical, clock, layout and verification check passes. The release note
-(doc/release.rst) lists what the release holds, what changed from release 1.1 and its known limits.
+signed off): 27 passed; open: goals`.
 
-| target | specification | measured (release13) |
-|---|---|---|
-| core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.350 ns, met in func, bist, shift and capture |
-| hold, all modes and corners | WNS >= 0 | met, +0.052 ns worst (shift and capture, fast) |
-| throughput | >= 3.8 synapses a cycle | 3.987 (bench `test=workload`) |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 18 of 18 items; 100% lines, 99.4% branches; 26 of 30 and 17 of 20 |
-| gate-level bench | every run on both netlists | 24 of 24 items |
-| size | about 31,000 cells (ceiling 62,000) | 20,266 logic cells in the netlist, 28,747 placed (492,840 um2) |
-| utilization | 52% of the free area | 43.4%, missed by three attempts (below) |
-| die | at most 4,650,000 um2, near-square (aspect at most 1.15) | 5,011,097 um2, aspect 1.230, missed by three attempts (below) |
-| scan | 8 chains equal within one flop, shift with staggered clocks on the final netlist | 444 x 7 and 443; `SCAN PASS: 8 chains, 959 shift cycles, capture of 1236 flops with 16 clock gates held shut` |
-| BIST | passes on all ten macros on the final netlist | `BIST PASS: all ten fail flags clear, and all ten set with invert` |
-| four-state reset | no control output unknown after reset | `FOUR-STATE PASS: 348 signal checks` |
-| clocks | port skew and clock-pin slew within the specification's limits | met (clock-pin slew 132 ps, port skew 0.82 ns against 1.2 ns) |
-| routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) |
-| slew and capacitance | Liberty and SDC limits | no pin over at any corner |
-| hold buffers | under 8% of cell area | 2.18% |
-| static IR drop | 2% per rail at 1.25 x power | see below; 0.26% in sign-off |
-| SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | all 30 pins inside: 0.956 to 1.081 ns at slow, 0.426 to 0.492 ns at fast |
-| DRC, LVS | clean | clean (the kit's decks, with Activ and GatPoly fill and density); LVS clean |
-| sign-off | SIGNOFF PASS in four modes, two corners | not signed off: only the die-area goal open (see below) |
+Neither is **signed off**, for one reason alone: the die-area goal, and with it the 52% utilization and the
+die aspect, is a target that three different attempts have missed (below), and the ECO keeps release 1.2's
+outline. Every timing, electrical, clock, layout and verification check passes at both levels. The release
+notes (doc/release.rst) list what each release holds, what changed and the known limits.
+
+| target | specification | release 1.2 (release13) | release 1.3 (eco13) |
+|---|---|---|---|
+| core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.350 ns, met in func, bist, shift and capture | +0.348 ns |
+| hold, all modes and corners | WNS >= 0 | met, +0.052 ns worst (shift and capture, fast) | met, +0.050 ns worst |
+| throughput | >= 3.8 synapses a cycle | 3.987 (bench `test=workload`) | 3.987 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 18 of 18 items; 100% lines, 99.4% branches; 26 of 30 and 17 of 20 | 18 of 18 items (patched bench); 100% lines, 99.4% branches; 27 of 30 and 20 of 20 (drawn on the changed modules) |
+| gate-level bench | every run on both netlists | 24 of 24 items | 24 of 24 items |
+| size | about 31,000 cells (ceiling 62,000) | 20,266 logic cells in the netlist, 28,747 placed (492,840 um2) | 20,334 logic cells, 28,784 placed (493,364 um2) |
+| the change (specification, Late change) | at most 60 cells added, none removed or moved, at most 200 nets rerouted, equivalent to the patched RTL | n/a | 30 added, 0 removed, 0 moved, 131 rerouted; equiv 6 of 6, frozen 7 of 7 |
+| utilization | 52% of the free area | 43.4%, missed by three attempts (below) | 43.5% |
+| die | at most 4,650,000 um2, near-square (aspect at most 1.15) | 5,011,097 um2, aspect 1.230, missed by three attempts (below) | the same (frozen) |
+| scan | 8 chains equal within one flop, shift with staggered clocks on the final netlist | 444 x 7 and 443; `SCAN PASS: 8 chains, 959 shift cycles, capture of 1236 flops with 16 clock gates held shut` | 445, 445 and 444 x 6; `SCAN PASS: 8 chains, 960 shift cycles, capture of 1236 flops with 16 clock gates held shut` |
+| BIST | passes on all ten macros on the final netlist | `BIST PASS: all ten fail flags clear, and all ten set with invert` | the same |
+| four-state reset | no control output unknown after reset | `FOUR-STATE PASS: 348 signal checks` (RTL) | `FOUR-STATE PASS: 463 flops checked twice` (ECO netlist), 348 signal checks on the patched RTL |
+| clocks | port skew and clock-pin slew within the specification's limits | met (clock-pin slew 132 ps, port skew 0.82 ns against 1.2 ns) | met (134 ps, 0.82 ns) |
+| routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) | 0 violations; Metal2 to Metal5 |
+| slew and capacitance | Liberty and SDC limits | no pin over at any corner | the same |
+| hold buffers | under 8% of cell area | 2.18% | 2.18% |
+| static IR drop | 2% per rail at 1.25 x power | see below; 0.26% in sign-off | burst 0.64% / 0.58%, shift 0.20% / 0.19% (VDD / VSS); 0.26% in sign-off |
+| SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | all 30 pins inside: 0.956 to 1.081 ns at slow, 0.426 to 0.492 ns at fast | all 30 inside: 0.957 to 1.085 ns at slow, 0.427 to 0.493 ns at fast |
+| DRC, LVS | clean | clean (the kit's decks, with Activ and GatPoly fill and density); LVS clean | clean |
+| sign-off | SIGNOFF PASS in four modes, two corners | not signed off: only the die-area goal open (see below) | not signed off: only the die-area goal open |
 
 Static IR drop, the project's check on the final layout at the slow corner, with the kit's sheet and via
 resistances and six pads a rail (release13):
@@ -94,8 +103,18 @@ Closed:
   at every corner with the test controls freed; clock-pin slew and port skew; every SRAM clock tap inside
   both windows (run records, Compact plan's clock causes and Twelfth release run).
 
+The class-change interrupt (release 1.3) is an ECO on release 1.2's final database, with release 1.2's RTL,
+bench and scripts left as they are: the RTL and bench changes are patches in eco/, `flow/class_change.tcl`
+adds three scan flops, 25 gates and two buffers in gaps beside their loads with every released cell
+locked, and only the nets whose pins changed lose their wires. Its level `hearthstone_eco` passes the
+frozen comparison against release 1.2 (cells added 30, removed 0, moved 0; outline, ports, pins and clock
+tree unchanged but for the three new sinks), equivalence with the patched RTL's synthesis, the patched
+bench on RTL and both netlists, and every timing and layout item (run records, Late change trials and
+Late change release run).
+
 Open (in signoff/pending with its figure and cause):
-- The die-area goal, utilization and the die aspect, a target missed by three attempts (above).
+- The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
+  levels: the ECO keeps release 1.2's outline, so `hearthstone_eco` has its own row for the goal.
 
 The clock nets' wider spacing rules stay off after the tree: with them, global routing dropped them one
 net at a time in the crowded weight channel mouths and took 25 minutes against 4 to 6 (run records,
