@@ -156,27 +156,8 @@ if { $database eq "" } {
     [llength $missing] names match no flop ($work/unmatched.txt)"
 
   # CELL MODELS
-  # Icarus evaluates the kit's flop primitives in the active region, so a flop behind more gates on
-  # its clock path would take data that has already changed. A 0.1 ns delay on Q removes the race.
-  set source [open $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v]
-  set target [open $work/sg13g2_stdcell_q_delay.v w]
-  set delayed 0
-  set flop 0
-  while { [gets $source line] >= 0 } {
-    if { [string match "module *" $line] } {
-      set flop 0
-    } elseif { [string match *ihp_dff* $line] } {
-      set flop 1
-    } elseif { $flop && [regsub {^\tbuf \((Q|Q_N), } $line "\tbuf #(0.1) (\\1, " line] } {
-      incr delayed
-    }
-    puts $target $line
-  }
-  close $source
-  close $target
-  if { $delayed == 0 } {
-    fail "no flop output found in the kit's cell models"
-  }
+  source [file join [file dirname [info script]] cell_models.tcl]
+  write_q_delay_models $kit $work
 
   set sources [list $work/hearthstone.v]
   set models [concat [list $work/sg13g2_stdcell_q_delay.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
