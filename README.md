@@ -13,7 +13,8 @@ Release 1.3 is release 1.2 with one more interrupt source, `class_change`, made 
 final database (run `eco13`: `make class-change FLOW_CORES=4` on a clean checkout of 7bdbd0c, on a copy of
 release13's build). It adds 30 cells and moves or removes none, and its own sign-off level,
 `hearthstone_eco`, proves it equivalent to the patched RTL and holds the rest of the layout frozen. Its
-sign-off of record, `--record` with the final bench (f040c98), gives `SIGNOFF OPEN hearthstone_eco (not signed off): 28 passed; open: goals`.
+sign-off of record, `--record` with the final bench (f040c98), gives `SIGNOFF OPEN hearthstone_eco (not
+signed off): 28 passed; open: goals`.
 
 Release 1.2 is the layout of run `release13`: `make signoff FLOW_CORES=8` on a clean checkout of commit
 3e098ba (2 hours 35 minutes), judged again on the same build by `signoff run signoff/hearthstone.toml
@@ -75,8 +76,8 @@ release 1.1's floorplan.
 open: goals`. record failed only because runs/signoff.csv still held release 1.1's figures. A `--record`
 run on the same build wrote them and gave `SIGNOFF OPEN hearthstone (not signed off): 27 passed; open:
 goals`. `--release` then gave `SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals` (run
-before `--record`, it had failed record too, on release 1.1's figures). The project's checks in the run all passed except utilization (43.4% against 50% to 54%) and the
-die aspect (1.230 against 1.15).
+before `--record`, it had failed record too, on release 1.1's figures). The project's checks in the run
+all passed except utilization (43.4% against 50% to 54%) and the die aspect (1.230 against 1.15).
 
 The die-area goal is missed by three different attempts, and no further outline job is planned for this
 macro set and metal stack (run records, Routing budget, Compact outline trials and Arrangement count at
@@ -115,6 +116,10 @@ Late change release run).
 Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
   levels: the ECO keeps release 1.2's outline, so `hearthstone_eco` has its own row for the goal.
+
+Not run: `make signoff` in one piece from a clean checkout, which now builds release 1.2 and then release
+1.3 (about four hours). Its two parts ran as release13 and eco13, and eco13's own four-state RTL check and
+record item were run again on its build after two mends (run records, Late change release run).
 
 The clock nets' wider spacing rules stay off after the tree: with them, global routing dropped them one
 net at a time in the crowded weight channel mouths and took 25 minutes against 4 to 6 (run records,
