@@ -119,7 +119,9 @@ Open (in signoff/pending with its figure and cause):
 
 Not run: `make signoff` in one piece from a clean checkout, which now builds release 1.2 and then release
 1.3 (about four hours). Its two parts ran as release13 and eco13, and eco13's own four-state RTL check and
-record item were run again on its build after two mends (run records, Late change release run).
+record item were run again on its build after two mends. `make class-change` on a clean checkout of the
+final commit (run eco14, on release13's build) then gave `SIGNOFF OPEN hearthstone_eco (not signed off):
+29 passed; open: goals` with record passing (run records, Late change release run).
 
 The clock nets' wider spacing rules stay off after the tree: with them, global routing dropped them one
 net at a time in the crowded weight channel mouths and took 25 minutes against 4 to 6 (run records,
