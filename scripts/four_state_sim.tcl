@@ -8,7 +8,15 @@ proc fail { message } {
 set work $::env(SIM_WORK)
 file mkdir $work
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set database [expr { [info exists ::env(SIM_DATABASE)] ? $::env(SIM_DATABASE) : "" }]
+# The interpreter decides what is simulated: OpenROAD reads the netlist of SIM_DATABASE, tclsh the RTL.
+# make exports SIM_DATABASE whenever it is given on make's command line, so its presence decides nothing.
+set database ""
+if { [info commands read_db] ne "" } {
+  if { ![info exists ::env(SIM_DATABASE)] || $::env(SIM_DATABASE) eq "" } {
+    fail "SIM_DATABASE names no database for the netlist run"
+  }
+  set database $::env(SIM_DATABASE)
+}
 set case [expr { [info exists ::env(SIM_CASE)] ? $::env(SIM_CASE) : "" }]
 
 if { $database eq "" } {

@@ -15,15 +15,13 @@ sim-checks: four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-ba
 # FOUR-STATE RTL SIMULATION
 FOUR_STATE_DESIGN ?= design.json
 
-# SIM_DATABASE is cleared for the RTL runs, since make exports it when it is given on the command line and
-# the script then reads the netlist instead.
 four-state:
-	SIM_WORK=$(SIM_DIR)/four_state SIM_DESIGN=$(FOUR_STATE_DESIGN) SIM_DATABASE= tclsh scripts/four_state_sim.tcl
+	SIM_WORK=$(SIM_DIR)/four_state SIM_DESIGN=$(FOUR_STATE_DESIGN) tclsh scripts/four_state_sim.tcl
 
 # The event FIFO's write pointer has no reset value, so it is unknown after reset.
 four-state-bad:
 	mkdir -p $(SIM_DIR)/bad/four_state_lost_reset
-	SIM_WORK=$(SIM_DIR)/bad/four_state_lost_reset SIM_DESIGN=$(FOUR_STATE_DESIGN) SIM_DATABASE= \
+	SIM_WORK=$(SIM_DIR)/bad/four_state_lost_reset SIM_DESIGN=$(FOUR_STATE_DESIGN) \
 	  SIM_CASE=tests/cases/four_state_lost_reset.tcl \
 	  tclsh scripts/four_state_sim.tcl > $(SIM_DIR)/bad/four_state_lost_reset/result.txt; \
 	  status=$$?; cat $(SIM_DIR)/bad/four_state_lost_reset/result.txt; test $$status -ne 0
