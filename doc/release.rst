@@ -232,3 +232,49 @@ Known limits of release 1.2
   latency that the tap chains must give back.
 - Figures on SRAM timing use the kit's Liberty views at each corner; none rests on an abstract or a
   typical-only model.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of run release9: ``make signoff FLOW_CORES=8`` on a clean checkout of commit
+c8f276d. Its sign-off of record, ``signoff run signoff/hearthstone.toml --release`` on the same build, gave
+``SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals``. It replaced release 1.0 with the
+same RTL, floorplan and constraints. The SRAM tap setting after the clock tree counted only the launching
+registers on each macro's own clock, and the ECO stage's touch-up rounds had changed, so the layout differed
+from the clock tree on.
+
+It held the full design (56 pads, ten SRAM macros, 28,586 placed cells of 493,473 um2) on a 2,562.24 x
+2,018.52 um die with seal ring and fill, sign-off in all four modes at three corners, the netlist
+simulations (scan, BIST, four-state), static IR drop for both workloads, and the integration notes, test
+procedures and interface of that commit. Setup was +0.309 ns and hold +0.065 ns at worst, with no slew,
+capacitance or SRAM tap miss, and IR drop was 0.55% / 0.53% (burst) and 0.17% / 0.19% (shift).
+
+Known limits of release 1.1, as they stood:
+
+- The die was 11% over the area goal, with 40.1% utilization and an aspect of 1.269, because the compact
+  outlines had not routed (run records, Compact outline trials).
+- The weight RAMs' clock taps had a slow window of about 0.05 to 0.1 ns. The tightest pin was 0.017 ns
+  above the fast limit (weight RAM 3's ``A_BIST_CLK`` at 0.417 ns).
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout of run release5: ``make signoff FLOW_CORES=8`` on a clean checkout of commit
+5089f95, judged with the constraints of commit cfc2c7f, which removed a 5 ns minimum delay on the
+capture-mode test inputs that sign-off rejects. Its sign-off of record, ``--release`` on the same build,
+gave ``SIGNOFF FAIL hearthstone (not signed off): 26 passed; failed: slack, electrical, goals``.
+
+It held the full design (28,786 placed cells of 495,397 um2) on the same 2,562.24 x 2,018.52 um die, with
+the same checks, simulations and documents as release 1.1. Setup was +0.329 ns, IR drop 0.55% / 0.52%
+(burst) and 0.17% / 0.18% (shift), and the bench, gate-level bench, coverage, mutants, DRC and LVS figures
+were those that release 1.1 repeated.
+
+Known limits of release 1.0, as they stood:
+
+- Capture-mode hold missed by up to 0.39 ns (fast) on up to five scan-enable pins of bank RAM 2's
+  read-data clock gates, so a capture pattern could see a wrong value there. Shift and functional
+  operation were not affected.
+- Slew was over the limit on one net of antenna diodes and one fanout buffer at the slow corner, and on
+  the queue RAM's BIST clock pin at every corner.
+- Fifteen SRAM clock tap pins (3 at slow, 12 at fast) fell outside the specification's window.
+- The die was 11% over the area goal, with 40.3% utilization and an aspect of 1.269.
