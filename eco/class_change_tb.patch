@@ -145,7 +145,23 @@
      write_word(BIST_CONTROL, 32'h0000_0002);
      expect_word(BIST_CONTROL, 32'h0000_0002, "BIST_CONTROL invert read back");
      write_word(BIST_CONTROL, 32'h0);
-@@ -1613,7 +1613,7 @@
+@@ -1412,6 +1412,15 @@
+     expect_word(WEIGHT_BASE + 16'd42, 32'h1111_2222, "weight high half takes the staged low half of another word");
+     expect_word(WEIGHT_BASE + 16'd43, 32'h3333_4444, "weight high half of that word");
+ 
++    // Only a low-half weight write loads the staging register: other memory writes and high halves leave it
++    write_word(POINTER_BASE + 16'd9, 32'h5555_AAAA);
++    write_word(STATE_BASE + 16'd9, 32'h6666_BBBB);
++    write_word(QUEUE_BASE + 16'd9, 32'h0000_CCCC);
++    write_word(WEIGHT_BASE + 16'd45, 32'h7777_8888);
++    expect_word(WEIGHT_BASE + 16'd44, 32'h1111_2222, "weight high half after pointer, state and queue writes takes the staged low half");
++    write_word(WEIGHT_BASE + 16'd47, 32'h9999_0000);
++    expect_word(WEIGHT_BASE + 16'd46, 32'h1111_2222, "a second high half alone takes the same staged low half");
++
+     // UNMAPPED ADDRESSES
+     unmapped = '{16'h000F, 16'h0FFF, 16'h1200, 16'h1FFF, 16'h3400, 16'h3FFF, 16'h4200, 16'hFFFF};
+     foreach (unmapped[i]) begin
+@@ -1613,7 +1622,7 @@
        foreach (channels[i]) if (channels[i] == 9) channels[i] = 8;
        send_step(channels);
      end
@@ -154,7 +170,7 @@
      write_word(CONTROL, RUN);
      wait_bus_done();
      #(real'($urandom_range(0, 15000)));
-@@ -1705,9 +1705,11 @@
+@@ -1705,9 +1714,11 @@
      check_window(what, "BAD_CODE", value, released_at, edge_after(released_at, 2), 8'h40, 8'hFE);
      expect_chip_reset(what);
      rebase_bad_codes();
@@ -167,7 +183,7 @@
    endtask
  
    task automatic engine_reset_iteration(int index);
-@@ -1736,9 +1738,19 @@
+@@ -1736,9 +1747,19 @@
      expect_word(BAD_CODE, expected_bad_codes(), {what, ": BAD_CODE kept and counting"});
      expect_word(FIFO_LOSS, 0, {what, ": the FIFO held the codes sent during the reset"});
      reload_known();
@@ -187,7 +203,46 @@
    endtask
  
    task automatic event_reset_iteration(int index);
-@@ -1937,7 +1949,7 @@
+@@ -1819,6 +1840,38 @@
+     expect_word(IRQ_STATUS, 0, {what, ": no SPI error"});
+   endtask
+ 
++  // clk stops the given number of cycles after a write request and rst_n is pulsed while it is stopped, so
++  // the clk domain sees only the two edges of its reset release. The access must be lost whole.
++  task automatic handshake_reset_clk_stopped(int cycle);
++    logic [31:0] value;
++    real delay;
++    string what;
++    what = $sformatf("rst_n with clk stopped %0d clk cycles after a write request", cycle);
++    delay = cycle * clk_period + 0.37 * cycle;
++    fork
++      begin
++        @(request_raised);
++        #(delay);
++        clk_running = 0;
++      end
++    join_none
++    write_word(IRQ_ENABLE, 32'hF);
++    wait (clk_running === 1'b0 && clk === 1'b0);
++    #(20.0);
++    rst_n = 0;
++    #(100.0);
++    rst_n = 1;
++    #(20.0);
++    clk_running = 1;
++    #(80.0);
++    read_word(ID, value);
++    check(value == CHIP_ID, $sformatf("%s: first frame after the reset reads ID 0x%08h", what, value));
++    expect_word(IRQ_ENABLE, 0, {what, ": IRQ_ENABLE cleared"});
++    write_word(IRQ_ENABLE, 32'h9);
++    expect_word(IRQ_ENABLE, 32'h9, {what, ": write then read back"});
++    expect_word(IRQ_STATUS, 0, {what, ": no SPI error"});
++  endtask
++
+   // One read of ID at the specified SCLK period with clk stopped from before the frame, optionally across
+   // a chip reset, and restarted the given time ahead of rising edge 32. The margin is the time from the
+   // first clk edge after the restart to edge 32.
+@@ -1937,12 +1990,13 @@
      expect_chip_reset("rst_n during both soft resets");
      expect_word(BAD_CODE, 0, "rst_n during both soft resets: BAD_CODE cleared");
      rebase_bad_codes();
@@ -196,7 +251,13 @@
      reload_known();
      step_after_reset("rst_n during both soft resets");
  
-@@ -1976,33 +1988,153 @@
+     // RST_N IN EACH CYCLE OF THE SPI HANDSHAKE
+     for (int cycle = 0; cycle < 16; cycle++) handshake_reset(cycle);
++    for (int cycle = 0; cycle < 10; cycle++) handshake_reset_clk_stopped(cycle);
+ 
+     // CLK STOPPED ACROSS THE RELEASE
+     // rst_n rises long before clk returns, so the clk domain leaves reset at exactly the second rising
+@@ -1976,33 +2030,208 @@
      expect_miso_quiet("reset test");
    endtask
  
@@ -310,6 +371,61 @@
 +    compare_interrupt(what);
 +  endtask
 +
++  realtime clk_rise_time = 0;
++  always @(posedge clk) clk_rise_time = $realtime;
++
++  // Waits for an evt_clk edge that falls 2.5 to 5.9 ns after a rising clk edge. A code queued just after it
++  // is sampled one evt_clk cycle later.
++  task automatic phased_evt_edge(output realtime edge_time, output longint edge_cycle);
++    forever begin
++      @(posedge evt_clk);
++      #(0.01);
++      if ($realtime - clk_rise_time > 2.5 && $realtime - clk_rise_time < 5.9) break;
++    end
++    edge_time = $realtime;
++    edge_cycle = clk_cycles;
++  endtask
++
++  // With event_loss set and enabled and the FIFO full, a code is dropped while a write of 1 to the bit is
++  // placed offset cycles from the irq rise that such a drop gave (latency cycles after the edge that
++  // queues the code). A clear before the set shows as an irq dip as long as the gap, a clear after it as
++  // a fall.
++  task automatic loss_clear_trial(input longint latency, input int offset, input string what, output int outcome,
++                                  output longint dip);
++    realtime edge_time;
++    longint edge_cycle;
++    longint start;
++    int periods;
++    int falls;
++    int rises;
++    logic [31:0] unused;
++    check(irq === 1'b1, {what, ": event_loss set and irq high before the trial"});
++    phased_evt_edge(edge_time, edge_cycle);
++    periods = 1;
++    while (edge_cycle + 12 * periods + latency + offset - aligned_lead <= clk_cycles + 2) periods++;
++    start = edge_cycle + 12 * periods + latency + offset - aligned_lead;
++    while (clk_cycles < start) begin
++      @(posedge clk);
++      #(0.1);
++    end
++    falls = irq_falls;
++    rises = irq_rises;
++    fork
++      begin
++        #(edge_time + 100.0 * periods - $realtime);
++        send_ignored(0);
++      end
++    join_none
++    spi_frame(0, IRQ_STATUS, EVENT_LOSS, unused);
++    wait_cycles(IRQ_MIN_CYCLES + 20);
++    dip = 0;
++    if (irq_falls == falls) outcome = CLEAR_SAME;
++    else if (irq_rises > rises) begin
++      outcome = CLEAR_EARLY;
++      dip = irq_rise_cycle - irq_fall_cycle;
++    end else outcome = CLEAR_LATE;
++  endtask
++
    // INTERRUPT
    task automatic test_irq();
      logic [31:0] value;
@@ -356,7 +472,7 @@
  
      // ENABLE RAISES IRQ FOR A BIT ALREADY SET
      write_word(IRQ_ENABLE, SPI_FAULT);
-@@ -2024,25 +2156,225 @@
+@@ -2024,25 +2253,316 @@
  
      // MINIMUM WIDTH WHEN CLEARED AT ONCE
      // The clearing frame waits before its last edge until irq rises, so the status is cleared a few
@@ -498,6 +614,82 @@
 +          class_step(no_events, 1, "status set again after a late clear");
 +        end
 +      end
++    end
++
++    // WEIGHT ACCESS AROUND THE STEP END
++    // A host weight access starts a cycle ahead of the other memories, so it is placed at every cycle that a
++    // frame can reach after the aligned step's clearing write, through the step's end and a few cycles past
++    // it. A refused write must leave the word as it was and a served one must write it, reads alike.
++    begin
++      localparam int PROBE_WORD = 65;
++      logic [63:0] word;
++      logic [31:0] low;
++      logic [31:0] high;
++      logic [31:0] status;
++      int refused;
++      int served;
++      longint first;
++      longint read_lead;
++      write_irq_enable(0);
++      clear_irq_bits(32'h1F);
++      word = 64'h5A5A_0000_0000_A5A5;
++      set_weight_word(PROBE_WORD, word);
++      refused = 0;
++      served = 0;
++
++      // A read frame raises its request earlier than a write frame, so its lead is measured apart
++      @(posedge clk);
++      #(0.1);
++      first = clk_cycles;
++      read_word(ID, low);
++      read_lead = request_cycle - first;
++      aligned_step(first);
++      first = clk_cycles - first + aligned_lead + 2;
++      wait_stopped("weight access around the step end");
++      sync_model("weight access around the step end");
++
++      for (longint offset = first; offset <= rise_after[0] + 6; offset++) begin
++        longint run_request;
++        longint start;
++        logic [31:0] data;
++        logic [31:0] unused;
++        bit read;
++        string what;
++        read = offset % 2;
++        aligned_step(run_request);
++        start = run_request + offset - (read ? read_lead : aligned_lead);
++        check(clk_cycles < start, $sformatf("weight access %0d cycles after the run request can be placed", offset));
++        while (clk_cycles < start) begin
++          @(posedge clk);
++          #(0.1);
++        end
++        data = {16'(offset), 16'hC0DE};
++        spi_frame(read, WEIGHT_BASE + 16'(2 * PROBE_WORD + 1), data, unused);
++        what = $sformatf("weight %s %0d cycles after the run request (irq at %0d)", read ? "read" : "write",
++                         request_cycle - run_request, rise_after[0]);
++        wait_stopped(what);
++        sync_model(what);
++        read_word(IRQ_STATUS, status);
++        if (status & SPI_FAULT) begin
++          refused++;
++          expect_word(SPI_ERROR, CAUSE_REFUSED, {what, ": refused with cause 2"});
++          if (read) check(unused == 0, $sformatf("%s: refused read returns 0, got 0x%08h", what, unused));
++          write_word(IRQ_STATUS, SPI_FAULT);
++        end else begin
++          served++;
++          if (read) check(unused == word[63:32], $sformatf("%s: served read returns 0x%08h, got 0x%08h", what,
++                                                           word[63:32], unused));
++          else word[63:32] = data;
++        end
++        model.write_weight_word(PROBE_WORD, word);
++        read_word(WEIGHT_BASE + 16'(2 * PROBE_WORD), low);
++        read_word(WEIGHT_BASE + 16'(2 * PROBE_WORD + 1), high);
++        check({high, low} == word, $sformatf("%s: weight word 0x%016h, expected 0x%016h", what, {high, low}, word));
++      end
++      note($sformatf("weight accesses from %0d cycles after the run request: %0d refused, %0d served", first, refused,
++                     served));
++      check(refused > 0 && served > 0, "weight accesses around the step end are both refused and served");
++      compare_interrupt("weight accesses around the step end", STEP_DONE);
      end
  
 +    // FIRST STEP AFTER AN ENGINE RESET
@@ -524,6 +716,21 @@
 +    class_step(no_events, 1, "class 0 as the first step after an engine reset");
 +    compare_class("class 0 as the first step after an engine reset");
 +    compare_interrupt("class 0 as the first step after an engine reset");
++
++    // Class 15 before and after the reset, so the class alone cannot tell the first step from a repeat
++    set_readouts(15, 4000);
++    class_step(no_events, 1, "class 15 taken");
++    class_step(no_events, 0, "class 15 repeated");
++    clear_irq_bits(STEP_DONE | CLASS_CHANGE);
++    pulse_engine_reset();
++    expect_word(CLASS, 0, "engine reset clears CLASS with class 15 before it");
++    class_step(no_events, 1, "class 15 as the first step after an engine reset");
++    check(model.class_index == 15, $sformatf("class 15 kept across the engine reset (now %0d)", model.class_index));
++    compare_class("class 15 as the first step after an engine reset");
++    compare_interrupt("class 15 as the first step after an engine reset");
++    clear_irq_bits(STEP_DONE | CLASS_CHANGE);
++    class_step(no_events, 0, "class 15 repeated after the engine reset");
++    compare_interrupt("class 15 repeated after the engine reset");
 +
 +    // MID-TRAFFIC
 +    // The engine runs while the bus keeps sending. After each step the host reads and clears the status
@@ -587,7 +794,51 @@
      // EVENT LOSS
      write_word(IRQ_ENABLE, EVENT_LOSS);
      write_word(CONTROL, ENGINE_RESET);
-@@ -2058,9 +2390,10 @@
+@@ -2052,15 +2572,54 @@
+     wait_bus_done();
+     expect_word(FIFO_LOSS, 1, "17 inputs during the engine reset overflow the FIFO by one");
+     check(irq === 1'b1, "event_loss raises irq");
++
++    // EVENT_LOSS SET AND CLEAR IN THE SAME CYCLE
++    // With the FIFO full, every input code is dropped and sets event_loss a fixed number of clk cycles after
++    // the evt_clk edge that samples it, as long as that edge falls at the same point of the clk cycle. Such
++    // edges recur every 100 ns (12 clk and 5 evt_clk cycles), so the clear is placed by the clk edge at
++    // which its frame starts.
++    begin
++      realtime edge_time;
++      longint edge_cycle;
++      longint latency;
++      longint same;
++      longint dip;
++      int outcome;
++      string names [3];
++      names = '{"before the set", "in the set's cycle", "after the set"};
++      clear_irq_status(EVENT_LOSS, "before the event_loss clearing trials");
++      wait_cycles(IRQ_MIN_CYCLES + 20);
++      phased_evt_edge(edge_time, edge_cycle);
++      send_ignored(0);
++      wait_cycles(40);
++      check(irq === 1'b1, "a code dropped at the full FIFO raises irq");
++      latency = irq_rise_cycle - edge_cycle;
++      loss_clear_trial(latency, -12, "event_loss clear 12 cycles ahead of the irq rise", outcome, dip);
++      check(outcome == CLEAR_EARLY && dip > 2, $sformatf("event_loss clear 12 cycles ahead of the irq rise lands %s, irq dip of %0d cycles",
++                                                        names[outcome], dip));
++      same = -12 + dip;
++      for (int k = -1; k <= 1; k++) begin
++        string what;
++        int expected;
++        what = $sformatf("event_loss clear %0d cycles from the set", k);
++        loss_clear_trial(latency, int'(same) + k, what, outcome, dip);
++        expected = k < 0 ? CLEAR_EARLY : k == 0 ? CLEAR_SAME : CLEAR_LATE;
++        check(outcome == expected && (k >= 0 || dip == -k),
++              $sformatf("%s: lands %s (irq dip %0d cycles), expected %s", what, names[outcome], dip, names[expected]));
++        expect_word(IRQ_STATUS, expected == CLEAR_LATE ? 32'h0 : EVENT_LOSS, {what, ": IRQ_STATUS"}, EVENT_LOSS);
++      end
++      expect_word(FIFO_LOSS, 6, "each code after the full FIFO is counted");
++    end
+     write_word(CONTROL, 0);
+     clear_irq_status(EVENT_LOSS, "event loss");
+     write_word(CONTROL, EVENT_RESET);
      write_word(CONTROL, 0);
  
      // IRQ UNDER RST_N
@@ -599,13 +850,13 @@
      check(irq === 1'b1, "irq high before rst_n");
      rst_n = 0;
      #(20.0);
-@@ -2069,12 +2402,14 @@
+@@ -2069,12 +2628,14 @@
      rst_n = 1;
      #(100.0);
      expect_word(IRQ_STATUS, 0, "rst_n clears IRQ_STATUS");
 -    note("an IRQ_STATUS event in the same cycle as its clearing write cannot be aimed from the pins and is not tested");
 +    expect_word(IRQ_ENABLE, 0, "rst_n clears IRQ_ENABLE");
-+    note("a clearing write in the same cycle as an event is placed only for step_done and class_change");
++    note("a clearing write in the same cycle as an event is placed for every bit but spi_error");
    endtask
  
    // BIST
@@ -615,7 +866,7 @@
      int known [$];
      int channels [$];
      bit ok;
-@@ -2131,7 +2466,9 @@
+@@ -2131,7 +2692,9 @@
      write_word(BIST_CONTROL, 32'h0);
  
      // RELOAD AND RUN
@@ -626,7 +877,7 @@
      model.engine_reset();
      model.forget_memories();
      for (int i = 0; i < 5; i++) send_ignored(i % 4);
-@@ -2142,12 +2479,22 @@
+@@ -2142,17 +2705,141 @@
      read_word(SYNAPSE_COUNT, value);
      model.synapse_count = value;
      model.class_valid = 1;
@@ -649,6 +900,125 @@
      step_now("after BIST 2");
      step_now("after BIST 3");
      compare_class("after BIST");
+     compare_states("after BIST: reload runs as if from an empty queue");
+     expect_no_loss("after BIST");
++
++    // BIST_DONE SET AND CLEAR IN THE SAME CYCLE
++    // BIST runs a fixed number of clk cycles, so a start written just after a clk edge sets bist_done a fixed
++    // number of cycles after its request. The clearing write is placed around that cycle as for
++    // class_change, and the bit must stay set when both meet.
++    begin
++      longint request;
++      longint rise_after;
++      longint same;
++      longint dip;
++      int outcome;
++      string names [3];
++      names = '{"before the set", "in the set's cycle", "after the set"};
++      class_before = model.class_index;
++      clear_irq_status(BIST_DONE, "before the bist_done clearing trials");
++      aligned_bist(request);
++      wait_status(STATUS_BUSY | STATUS_DONE, STATUS_DONE, 3000.0, "aligned BIST", ok);
++      check(irq === 1'b1 && irq_rise_cycle > request, "aligned BIST raises irq");
++      rise_after = irq_rise_cycle - request;
++      bist_clear_trial(rise_after, -12, "bist_done clear 12 cycles ahead of the irq rise", outcome, dip);
++      check(outcome == CLEAR_EARLY && dip > 2, $sformatf("bist_done clear 12 cycles ahead of the irq rise lands %s, irq dip of %0d cycles",
++                                                        names[outcome], dip));
++      same = -12 + dip;
++      for (int k = -1; k <= 1; k++) begin
++        string what;
++        int expected;
++        what = $sformatf("bist_done clear %0d cycles from the set", k);
++        bist_clear_trial(rise_after, int'(same) + k, what, outcome, dip);
++        expected = k < 0 ? CLEAR_EARLY : k == 0 ? CLEAR_SAME : CLEAR_LATE;
++        check(outcome == expected && (k >= 0 || dip == -k),
++              $sformatf("%s: lands %s (irq dip %0d cycles), expected %s", what, names[outcome], dip, names[expected]));
++        expect_word(IRQ_STATUS, expected == CLEAR_LATE ? 32'h0 : BIST_DONE, {what, ": IRQ_STATUS"}, BIST_DONE);
++      end
++      expect_word(BIST_RESULT, 32'h0001_0000, "BIST passes after the clearing trials");
++    end
++
++    // CLASS CHANGE ACROSS BIST
++    // Another class leads after the reload, so the first step after BIST changes the class
++    model.engine_reset();
++    model.forget_memories();
++    for (int i = 0; i < 5; i++) send_ignored(i % 4);
++    send_ignored(END_CODE);
++    wait_bus_done();
++    read_word(STEP_COUNT, value);
++    model.step_count = value;
++    read_word(SYNAPSE_COUNT, value);
++    model.synapse_count = value;
++    model.class_valid = 1;
++    model.class_index = class_before;
++    bist_network(known);
++    set_state(READOUT_FIRST + int'(class_before ^ 4'hA), {16'd0, 16'd20000});
++    for (int s = 0; s < 2; s++) begin
++      random_channels(channels, $urandom_range(1, 6), 0, 3);
++      send_step(channels);
++    end
++    write_word(IRQ_STATUS, STEP_DONE | CLASS_CHANGE);
++    step_now("class change across BIST 1");
++    check(model.class_change_known && model.class_changed,
++          $sformatf("class change across BIST: the stimulus moves class %0d to %0d", class_before, model.class_index));
++    expect_word(IRQ_STATUS, STEP_DONE | CLASS_CHANGE,
++                $sformatf("class change across BIST: class %0d after class %0d before BIST", model.class_index, class_before),
++                STEP_DONE | CLASS_CHANGE);
++    write_word(IRQ_STATUS, STEP_DONE | CLASS_CHANGE);
++    step_now("class change across BIST 2");
++    if (model.class_change_known)
++      expect_word(IRQ_STATUS, model.class_changed ? STEP_DONE | CLASS_CHANGE : STEP_DONE,
++                  "class change across BIST, second step", STEP_DONE | CLASS_CHANGE);
++    compare_class("class change across BIST");
++  endtask
++
++  task automatic aligned_bist(output longint request);
++    @(posedge clk);
++    #(0.1);
++    write_word(BIST_CONTROL, 32'h1);
++    request = request_cycle;
++  endtask
++
++  // With bist_done set and enabled, a BIST started just after a clk edge meets a write of 1 to the bit placed
++  // offset cycles from the irq rise that such a BIST gave. A clear before the set shows as an irq dip as
++  // long as the gap, a clear after it as a fall.
++  task automatic bist_clear_trial(input longint rise_after, input int offset, input string what, output int outcome,
++                                  output longint dip);
++    longint request;
++    longint start;
++    longint lead;
++    int falls;
++    int rises;
++    bit ok;
++    logic [31:0] unused;
++    @(posedge clk);
++    #(0.1);
++    start = clk_cycles;
++    write_word(BIST_CONTROL, 32'h1);
++    request = request_cycle;
++    lead = request - start;
++    start = request + rise_after + longint'(offset) - lead;
++    check(irq === 1'b1, {what, ": bist_done set and irq high before the trial"});
++    check(clk_cycles < start, $sformatf("%s: the clearing frame can start at cycle %0d after the BIST start", what,
++                                        start - request));
++    while (clk_cycles < start) begin
++      @(posedge clk);
++      #(0.1);
++    end
++    falls = irq_falls;
++    rises = irq_rises;
++    spi_frame(0, IRQ_STATUS, BIST_DONE, unused);
++    wait_status(STATUS_BUSY | STATUS_DONE, STATUS_DONE, 3000.0, what, ok);
++    wait_cycles(IRQ_MIN_CYCLES + 20);
++    dip = 0;
++    if (irq_falls == falls) outcome = CLEAR_SAME;
++    else if (irq_rises > rises) begin
++      outcome = CLEAR_EARLY;
++      dip = irq_rise_cycle - irq_fall_cycle;
++    end else outcome = CLEAR_LATE;
+   endtask
+ 
+   task automatic bist_network(int known [$]);
 --- a/tb/hearthstone_tb.sv
 +++ b/tb/hearthstone_tb.sv
 @@ -43,6 +43,7 @@
