@@ -216,6 +216,17 @@ missing or describes other chains. ``make scan-order-bad`` shows three of these 
 of the database (``tests/cases/chain_order_rising_phase.tcl``, ``tests/cases/chain_order_uneven.tcl``)
 and without a report.
 
+Spare flops are the exception to the rule that every scan flop is in a chain. Their instance names begin
+with the prefix that the flow exports as ``SPARE_PREFIX`` (``spare_``). An unused spare flop has D, SCE and
+SCD on tie cells and RESET_B on a low tie, so it holds 0 and is in no chain. A spare flop that a late change
+uses is stitched into a chain and listed in the stitching report like any other member. The scan order, the
+netlist scan simulation, the ``scan_en`` delay of the test figures and the shift activity of the IR drop
+check leave the unused spare flops out. The first two fail on a spare flop that is in no chain but is not
+tied off in this way, and name it with the pin that is not. ``make scan-order-bad`` and ``make
+scan-sim-bad`` show this on a spare flop whose scan input is moved to a live data net
+(``tests/cases/spare_flop_live_scan_in.tcl``), and ``make scan-order-bad`` also on one whose reset is
+moved to the design's reset net (``tests/cases/spare_flop_reset_released.tcl``).
+
 The table below is ``build/handoff/scan_chains_table.rst`` of the release13 run (release 1.2, commit
 3e098ba), which ``make scan-order FLOW_VARIANT=base_eco`` wrote in that run from its final database.
 A new layout needs a new table.

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 set check_name ir_drop
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # INPUTS
 set stage $::env(CHECK_STAGE)
@@ -22,6 +23,9 @@ if { $mode eq "func" } {
   lappend inputs $::env(IR_ACTIVITY)
 } elseif { $mode ne "shift" } {
   fail "IR_MODE is $mode, not func or shift"
+}
+if { ![info exists ::env(SPARE_PREFIX)] || $::env(SPARE_PREFIX) eq "" } {
+  fail "SPARE_PREFIX names no spare-cell prefix"
 }
 foreach file $inputs {
   if { ![file exists $file] } {
@@ -47,7 +51,17 @@ set_load 0 [all_outputs]
 source [file join [file dirname [info script]] load_parasitics.tcl]
 
 # ACTIVITY
-set registers [all_registers -cells]
+# Unused spare flops hold 0 in every mode, and the RTL has no name for them, so they count in neither
+# workload's share of annotated registers.
+set unused_spares [dict create]
+foreach inst [spare_flops $block $::env(SPARE_PREFIX)] {
+  if { [llength [spare_untied $inst]] == 0 } {
+    dict set unused_spares [$inst getName] 1
+  }
+}
+set registers [lmap register [all_registers -cells] {
+  expr { [dict exists $unused_spares [get_full_name $register]] ? [continue] : $register }
+}]
 if { $mode eq "func" } {
   # An output takes the simulated activity of the RTL signal that its cell or
   # net is named after: a register by its own name, a macro or pad pin by its
@@ -99,7 +113,8 @@ if { $mode eq "func" } {
     }
   }
   set activity_source "RTL simulation of the dense burst ([file tail $::env(IR_ACTIVITY)]): [dict size $annotated]\
-    cells annotated by name, $register_annotated of $register_count registers, the rest propagated"
+    cells annotated by name, $register_annotated of $register_count registers, the rest propagated,\
+    [dict size $unused_spares] unused spare flops left out"
   if { $register_annotated < 0.9 * $register_count } {
     fail "only $register_annotated of $register_count registers take their activity from the simulation"
   }
@@ -127,8 +142,9 @@ if { $mode eq "func" } {
     }
   }
   set activity_source [format "netlist scan shift simulation (%s): %d of %d scan flop outputs annotated,\
-    %.3f toggles a shift cycle (40 ns) on average, the rest propagated" [file tail $shift_activity] \
-    $scan_annotated $scan_count [expr { $scan_annotated ? $scan_toggles / $scan_annotated : 0.0 }]]
+    %.3f toggles a shift cycle (40 ns) on average, the rest propagated, %d unused spare flops left out" \
+    [file tail $shift_activity] $scan_annotated $scan_count \
+    [expr { $scan_annotated ? $scan_toggles / $scan_annotated : 0.0 }] [dict size $unused_spares]]
   if { $scan_count == 0 || $scan_annotated < $scan_count } {
     fail "only $scan_annotated of $scan_count scan flop outputs take their activity from the simulation"
   } elseif { $scan_toggles / $scan_annotated < 0.45 } {

@@ -18,8 +18,11 @@ scan-order:
 # A flop moved up past a phase step makes the phase rise.
 # Two flops moved from chain 0 to chain 1 leave the chains four flops apart.
 # A layout without its stitching report cannot give the order.
+# A spare flop that no chain reaches takes its scan input from a live net.
+# A spare flop that no chain reaches has its reset on the design's reset net.
 scan-order-bad:
-	mkdir -p $(ORDER_BAD_DIR)/chain_order_rising_phase $(ORDER_BAD_DIR)/chain_order_uneven $(ORDER_BAD_DIR)/missing_report
+	mkdir -p $(addprefix $(ORDER_BAD_DIR)/,chain_order_rising_phase chain_order_uneven missing_report \
+	  spare_flop_live_scan_in spare_flop_reset_released)
 	ORDER_DATABASE=$(ORDER_DATABASE) ORDER_REPORT=$(ORDER_REPORT) ORDER_OUT=$(ORDER_BAD_DIR)/chain_order_rising_phase \
 	  ORDER_CASE=tests/cases/chain_order_rising_phase.tcl $(ORDER_OPENROAD) scripts/scan_order.tcl \
 	  > $(ORDER_BAD_DIR)/chain_order_rising_phase/result.txt; \
@@ -35,6 +38,18 @@ scan-order-bad:
 	  > $(ORDER_BAD_DIR)/missing_report/result.txt; \
 	  status=$$?; cat $(ORDER_BAD_DIR)/missing_report/result.txt; test $$status -ne 0
 	grep -q "^FAIL: no stitching report" $(ORDER_BAD_DIR)/missing_report/result.txt
+	ORDER_DATABASE=$(ORDER_DATABASE) ORDER_REPORT=$(ORDER_REPORT) ORDER_OUT=$(ORDER_BAD_DIR)/spare_flop_live_scan_in \
+	  ORDER_CASE=tests/cases/spare_flop_live_scan_in.tcl $(ORDER_OPENROAD) scripts/scan_order.tcl \
+	  > $(ORDER_BAD_DIR)/spare_flop_live_scan_in/result.txt; \
+	  status=$$?; cat $(ORDER_BAD_DIR)/spare_flop_live_scan_in/result.txt; test $$status -ne 0
+	grep -q "^FAIL: spare flop .* is in no chain and not tied off: SCD on " \
+	  $(ORDER_BAD_DIR)/spare_flop_live_scan_in/result.txt
+	ORDER_DATABASE=$(ORDER_DATABASE) ORDER_REPORT=$(ORDER_REPORT) ORDER_OUT=$(ORDER_BAD_DIR)/spare_flop_reset_released \
+	  ORDER_CASE=tests/cases/spare_flop_reset_released.tcl $(ORDER_OPENROAD) scripts/scan_order.tcl \
+	  > $(ORDER_BAD_DIR)/spare_flop_reset_released/result.txt; \
+	  status=$$?; cat $(ORDER_BAD_DIR)/spare_flop_reset_released/result.txt; test $$status -ne 0
+	grep -q "^FAIL: spare flop .* is in no chain and not tied off: RESET_B on " \
+	  $(ORDER_BAD_DIR)/spare_flop_reset_released/result.txt
 
 # TEST FIGURES
 # Clock lags, the scan_in window and the scan_en delay, read from the final database with the sign-off

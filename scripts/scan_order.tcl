@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow scan_clock.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set problems 0
 
@@ -45,6 +46,9 @@ proc scan_loads { net } {
   return $loads
 }
 
+if { ![info exists ::env(SPARE_PREFIX)] || $::env(SPARE_PREFIX) eq "" } {
+  give_up "SPARE_PREFIX names no spare-cell prefix"
+}
 set chains {0 1 2 3 4 5 6 7}
 set out $::env(ORDER_OUT)
 file mkdir $out
@@ -93,12 +97,6 @@ if { [info exists ::env(ORDER_CASE)] && $::env(ORDER_CASE) ne "" } {
 # CHAINS
 # Each chain is followed from its scan-in pad through the scan inputs to its scan-out gate, so the order
 # is the one in the layout, after every repair and ECO.
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
-    incr scan_flops
-  }
-}
 set placed {}
 foreach chain $chains {
   set order($chain) {}
@@ -132,6 +130,27 @@ foreach chain $chains {
     }
   }
 }
+
+# SPARE FLOPS
+# A spare flop that no chain reaches is left out of the count, and it must be unused.
+set unused_spares 0
+foreach inst [spare_flops $block $::env(SPARE_PREFIX)] {
+  if { [dict exists $placed [$inst getName]] } {
+    continue
+  }
+  incr unused_spares
+  set untied [spare_untied $inst]
+  if { [llength $untied] } {
+    problem "spare flop [$inst getName] is in no chain and not tied off: [join $untied {, }]"
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    incr scan_flops
+  }
+}
+incr scan_flops -$unused_spares
 
 # PHASES
 # A flop clocks at its group's rising edge, 10 ns apart in the 40 ns shift cycle, and 20 ns later on an
@@ -257,5 +276,5 @@ foreach chain $chains {
 close $table
 file rename -force $table_file.part $table_file
 
-puts "SCAN ORDER PASS: $chained flops in chains of $lengths, written to $csv_file"
+puts "SCAN ORDER PASS: $chained flops in chains of $lengths, $unused_spares unused spare flops, written to $csv_file"
 exit 0

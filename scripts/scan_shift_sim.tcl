@@ -10,6 +10,10 @@ if { $activity_file ne "" } {
   file delete $activity_file
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+if { ![info exists ::env(SPARE_PREFIX)] || $::env(SPARE_PREFIX) eq "" } {
+  fail "SPARE_PREFIX names no spare-cell prefix"
+}
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # CHAIN DESCRIPTION
 # The stitching step lists each chain from scan_in to scan_out with every flop's phase.
@@ -46,12 +50,28 @@ foreach chain [lsort -integer [array names length]] {
 read_db $::env(SIM_DATABASE)
 set block [ord::get_db_block]
 
+# Spare flops that no chain lists are left out here and checked once any bad input has been applied.
+set chained [dict create]
+foreach chain [lsort -integer [array names members]] {
+  foreach name $members($chain) {
+    dict set chained $name $chain
+  }
+}
+set spares [spare_flops $block $::env(SPARE_PREFIX)]
+set unused_spares {}
+foreach inst $spares {
+  if { ![dict exists $chained [$inst getName]] } {
+    lappend unused_spares $inst
+  }
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
     incr scan_flops
   }
 }
+incr scan_flops -[llength $unused_spares]
 foreach chain [lsort -integer [array names members]] {
   foreach name $members($chain) {
     set inst [$block findInst $name]
@@ -63,7 +83,8 @@ foreach chain [lsort -integer [array names members]] {
 if { $scan_flops != $described } {
   fail "the database has $scan_flops scan flops and the chains hold $described"
 }
-puts "Scan: $scan_flops scan flops in 8 chains of [lmap chain {0 1 2 3 4 5 6 7} { set length($chain) }]"
+puts "Scan: $scan_flops scan flops in 8 chains of [lmap chain {0 1 2 3 4 5 6 7} { set length($chain) }],\
+  [expr { [llength $spares] - [llength $unused_spares] }] of them spare, [llength $unused_spares] spare flops in no chain"
 
 # CAPTURE EXPECTATIONS
 # Taken from the netlist before any bad input edits it. Three kinds of flop capture a value that the loaded
@@ -170,6 +191,14 @@ foreach group {0 1 2 3} {
 if { [info exists ::env(SIM_CASE)] && $::env(SIM_CASE) ne "" } {
   puts "Scan: editing the netlist with $::env(SIM_CASE)"
   source $::env(SIM_CASE)
+}
+
+# SPARE FLOPS
+foreach inst $unused_spares {
+  set untied [spare_untied $inst]
+  if { [llength $untied] } {
+    fail "spare flop [$inst getName] is in no chain and not tied off: [join $untied {, }]"
+  }
 }
 
 # NETLIST

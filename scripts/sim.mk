@@ -63,9 +63,10 @@ $(SCAN_ACTIVITY): $(SIM_DATABASE) $(SIM_CHAINS) scripts/scan_shift_sim.sv script
 # A chain ending on a lower group is sampled at its own group's edge, a cycle after its last flop took the bit.
 # A read data gate opens on test_mode, so its register takes the macro's output in the capture cycle.
 # scan_en stays high through the capture, so no group sees a capture pulse and every flop shifts instead.
+# A spare flop that no chain lists takes its scan input from a live net.
 scan-sim-bad:
 	mkdir -p $(addprefix $(SCAN_SIM_DIR)/bad/,scan_swapped_flops scan_skipped_flop scan_wrong_tail \
-	  scan_capture_gate_open scan_capture_scan_en_high)
+	  scan_capture_gate_open scan_capture_scan_en_high spare_flop_live_scan_in)
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_swapped_flops SIM_CASE=tests/cases/scan_swapped_flops.tcl \
 	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt; \
@@ -93,6 +94,12 @@ scan-sim-bad:
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt; test $$status -ne 0
 	grep -q "group [0-3] had 0 capture pulses, expected 1" $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt
 	grep -q "mismatched held [0-9]* copied [1-9]" $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt
+	SIM_WORK=$(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in SIM_CASE=tests/cases/spare_flop_live_scan_in.tcl \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in/result.txt; test $$status -ne 0
+	grep -q "^SCAN FAIL: spare flop .* is in no chain and not tied off: SCD on " \
+	  $(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in/result.txt
 
 # BIST ON THE NETLIST
 bist-sim:

@@ -1,8 +1,9 @@
 set check_name test_figures
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # INPUTS
-foreach name { FIGURES_DATABASE FIGURES_LIBERTY FIGURES_SPEF FIGURES_CORNER FIGURES_MODE FIGURES_OUT } {
+foreach name { FIGURES_DATABASE FIGURES_LIBERTY FIGURES_SPEF FIGURES_CORNER FIGURES_MODE FIGURES_OUT SPARE_PREFIX } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     fail "$name is not set"
   }
@@ -215,8 +216,17 @@ if { $mode eq "shift" } {
 } else {
 
   # SCAN ENABLE
-  # From a change at the scan_en pad pin to every scan enable of the flops and clock gates.
-  set enables [get_pins -quiet -hierarchical */SCE]
+  # From a change at the scan_en pad pin to every scan enable of the flops and clock gates. An unused spare
+  # flop holds its enable on a tie cell and is left out.
+  set tied_enables [dict create]
+  foreach inst [spare_flops $block $::env(SPARE_PREFIX)] {
+    if { [llength [spare_untied $inst]] == 0 } {
+      dict set tied_enables [$inst getName]/SCE 1
+    }
+  }
+  set enables [lmap pin [get_pins -quiet -hierarchical */SCE] {
+    expr { [dict exists $tied_enables [get_full_name $pin]] ? [continue] : $pin }
+  }]
   set port [get_ports -quiet scan_en]
   if { [llength $enables] == 0 } {
     fail "no scan-enable pin in the database"
@@ -242,7 +252,8 @@ if { $mode eq "shift" } {
     }
     if { $farthest ne "" } {
       figure "scan_en delay" [format "%.2f ns" [lindex $farthest 0]] \
-        "latest arrival from the scan_en pad pin at [llength $paths] scan-enable pins ([lindex $farthest 1])"
+        "latest arrival from the scan_en pad pin at [llength $paths] scan-enable pins ([lindex $farthest 1]),\
+        [dict size $tied_enables] unused spare flops left out"
     }
   }
 

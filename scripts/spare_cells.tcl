@@ -1,0 +1,35 @@
+# Spare instances carry the prefix in SPARE_PREFIX. An unused spare flop has D, SCE and SCD on tie cells and
+# RESET_B on a low tie, so it holds 0 and belongs to no chain. A spare flop that the late change uses joins a
+# chain and is judged like any other chain member.
+proc spare_flops { block prefix } {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if { [string first $prefix [$inst getName]] == 0 && [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Returns the pins that keep a spare flop from being unused, each with its net and driver.
+proc spare_untied { inst } {
+  set untied {}
+  set any_tie {sg13g2_tielo sg13g2_tiehi}
+  foreach { pin ties } [list D $any_tie SCE $any_tie SCD $any_tie RESET_B sg13g2_tielo] {
+    set net [[$inst findITerm $pin] getNet]
+    set master ""
+    set driver "no driver"
+    if { $net ne "NULL" } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set master [[[$iterm getInst] getMaster] getName]
+          set driver "[[$iterm getInst] getName] ($master)"
+        }
+      }
+    }
+    if { $master ni $ties } {
+      lappend untied "$pin on [expr { $net eq "NULL" ? "no net" : [$net getName] }] from $driver"
+    }
+  }
+  return $untied
+}
