@@ -23,7 +23,7 @@ endef
 
 .PHONY: checks checks-bad check-clock-tap check-clock-tap-bad check-hold-buffers check-hold-buffers-bad \
         check-utilization check-utilization-bad check-tm2-spacing check-tm2-spacing-bad check-ir-drop check-ir-drop-bad \
-        check-signal-layers check-signal-layers-bad
+        check-signal-layers check-signal-layers-bad check-gds-layers check-gds-layers-bad
 
 checks: check-clock-tap check-hold-buffers check-utilization check-tm2-spacing check-ir-drop check-signal-layers
 
@@ -108,6 +108,29 @@ check-tm2-spacing-bad:
 	set -o pipefail; ! $(PYTHON_EXE) scripts/check_tm2_spacing.py tests/cases/tm2_close_straps.txt --out $(CHECKS_DIR) \
 	  | tee $(CHECKS_DIR)/tm2_spacing_bad.log
 	grep -q "^TM2.bR violations: 1$$" $(CHECKS_DIR)/tm2_spacing_bad.log
+
+# GDS LAYERS OF THE LATE CHANGE
+# The change is made by metal only, so every front-end layer of its GDS, fill included, must equal the
+# base's. The table lists every layer and datatype that changed.
+BASE_GDS       ?= $(RELEASE_RESULTS)/6_final_sealed.gds
+ECO_GDS        ?= $(CLASS_CHANGE_RESULTS)/6_final_sealed.gds
+GDS_LAYERS_DIR ?= build/checks/gds_layers
+
+check-gds-layers:
+	@mkdir -p $(GDS_LAYERS_DIR)
+	set -o pipefail; $(PYTHON_EXE) scripts/check_gds_layers.py $(BASE_GDS) $(ECO_GDS) \
+	  | tee $(GDS_LAYERS_DIR)/gds_layers.log
+
+# One scan flop of the base moved 10 um, and a change GDS that does not exist.
+check-gds-layers-bad:
+	@mkdir -p $(GDS_LAYERS_DIR)
+	$(PYTHON_EXE) tests/cases/gds_moved_cell.py $(BASE_GDS) $(GDS_LAYERS_DIR)/moved_cell.gds
+	set -o pipefail; ! $(PYTHON_EXE) scripts/check_gds_layers.py $(BASE_GDS) $(GDS_LAYERS_DIR)/moved_cell.gds \
+	  | tee $(GDS_LAYERS_DIR)/moved_cell.log
+	grep -q "^FAIL: front-end layer Activ.drawing (1/0) differs" $(GDS_LAYERS_DIR)/moved_cell.log
+	set -o pipefail; ! $(PYTHON_EXE) scripts/check_gds_layers.py $(BASE_GDS) $(GDS_LAYERS_DIR)/missing.gds \
+	  | tee $(GDS_LAYERS_DIR)/missing.log
+	grep -q "^FAIL: $(GDS_LAYERS_DIR)/missing.gds does not exist" $(GDS_LAYERS_DIR)/missing.log
 
 # STATIC IR DROP
 # The dense burst's activity comes from an RTL simulation of the testbench, and the shift activity from
