@@ -1,6 +1,4 @@
-# Spare instances carry the prefix in SPARE_PREFIX. An unused spare flop has D, SCE and SCD on tie cells and
-# RESET_B on a low tie, so it holds 0 and belongs to no chain. A spare flop that the late change uses joins a
-# chain and is judged like any other chain member.
+# Spare scan flops, found by the prefix of their instance names
 proc spare_flops { block prefix } {
   set flops {}
   foreach inst [$block getInsts] {
@@ -11,7 +9,8 @@ proc spare_flops { block prefix } {
   return $flops
 }
 
-# Returns the pins that keep a spare flop from being unused, each with its net and driver.
+# An unused spare flop has D, SCE and SCD on tie cells and RESET_B on a low tie, so it holds 0. Returns the
+# pins that keep a spare flop from being unused, each with its net and driver.
 proc spare_untied { inst } {
   set untied {}
   set any_tie {sg13g2_tielo sg13g2_tiehi}
