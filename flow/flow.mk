@@ -14,7 +14,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 # the target.
 PLACE_UTILIZATION_BAND ?= 30 47
 
-.PHONY: synth floorplan place cts grt route final seal-fill activ-fill-bad image handoff eco class-change-layout class-change-touchup place-ci check-place check-floorplan check-place-fails check-place-modes-fails check-floorplan-fails
+.PHONY: synth floorplan place cts grt route final seal-fill activ-fill-bad image handoff eco class-change-layout place-ci check-place check-floorplan check-place-fails check-place-modes-fails check-floorplan-fails
 
 synth:
 	$(ORFS) synth
@@ -174,12 +174,12 @@ eco:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(ECO_VARIANT) seal-fill
 
-# LATE CHANGE
-# The class-change interrupt as an ECO on the release's final database
-# (RELEASE_BASE): new cells go into gaps beside their loads, no released cell
-# moves, and only the nets whose pins changed are routed again. The changed
-# RTL's synthesis must already stand in the variant (make eco-synth). Touch-up
-# rounds run as in the base ECO, once the change's own status is not clean.
+# LATE CHANGE BY METAL ONLY
+# The class-change interrupt made of the base's spare cells on the release's
+# final database (RELEASE_BASE): no cell is added, removed, moved or resized,
+# and only the nets whose pins changed are routed again. The changed RTL's
+# synthesis must already stand in the variant (make eco-synth). A status that
+# is not clean fails, since the touch-up rounds would add cells.
 RELEASE_BASE        ?= base_eco
 CLASS_CHANGE_VARIANT = class_change
 RELEASE_RESULTS      = $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(RELEASE_BASE)
@@ -202,10 +202,7 @@ class-change-layout:
 	  RUN_LOG_NAME_STEM=6_0_class_change \
 	  ECO_START_CHAINS=$(abspath $(FLOW_WORK)/reports/ihp-sg13g2/hearthstone/$(RELEASE_BASE)/scan_chains.rpt)
 	@test -s $(CLASS_CHANGE_REPORTS)/scan_chains.rpt || { echo "FAIL: the change wrote no stitching report"; exit 1; }
-	status="$$(cat $(CLASS_CHANGE_RESULTS)/eco_touchup.status)"; echo "ECO class change: $$status"; \
-	  test "$$status" = clean || $(MAKE) --no-print-directory -f flow/flow.mk class-change-touchup
+	status="$$(cat $(CLASS_CHANGE_RESULTS)/eco_touchup.status)"; echo "ECO class change by metal: $$status"; \
+	  test "$$status" = clean
 	$(ORFS) FLOW_VARIANT=$(CLASS_CHANGE_VARIANT) do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(CLASS_CHANGE_VARIANT) seal-fill
-
-class-change-touchup:
-	$(call touchup_rounds,$(CLASS_CHANGE_VARIANT))

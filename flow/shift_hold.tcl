@@ -6,7 +6,8 @@
 # steps and the written SDC see the functional mode only. ::test_hold_modes
 # lists the modes (shift first). With ::shift_hold_estimate set, parasitics are
 # estimated from the placement; otherwise the ones already loaded are kept.
-# With ::test_hold_repair set to 0, hold is only measured, into ::test_hold_slack.
+# With ::test_hold_repair set to 0, hold is only measured, into ::test_hold_slack,
+# and for each pin of ::test_hold_pins into ::test_hold_pin_slack(mode,pin).
 unset_case_analysis [get_ports test_clk]
 unset_case_analysis [get_ports {scan_in[*]}]
 foreach mode $::test_hold_modes {
@@ -53,6 +54,11 @@ foreach mode $::test_hold_modes {
   }
 
   set ::test_hold_slack($mode) [expr { [sta::worst_slack_cmd min] * 1e9 }]
+  if { [info exists ::test_hold_pins] } {
+    foreach pin $::test_hold_pins {
+      set ::test_hold_pin_slack($mode,$pin) [get_property [get_pins $pin] slack_min]
+    }
+  }
   if { [info exists ::test_hold_repair] && !$::test_hold_repair } {
     puts [format "Hold in %s mode: %.3f ns" $mode $::test_hold_slack($mode)]
     continue
