@@ -29,10 +29,11 @@ include scripts/checks.mk
 include eco/eco.mk
 
 # SIGN-OFF
-# The whole chip from a clean checkout: flow to the routed database, the ECO stage on it up to the sealed and
-# filled GDS, the sign-off command, the project's own checks and the hand-off views, all on the ECO stage's
-# result (release 1.2), and then the class-change interrupt as an ECO on that result with its own level. Each
-# part runs even if an earlier one fails, and the target fails if any did.
+# The whole chip from a clean checkout: flow to the routed database with its spare cells, the ECO stage on it
+# up to the sealed and filled GDS, the sign-off command, the project's own checks and the hand-off views, all
+# on the ECO stage's result (the base), and then the class-change interrupt made of the base's spare cells by
+# metal only, with its own level. Each part runs even if an earlier one fails, and the target fails if any
+# did.
 RELEASE_VARIANT = $(FLOW_VARIANT)_eco
 
 release:

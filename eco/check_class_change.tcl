@@ -11,8 +11,7 @@ proc give_up { message } {
   exit 1
 }
 
-set registers [lassign $argv report_file signoff_file]
-set gate_limit 40
+lassign $argv report_file signoff_file prefix flop_count
 
 # FLOW REPORT
 if { ![file readable $report_file] } {
@@ -20,19 +19,33 @@ if { ![file readable $report_file] } {
 }
 set source [open $report_file]
 set section ""
-set added {}
+set used {}
 set nets {}
+set left {}
 while { [gets $source line] >= 0 } {
-  if { [regexp {^cells added (\d+)$} $line -> stated_added] } {
-    set section cells
-  } elseif { [regexp {^released cells moved (\d+)$} $line -> moved] } {
-    set section moved
-  } elseif { [regexp {^released cells removed (\d+)$} $line -> removed] } {
-    set section removed
+  if { [regexp {^cells added (\d+)$} $line -> added] } {
+    set section ""
+  } elseif { [regexp {^base cells (moved|removed|resized) (\d+)$} $line -> kind count] } {
+    set base($kind) $count
+    set section ""
+  } elseif { [regexp {^spares used (\d+)$} $line -> stated_used] } {
+    set section used
+  } elseif { [regexp {^spares left$} $line] } {
+    set section left
   } elseif { [regexp {^nets rerouted (\d+)$} $line -> stated_nets] } {
     set section nets
-  } elseif { $section eq "cells" && [regexp {^  (\S+) (\S+) [-0-9.]+ [-0-9.]+$} $line -> name master] } {
-    lappend added [list [string map {\\ ""} $name] $master]
+  } elseif { [regexp {^spare buffers for shift hold (\d+)$} $line -> hold_buffers] } {
+    set section ""
+  } elseif { [regexp {^spare diodes connected (\d+)$} $line -> diodes] } {
+    set section ""
+  } elseif { [regexp {^antenna violations (\d+)$} $line -> antennas] } {
+    set section ""
+  } elseif { [regexp {^longest new wire (\S+) ([0-9.]+)$} $line -> longest_net longest] } {
+    set section ""
+  } elseif { $section eq "used" && [regexp {^  (\S+) (\S+) [-0-9.]+ [-0-9.]+$} $line -> name master] } {
+    lappend used [list $name $master]
+  } elseif { $section eq "left" && [regexp {^  (\S+) (\d+) of (\d+)$} $line -> kind free total] } {
+    lappend left [list $kind $free $total]
   } elseif { $section eq "nets" && [regexp {^  (\S+)$} $line -> net] } {
     lappend nets $net
   } else {
@@ -40,63 +53,58 @@ while { [gets $source line] >= 0 } {
   }
 }
 close $source
-foreach { variable heading } { stated_added "cells added" moved "released cells moved"
-                               removed "released cells removed" stated_nets "nets rerouted" } {
+foreach { variable heading } { added "cells added" base(moved) "base cells moved" base(removed) "base cells removed"
+                               base(resized) "base cells resized" stated_used "spares used"
+                               stated_nets "nets rerouted" hold_buffers "spare buffers for shift hold"
+                               diodes "spare diodes connected"
+                               antennas "antenna violations" longest "longest new wire" } {
   if { ![info exists $variable] } {
     give_up "$report_file has no line '$heading'"
   }
 }
-if { [llength $added] != $stated_added } {
-  fail "$report_file gives $stated_added cells added and lists [llength $added]"
+if { [llength $used] != $stated_used } {
+  fail "$report_file gives $stated_used spares used and lists [llength $used]"
 }
 if { [llength $nets] != $stated_nets } {
   fail "$report_file gives $stated_nets nets rerouted and lists [llength $nets]"
 }
+if { [llength $left] == 0 } {
+  fail "$report_file lists no spare kinds"
+}
 
 # TARGETS
-set gates 0
-set found 0
-foreach register $registers {
-  set flops($register) {}
+if { $added != 0 } {
+  fail "the change added $added cells"
 }
-foreach cell $added {
+foreach kind { moved removed resized } {
+  if { $base($kind) != 0 } {
+    fail "the change $kind $base($kind) base cells"
+  }
+}
+set flops 0
+set kinds [dict create]
+foreach cell $used {
   lassign $cell name master
-  set flop 0
-  foreach register $registers {
-    if { [string first "$register\$" $name] == 0 } {
-      lappend flops($register) $name
-      incr found
-      set flop 1
-      if { ![string match sg13g2_sdf* $master] } {
-        fail "$name is a $master, not a scan flop"
-      }
-    }
+  if { [string first $prefix $name] != 0 } {
+    fail "$name is not a spare cell"
   }
-  if { !$flop } {
-    incr gates
+  if { [string match sg13g2_sdf* $master] } {
+    incr flops
   }
+  regsub {^sg13g2_(.*)_[0-9]+$} $master {\1} kind
+  dict incr kinds $kind
 }
-foreach register $registers {
-  if { [llength $flops($register)] != 1 } {
-    fail "the change added [llength $flops($register)] flops of $register"
-  }
-}
-if { $gates > $gate_limit } {
-  fail "the change added $gates gates and buffers, more than $gate_limit"
-}
-if { $moved != 0 } {
-  fail "the change moved $moved released cells"
-}
-if { $removed != 0 } {
-  fail "the change removed $removed released cells"
+if { $flops != $flop_count } {
+  fail "the change used $flops spare flops, not $flop_count"
 }
 if { $stated_nets == 0 } {
   fail "the change rerouted no net"
 }
+if { $antennas != 0 } {
+  fail "$antennas antenna violations are left"
+}
 
 # SIGN-OFF FIGURES
-# The frozen comparison counts the antenna diodes and the touch-up rounds' repairs as well, so it can only
-# count more cells than the flow added.
 if { ![file readable $signoff_file] } {
   give_up "no sign-off report $signoff_file"
 }
@@ -104,20 +112,27 @@ set channel [open $signoff_file]
 set signoff [json::json2dict [read $channel]]
 close $channel
 set figures [expr { [dict exists $signoff figures] ? [dict get $signoff figures] : {} }]
-foreach figure { cells_added cells_removed cells_moved nets_rerouted } {
+foreach figure { cells_added cells_removed cells_moved cells_resized nets_rerouted } {
   if { ![dict exists $figures $figure] } {
     give_up "$signoff_file has no figure $figure: the frozen comparison did not run"
   }
 }
-if { [dict get $figures cells_added] < $stated_added } {
-  fail "sign-off counts [dict get $figures cells_added] cells added, fewer than the $stated_added that the change\
-    added: the final layout is not the change's"
+foreach figure { cells_added cells_removed cells_moved cells_resized } {
+  if { [dict get $figures $figure] != 0 } {
+    fail "sign-off counts [dict get $figures $figure] for $figure"
+  }
 }
 
-puts "class change: $stated_added cells added ($found flops, $gates gates and buffers, at most\
-  $gate_limit), $moved released cells moved, $removed removed, $stated_nets nets rerouted; sign-off counts\
+set use_list {}
+dict for {kind count} $kinds {
+  lappend use_list "$count $kind"
+}
+puts "class change by metal: [llength $used] spares used ([join $use_list {, }]), $diodes of them diodes and\
+  $hold_buffers shift hold buffers,\
+  $stated_nets nets rerouted, longest new wire $longest um ($longest_net); sign-off counts\
   [dict get $figures cells_added] cells added, [dict get $figures cells_removed] removed,\
-  [dict get $figures cells_moved] moved and [dict get $figures nets_rerouted] nets rerouted"
+  [dict get $figures cells_moved] moved, [dict get $figures cells_resized] resized and\
+  [dict get $figures nets_rerouted] nets rerouted"
 if { $failures } {
   puts "check_class_change: FAILED with $failures failures"
   exit 1

@@ -3,9 +3,9 @@ include flow/flow.mk
 endif
 
 # LATE CHANGE 1: CLASS-CHANGE INTERRUPT
-# Release 1.2's RTL, bench and scripts stay as they are. The change is made on copies of rtl/ and tb/ with the
-# patches in eco/ applied, synthesized into the variant class_change, and laid out as an ECO on release 1.2's
-# final database by class-change-layout.
+# The base's RTL, bench and scripts stay as they are. The change is made on copies of rtl/ and tb/ with the
+# patches in eco/ applied, synthesized into the variant class_change, and made of the base's spare cells by
+# metal only on its final database by class-change-layout.
 ECO_SOURCES         ?= build/eco/src
 ECO_PATCHES         ?= $(wildcard eco/class_change_rtl.patch eco/class_change_tb.patch)
 ECO_SIGNOFF_CONFIG   = signoff/hearthstone_eco.toml
@@ -86,25 +86,27 @@ CLASS_CHANGE_REPORT ?= $(FLOW_WORK)/reports/ihp-sg13g2/hearthstone/class_change/
 ECO_SIGNOFF_REPORT   = build/signoff/hearthstone_eco/report.json
 
 check-class-change:
-	tclsh eco/check_class_change.tcl $(CLASS_CHANGE_REPORT) $(ECO_SIGNOFF_REPORT) $(CLASS_CHANGE_REGISTERS)
+	tclsh eco/check_class_change.tcl $(CLASS_CHANGE_REPORT) $(ECO_SIGNOFF_REPORT) $(SPARE_PREFIX) 3
 
-# The status flop is a plain flop, the enable flop is missing, and a released cell moved and one went.
+# A cell added, a base cell moved and one resized, a gate that is no spare, two spare flops for three
+# registers and an antenna violation left.
 check-class-change-bad:
 	mkdir -p build/eco/bad/class_change_report
 	! tclsh eco/check_class_change.tcl tests/cases/class_change_report_bad.rpt $(ECO_SIGNOFF_REPORT) \
-	  $(CLASS_CHANGE_REGISTERS) > build/eco/bad/class_change_report/result.txt
+	  $(SPARE_PREFIX) 3 > build/eco/bad/class_change_report/result.txt
 	cat build/eco/bad/class_change_report/result.txt
-	grep -q "^FAIL: u_core/u_regs/irq_status_q\[4\]\$$_DFF_PN0_ is a sg13g2_dfrbpq_1, not a scan flop" \
-	  build/eco/bad/class_change_report/result.txt
-	grep -q "^FAIL: the change added 0 flops of u_core/u_regs/irq_enable_q\[4\]" build/eco/bad/class_change_report/result.txt
-	grep -q "^FAIL: the change moved 1 released cells" build/eco/bad/class_change_report/result.txt
-	grep -q "^FAIL: the change removed 1 released cells" build/eco/bad/class_change_report/result.txt
+	grep -q "^FAIL: the change added 1 cells" build/eco/bad/class_change_report/result.txt
+	grep -q "^FAIL: the change moved 1 base cells" build/eco/bad/class_change_report/result.txt
+	grep -q "^FAIL: the change resized 1 base cells" build/eco/bad/class_change_report/result.txt
+	grep -q "^FAIL: u_core/u_regs/eco_gate is not a spare cell" build/eco/bad/class_change_report/result.txt
+	grep -q "^FAIL: the change used 2 spare flops, not 3" build/eco/bad/class_change_report/result.txt
+	grep -q "^FAIL: 1 antenna violations are left" build/eco/bad/class_change_report/result.txt
 
 # SIGN-OFF OF THE CHANGE
 # The level hearthstone_eco, the project's own simulations and checks on the variant class_change, and its
 # hand-off views in build/handoff_eco. Each part runs even if an earlier one fails, and the target fails if
 # any did. Every folder that the release's checks write is moved aside for the change, so that both results
-# stay. The checks read the final database only, since the variant also holds release 1.2's placement.
+# stay. The checks read the final database only, since the variant also holds the base's placement.
 CLASS_CHANGE_SETTINGS = FLOW_VARIANT=class_change CHECK_STAGE=6_final \
   SIM_DATABASE=$(ECO_VARIANT_RESULTS)/6_final.odb SIM_DIR=build/sim/class_change \
   FOUR_STATE_DESIGN=eco/design.json FOUR_STATE_REGISTERS=u_core/u_readout/class_change \
@@ -118,7 +120,7 @@ CLASS_CHANGE_SETTINGS = FLOW_VARIANT=class_change CHECK_STAGE=6_final \
 
 ECO_SIGNOFF_ARGS ?=
 CLASS_CHANGE_CHECKS = sim-checks four-state-netlist four-state-netlist-bad checks checks-bad pinout-bad \
-  scan-order-bad test-figures test-figures-bad
+  scan-order-bad test-figures test-figures-bad check-gds-layers check-gds-layers-bad
 
 signoff-class-change:
 	mkdir -p build/signoff
@@ -133,7 +135,7 @@ signoff-class-change:
 	test "$$(cat build/signoff/eco_checks_status)" = 0
 	test "$$(cat build/signoff/eco_handoff_status)" = 0
 
-# The change alone, from release 1.2's final database
+# The change alone, from the base's final database
 class-change:
 	$(MAKE) eco-synth
 	$(MAKE) class-change-layout

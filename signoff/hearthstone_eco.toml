@@ -11,13 +11,15 @@ odb = "build/flow/results/ihp-sg13g2/hearthstone/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/hearthstone/$variant/6_final_sealed.gds"
 
 # FROZEN LAYOUT
-# The class-change interrupt is an ECO on release 1.2's final database. Its netlist and logic change, which
-# equiv proves against the patched RTL's synthesis, so only the physical views are kept here.
+# The class-change interrupt is made of the base's spare cells by metal only. Its netlist and logic change,
+# which equiv proves against the patched RTL's synthesis. Every cell, the clock tree with the spare flops
+# already among its sinks, every layer below Metal1 (base_layers) and the grid's layers above Metal5
+# (layers) stay as the base's.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/hearthstone/base_eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core/u_readout/class_change*", "u_core/u_regs/irq_status_q*4*", "u_core/u_regs/irq_enable_q*4*"]
-reason = "the change flag and the status and enable bits of the class-change interrupt are new scan flops on the core clock"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the change connects spare cells on Metal1 to Metal5 and their vias, and nothing else"
 
 # MUTANTS
 # Mutants are drawn on the modules that the change patches (hs_regs and hs_readout) and on the wiring of
@@ -221,15 +223,13 @@ stage = "layout"
 reason = "scan flops and chains are stitched after global placement, and each chain tail is gated by test_mode there"
 
 # GOALS OF THE CHANGE
-# At most 60 cells added (the three flops, at most 40 gates and buffers, and the antenna diodes), none of
-# release 1.2's cells removed or moved, and at most 200 nets rerouted. The flow takes the wires off the
-# nets whose pins changed only (64 in trial e4), but the detailed router reroutes neighbours where it must
-# clear a spacing or an access point, and sign-off counts those too (131 in e4). The flow's own report
-# holds the split of the added cells, which the project's check reads.
+# No cell added, removed, moved or resized, and at most 250 nets rerouted. The change touches about 100 nets
+# with the tie nets of the spare groups that it uses, and the detailed router reroutes neighbours where it
+# must clear a spacing or an access point, which sign-off counts too (twice the touched nets in release 1.3).
 
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 0
 
 [[goal]]
 figure = "cells_removed"
@@ -240,5 +240,9 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 250
