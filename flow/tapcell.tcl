@@ -52,3 +52,6 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# SPARE CELLS
+source [file join [file dirname [info script]] spare_cells.tcl]
