@@ -84,12 +84,37 @@ namespace eval scan {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+if { ![info exists ::env(SPARE_PREFIX)] || $::env(SPARE_PREFIX) eq "" } {
+  utl::error FLW 937 "SPARE_PREFIX is not set"
+}
+set spare_prefix $::env(SPARE_PREFIX)
 
 # SCAN FLOPS
+# Spare flops stay out of the chains, with their data, scan and enable pins on tie cells, so that the chains
+# keep their lengths and a later change by metal only finds them free.
 set flops {}
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![string match sg13g2_sdf* [$master getName]] } {
+    continue
+  }
+  if { [string match $spare_prefix* [$inst getName]] } {
+    foreach pin { D SCE SCD } {
+      set net [[$inst findITerm $pin] getNet]
+      set tied 0
+      if { $net ne "NULL" } {
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+            set tied 1
+          }
+        }
+      }
+      if { !$tied } {
+        utl::error FLW 938 "Spare flop [$inst getName] has $pin off a tie cell"
+      }
+    }
+    incr spare_count
     continue
   }
   if { [[$inst findITerm SCD] getNet] ne "NULL" } {
@@ -103,6 +128,7 @@ set total [llength $flops]
 if { $total < $scan::chains } {
   utl::error FLW 934 "Only $total scan flops found"
 }
+puts "Scan: $total flops to stitch, $spare_count spare flops left out"
 
 # GROUP TARGETS
 foreach group {0 1 2 3} {
