@@ -14,7 +14,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 # the target.
 PLACE_UTILIZATION_BAND ?= 30 47
 
-.PHONY: synth floorplan place cts grt route final seal-fill activ-fill-bad image handoff eco class-change-layout class-change-touchup place-ci check-place check-floorplan check-place-fails check-place-modes-fails check-floorplan-fails
+.PHONY: synth floorplan place cts grt route final seal-fill activ-fill-bad image handoff eco class-change-layout class-change-touchup place-ci check-place check-floorplan check-place-fails check-place-modes-fails check-floorplan-fails check-floorplan-spares-fails
 
 synth:
 	$(ORFS) synth
@@ -37,7 +37,8 @@ route:
 # CI stops at detailed placement, whose legal placement the checks need.
 place-ci:
 	$(ORFS) place
-	$(MAKE) --no-print-directory -k -f flow/flow.mk check-place check-floorplan check-place-fails check-floorplan-fails
+	$(MAKE) --no-print-directory -k -f flow/flow.mk check-place check-floorplan check-place-fails check-floorplan-fails \
+	  check-floorplan-spares-fails
 
 # Every mode's SDC is read in turn; an endpoint fails only when no mode constrains it.
 CHECK_MODES = func bist shift capture
@@ -70,6 +71,14 @@ check-floorplan-fails:
 	grep -q "FAIL: MAX_ROUTING_LAYER is TopMetal1" $(FLOW_LOGS)/check_floorplan_bad_settings.log
 	grep -q "FAIL: die aspect .* is above 1.05" $(FLOW_LOGS)/check_floorplan_bad_settings.log
 	grep -q "FAIL: die area .* is above the plan's 4650000 um2" $(FLOW_LOGS)/check_floorplan_bad_settings.log
+
+# A copy of the placed design without channel C4's spare groups, so the check must fail.
+check-floorplan-spares-fails:
+	$(ORFS) run RUN_SCRIPT=$(abspath tests/cases/floorplan_spares_removed.tcl) \
+	  RUN_LOG_NAME_STEM=floorplan_spares_removed CHECK_STAGE=3_5_place_dp
+	! $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_spares_removed \
+	  CHECK_STAGE=3_5_place_dp_spares_removed UTILIZATION_BAND="$(PLACE_UTILIZATION_BAND)"
+	grep -q "FAIL: spare region C4 has no spare group" $(FLOW_LOGS)/check_floorplan_spares_removed.log
 
 # The SDC names a port that does not exist, so the check must fail.
 # With only the func constraints the test clock divider is unclocked, so the comparison must fail.

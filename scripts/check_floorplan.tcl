@@ -259,6 +259,7 @@ proc driver_of { net } {
 }
 
 set lengths {}
+set chained [dict create]
 for { set chain 0 } { $chain < 8 } { incr chain } {
   set net [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
   set length 0
@@ -286,6 +287,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
     }
     set previous_phase $phase
     incr length
+    dict set chained [$inst getName] $chain
     set last $inst
     set net [[$inst findITerm Q] getNet]
   }
@@ -314,6 +316,109 @@ if { [llength $lengths] == 8 } {
   puts "scan chains: lengths $lengths"
   if { $longest - $shortest > 1 } {
     fail "chain lengths differ by [expr { $longest - $shortest }] flops"
+  }
+}
+
+# SPARE CELLS
+# Spare flops are in no chain unless a change has put them there, and every other scan flop is in one. Each
+# band of the floorplan and each scan group holds spares, and the groups along the channels and the strip
+# stand at most spare::pitch apart.
+source [file join [file dirname [info script]] .. flow spare_regions.tcl]
+set spare_prefix [spare::prefix]
+set design_flops 0
+set spare_flops 0
+set unchained {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [string match $spare_prefix* [$inst getName]] } {
+    incr spare_flops
+  } else {
+    incr design_flops
+    if { ![dict exists $chained [$inst getName]] } {
+      lappend unchained [$inst getName]
+    }
+  }
+}
+puts "scan chains: $design_flops scan flops, [dict size $chained] in chains, $spare_flops spare flops"
+if { [llength $unchained] } {
+  fail "[llength $unchained] scan flops are in no chain, such as [lrange $unchained 0 4]"
+}
+
+proc tied { inst pin } {
+  set net [[$inst findITerm $pin] getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set regions [spare::regions]
+foreach name [concat [lmap region $regions { lindex $region 0 }] other] {
+  set region_groups($name) {}
+  set region_flops($name) 0
+}
+foreach scan_group {0 1 2 3} {
+  set group_flops($scan_group) 0
+}
+dict for { group insts } [spare::groups] {
+  lassign [spare::center $insts] x y
+  set region [spare::region_of $x $y $regions]
+  lappend region_groups($region) [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+  foreach inst $insts {
+    if { ![string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr region_flops($region)
+    if { [[$inst findITerm CLK] getNet] eq "NULL" } {
+      fail "spare flop [$inst getName] has no clock"
+      continue
+    }
+    lassign [scan::clock_group [$inst findITerm CLK]] scan_group inverted
+    incr group_flops($scan_group)
+    if { [dict exists $chained [$inst getName]] } {
+      continue
+    }
+    foreach pin { D SCE SCD RESET_B } {
+      if { ![tied $inst $pin] } {
+        fail "spare flop [$inst getName] is in no chain and has $pin off a tie cell"
+      }
+    }
+  }
+}
+
+puts [format "spare cells: %-11s %7s %6s %14s" region groups flops "largest pitch"]
+foreach region [concat $regions [list {other {} {}}]] {
+  lassign $region name axis
+  set count [llength $region_groups($name)]
+  set largest ""
+  if { ([string match {C[1-4]} $name] || $name eq "strip") && $count > 1 } {
+    set index [expr { $axis eq "x" ? 0 : 1 }]
+    set along [lsort -real [lmap position $region_groups($name) { lindex $position $index }]]
+    set largest 0.0
+    foreach low [lrange $along 0 end-1] high [lrange $along 1 end] {
+      set largest [expr { max($largest, $high - $low) }]
+    }
+    if { $largest > $spare::pitch } {
+      fail [format "spare groups along %s stand up to %.1f um apart, over %.0f um" $name $largest $spare::pitch]
+    }
+    set largest [format %.1f $largest]
+  }
+  puts [format "spare cells: %-11s %7d %6d %14s" $name $count $region_flops($name) $largest]
+  if { $name ne "other" && $count == 0 } {
+    fail "spare region $name has no spare group"
+  }
+}
+foreach scan_group {0 1 2 3} {
+  puts "spare cells: scan group $scan_group has $group_flops($scan_group) spare flops"
+  if { $group_flops($scan_group) == 0 } {
+    fail "scan group $scan_group has no spare flop"
   }
 }
 
