@@ -122,7 +122,7 @@ set pitch [expr { round($spare::pitch * $dbu) }]
 set half_pitch [expr { $pitch / 2 }]
 set sites {}
 foreach region [spare::regions] {
-  lassign $region region_name axis box
+  lassign $region region_name axis box line
   lassign $box x1 y1 x2 y2
   set band_rows {}
   foreach row [$block getRows] {
@@ -151,10 +151,13 @@ foreach region [spare::regions] {
   set count_along [expr { max(1, int(ceil(double($along) / $spacing))) }]
   set count_across [expr { max(1, int(ceil(double($across) / $spacing))) }]
 
-  for { set line 0 } { $line < $count_across } { incr line } {
+  for { set line_index 0 } { $line_index < $count_across } { incr line_index } {
     for { set step 0 } { $step < $count_along } { incr step } {
       set position_along [expr { ($step + 0.5) / $count_along }]
-      set position_across [expr { ($line + 0.5) / $count_across }]
+      set position_across [expr { ($line_index + 0.5) / $count_across }]
+      if { $count_across == 1 && $line eq "south" } {
+        set position_across 0.0
+      }
       if { $axis eq "x" } {
         set target_x [expr { $rows_x1 + $position_along * ($rows_x2 - $rows_x1) }]
         set target_y [expr { $rows_y1 + $position_across * ($rows_y2 - $rows_y1) }]

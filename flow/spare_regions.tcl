@@ -8,8 +8,11 @@ namespace eval spare {
     return $::env(SPARE_PREFIX)
   }
 
-  # Bands that carry rows of spare groups, as {name axis {x1 y1 x2 y2}} in DBU,
-  # found from the placed macros and the keep-out. Groups follow the axis.
+  # Bands that carry rows of spare groups, as {name axis {x1 y1 x2 y2} line} in
+  # DBU, found from the placed macros and the keep-out. Groups follow the axis.
+  # A band with one line of groups has it in the middle, except the north-west
+  # band: the pointer RAM's pins face it from the north and its capture
+  # registers take the rows beside them, so the line keeps to the south edge.
   proc regions { } {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -42,13 +45,13 @@ namespace eval spare {
     set bank_west [tcl::mathfunc::min {*}[lmap index {0 1 2 3} { $bank($index) xMin }]]
     set bank_east [tcl::mathfunc::max {*}[lmap index {0 1 2 3} { $bank($index) xMax }]]
     return [list \
-      [list C1 x [list $weight_west [$weight(0) yMax] $weight_east [$weight(1) yMin]]] \
-      [list C2 x [list $weight_west [$weight(2) yMax] $weight_east [$weight(3) yMin]]] \
-      [list C3 x [list $bank_west [$bank(0) yMax] $bank_east [$bank(1) yMin]]] \
-      [list C4 x [list $bank_west [$bank(2) yMax] $bank_east [$bank(3) yMin]]] \
-      [list strip y [list $weight_east [$core yMin] $bank_west [$core yMax]]] \
-      [list north-west x [list [$core xMin] [$weight(3) yMax] $weight_east [$core yMax]]] \
-      [list north-east x [list $bank_west [$bank(3) yMax] [$keepout xMin] [$core yMax]]]]
+      [list C1 x [list $weight_west [$weight(0) yMax] $weight_east [$weight(1) yMin]] middle] \
+      [list C2 x [list $weight_west [$weight(2) yMax] $weight_east [$weight(3) yMin]] middle] \
+      [list C3 x [list $bank_west [$bank(0) yMax] $bank_east [$bank(1) yMin]] middle] \
+      [list C4 x [list $bank_west [$bank(2) yMax] $bank_east [$bank(3) yMin]] middle] \
+      [list strip y [list $weight_east [$core yMin] $bank_west [$core yMax]] middle] \
+      [list north-west x [list [$core xMin] [$weight(3) yMax] $weight_east [$core yMax]] south] \
+      [list north-east x [list $bank_west [$bank(3) yMax] [$keepout xMin] [$core yMax]] middle]]
   }
 
   proc region_of { x y regions } {
