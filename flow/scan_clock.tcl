@@ -1,7 +1,8 @@
 namespace eval scan {
   variable trace_cache [dict create]
 
-  # Follows a clock pin back to its clock mux and counts the inversions on the way.
+  # Follows a clock pin back to its clock mux and counts the inversions on the
+  # way; returns {group inverted domain}, the domain being clk, evt or spi.
   proc clock_group { iterm } {
     variable trace_cache
     set net [$iterm getNet]
@@ -13,8 +14,8 @@ namespace eval scan {
       }
       set net_name [$net getName]
       if { [dict exists $trace_cache $net_name] } {
-        lassign [dict get $trace_cache $net_name] group net_inverted
-        set result [list $group [expr { $inverted ^ $net_inverted }]]
+        lassign [dict get $trace_cache $net_name] group net_inverted domain
+        set result [list $group [expr { $inverted ^ $net_inverted }] $domain]
         break
       }
       lappend visited [list $net_name $inverted]
@@ -33,7 +34,7 @@ namespace eval scan {
         if { $group eq "" } {
           set group 0
         }
-        set result [list $group $inverted]
+        set result [list $group $inverted [lindex [split $source _] 0]]
         break
       }
       if { [string match sg13g2_inv_* $master] } {
@@ -48,10 +49,10 @@ namespace eval scan {
       }
       set net [[$inst findITerm $input] getNet]
     }
-    lassign $result group final_inverted
+    lassign $result group final_inverted domain
     foreach step $visited {
       lassign $step net_name step_inverted
-      dict set trace_cache $net_name [list $group [expr { $final_inverted ^ $step_inverted }]]
+      dict set trace_cache $net_name [list $group [expr { $final_inverted ^ $step_inverted }] $domain]
     }
     return $result
   }

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] spare_regions.tcl]
 # holds the placed scan flops around it: the majority of its nearest neighbours,
 # and of tied groups the one with the nearest flop. It joins that group's mux
 # output ahead of the tree, so that a metal-only change needs no clock edit.
+# Only core clock flops vote. The event FIFO is placed in channel C2 on the
+# event clock (scan group 0), and would otherwise take C2's spares off the
+# weight tower's group 1.
 set block [ord::get_db_block]
 set prefix [spare::prefix]
 set neighbours 16
@@ -20,7 +23,10 @@ foreach inst [$block getInsts] {
     lappend spare_flops $inst
     continue
   }
-  lassign [scan::clock_group [$inst findITerm CLK]] group
+  lassign [scan::clock_group [$inst findITerm CLK]] group clock_inverted domain
+  if { $domain ne "clk" } {
+    continue
+  }
   lassign [spare::center [list $inst]] x y
   lappend flops [list $x $y $group]
 }
