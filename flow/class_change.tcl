@@ -115,6 +115,8 @@ proc take { kind point { group -1 } } {
   if { $best eq "NULL" } {
     utl::error FLW 972 "no free spare $kind [expr { $group >= 0 ? "of scan group $group " : "" }]is left"
   }
+  # The base keeps its spare gates dont_touch, so that repairs leave them whole.
+  $best setDoNotTouch 0
   dict set ::free $kind [lsearch -all -inline -not -exact $candidates $best]
   lappend ::used $best
   return $best
@@ -700,6 +702,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
         continue
       }
       dict set ::free antennanp [lsearch -all -inline -not -exact [dict get $::free antennanp] $diode]
+      $diode setDoNotTouch 0
       lappend ::used $diode
       connect $diode A $net
       puts "ECO class change: [$diode getName] protects [$net getName]"
