@@ -45,7 +45,8 @@ signoff:
 	mkdir -p build/signoff
 	-signoff run $(SIGNOFF_CONFIG) -D variant=$(RELEASE_VARIANT) --out build/signoff/hearthstone; \
 	  echo $$? > build/signoff/status
-	-$(MAKE) -k sim-checks checks checks-bad pinout-bad scan-order-bad test-figures test-figures-bad \
+	-$(MAKE) -k sim-checks four-state-netlist four-state-netlist-bad checks checks-bad pinout-bad scan-order-bad \
+	  test-figures test-figures-bad \
 	  FLOW_VARIANT=$(RELEASE_VARIANT); \
 	  echo $$? > build/signoff/checks_status
 	-$(MAKE) pinout scan-order handoff FLOW_VARIANT=$(RELEASE_VARIANT); \
