@@ -304,3 +304,58 @@ for every row.
      - The bit is set at the same edge as ``step_done``'s bit, from the change flag or ``CLASS.valid``
        low.
      - patched bench run ``test=irq``: bits 0 and 4 rise in the same cycle, on RTL and on the ECO netlist
+
+Spare cells and the late change by metal only
+---------------------------------------------
+
+The plan for release 1.4 (spare cells in the base, and the class-change interrupt made by metal only) was
+given, with the requirements, the released specification, flow, constraints, sign-off configurations and
+run records, to a reviewer who had no part in it. The reviewer looked for faults against the budgets, at
+mode changes and in the flow and sign-off, read the kit's LEF and Liberty and the sign-off command's rules,
+and ran nothing. The plan was corrected for every row. SP4 was found when the first groups were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SP1
+     - high
+     - The stitcher takes every scan flop and stops when a scan input already has a net, so the first spare
+       flop with its scan input on a tie cell stops the flow after global placement. Left open instead,
+       about 100 spares join the chains (457 x 3 and 456 x 5), and skipped by the stitcher alone they
+       fail the scan simulation and the scan order check, which count every scan flop of the database.
+     - Spare instances carry a fixed name prefix. The stitcher, the chain checks and the scan simulation
+       leave them out and check that each unused spare flop has D, SE and SI on tie cells.
+     - CI's placement run (chains 444 x 7 and 443); scan order and scan shift simulation on the base
+       netlist and on the change's, with their bad cases (a spare flop with its scan input on a live net)
+   * - SP2
+     - medium
+     - Groups on one 150 um grid over the die, skipping points on halos, leave a weight channel without a
+       group for most grid origins and can miss bank channel C4, the whole region of scan group 3, so
+       chain 7's new flop would find no spare flop of its group.
+     - Groups by row band: at least one row of groups at a pitch of 150 um or less along C1 to C4, the
+       crossbar strip and the open regions round the queue, pointer and register-file area.
+     - the floorplan check's count of groups and spare flops by band and by scan group, and its bad case
+       with channel C4 left empty
+   * - SP3
+     - medium
+     - Release 1.3's 25 gates map onto about 16 inverters, 12 NOR2 and 11 NAND2 among others, against two
+       of each in a group, and two drivers next to each other needed a buffer each within 40 um. The
+       touched nets rise to 90 to 100, about 200 in sign-off's count, against a goal of 200.
+     - The group mix is sized from that mapping (26 cells with AND2, OR2, a second XOR2 and two BUF4),
+       the base is not released until the change maps onto its placed spares with timing met, and the
+       goal is at most 250 nets rerouted.
+     - the metal-only change on the base (the dry run), with its worst slack, the spares used by kind
+       and the nets rerouted; the level's goals
+   * - SP4
+     - medium
+     - Sign-off holds every net to the kit's fanout limit of 8, tie nets too. A group ties about 47 input
+       pins (the flops' D, SE, SI and reset and every gate input), so one TIELO and one TIEHI a group
+       break the limit on every group.
+     - Each group carries as many tie cells as the limit needs, with at most eight loads on a tie net.
+     - sign-off's electrical check on the base

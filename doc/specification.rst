@@ -868,3 +868,127 @@ Release 1.3 (run eco13) added 30 cells (three flops, 25 gates and two buffers be
 removed and moved none, and sign-off counts 131 nets rerouted, of which the flow took the wires off 64.
 Setup is +0.348 ns against release 1.2's +0.350 ns, and hold +0.050 ns against +0.052 ns (run records,
 Late change trials and Late change release run).
+
+Spare cells and the late change by metal only
+---------------------------------------------
+
+Release 1.3's change was an all-layer ECO because release 1.2 carries no spare cells. From release 1.4 the
+base layout carries groups of spare cells, so that a change made after the base layers are released goes in
+by metal only. Release 1.4 is released in two parts: the base layers of release 1.2's design with spare
+cells added by the flow, and the metal layers, which carry the class-change interrupt made of spare cells
+and wires alone. ``rtl/``, ``tb/`` and the patches in ``eco/`` stay as they are.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells that release 1.3's change needs when it is mapped onto a few simple kinds. Mapped
+onto inverters, NAND2 and NOR2 alone, its 25 gates need about 16 inverters, 12 NOR2 and 11 NAND2, so the
+group adds AND2, OR2, a second XOR2 and two buffers, which cover most of the change's gates one for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kit cell
+     - reason
+   * - 2 scan flops
+     - ``sg13g2_sdfrbpq_1``
+     - the design's scan flop, so that a new register joins a chain
+   * - 4 inverters, 3 NAND2, 3 NOR2, 2 AND2, 2 OR2
+     - drive 2
+     - the change's decode and enable logic
+   * - 2 XOR2, 1 MUX2, 1 AOI21, 1 OAI21
+     - drive 1
+     - the class comparison, the hold muxes of the new flops, and an AND-OR in one cell
+   * - 2 buffers
+     - ``sg13g2_buf_4``
+     - a tap beside a weak or critical driver, so that its paths see one pin and no long wire
+   * - 1 antenna diode
+     - ``sg13g2_antennanp``
+     - an antenna repair without a new cell
+   * - 5 TIELO, 2 TIEHI
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 47 tied inputs at most eight to a tie net (the kit's fanout limit, design review SP4)
+
+A group is 31 cells in one row, 109.9 um long and 415 um2. The spare flops have D, SE, SI and ``RESET_B``
+tied low, so they hold 0, and their clock pins hang on the core clock mux output of the scan group that most
+of their 16 nearest core-clock flops belong to, so that the clock tree reaches them as sinks. Gate inputs
+rest on the group's tie cells at a level where one input left tied still gives a usable gate (high on NAND2
+and AND2, low on the others), and outputs are left open. Gates and tie cells are ``dont_touch``, and every
+spare cell is fixed before global placement, right after the tap step.
+
+Groups are placed by row band, at a pitch of at most 150 um along each band, on free row spans clear of
+halos, blockages and the channel mouths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - groups
+     - largest pitch (um)
+   * - weight channel C1
+     - 6
+     - 131.0
+   * - weight channel C2
+     - 6
+     - 131.0
+   * - bank channel C3
+     - 5
+     - 140.6
+   * - bank channel C4
+     - 5
+     - 140.6
+   * - crossbar strip
+     - 10
+     - 136.1
+   * - north-west, south edge of the band beside the pointer RAM
+     - 4
+     - 
+   * - north-east, round the queue, the register file and the sequencer
+     - 9
+     - 
+
+The count follows from the band lengths: about 785 um along C1 and C2 and 700 um along C3 and C4 at a
+130 to 140 um pitch, 1,350 um of strip, and the open north region. The 45 groups are 1,395 cells and
+18,697 um2, 3.8% of release 1.2's cell area. Their 90 spare flops fall on scan groups 0 to 3 as 14, 36,
+18 and 22 in the first trial base, so every group's region holds spare flops. Spare instances are named
+with the prefix ``spare_`` (``SPARE_PREFIX``). The stitcher leaves them out, so the chains keep release
+1.2's 444 x 7 and 443, and the floorplan check, the chain checks and the scan simulation check that every
+unused spare flop has D, SE and SI on tie cells and its reset tied low.
+
+The change by metal only
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Function, patches and tests are release 1.3's. The patched RTL is synthesized as before, and
+``flow/class_change.tcl`` makes the change of the base's free spares on its final database:
+
+- The change's gates are written as spare kinds (XOR2 for each class bit, a NAND of two NORs for the
+  change, MUX2 for the two hold muxes, AND2, NAND2 and NOR2 for the address decode, AOI21 with an inverter
+  for ``irq``'s next state, and one OR2 in front of read-data bit 4). Each takes the nearest free spare of
+  its kind to the cells that drive its inputs. The gate in front of read-data bit 4, whose base path is the
+  release's worst, takes the spare nearest to that path's last cell and the flop.
+- Each new register takes the nearest free spare flop of its scan group: group 3 for the change flag, group
+  0 for the status and enable bits. The spare flops keep their names, since a renamed cell counts as
+  removed and added, and equivalence pairs them with the patched synthesis's registers by function. Reset
+  and scan enable join a base net of their kind beside the flop with room under the fanout limit, and the
+  clock pin stays on its spare's branch.
+- A base signal is taken from its own net when a new load lies within 40 um of it, or when its driver is
+  strong with at least 1 ns of setup slack. Otherwise it is taken from a strong base buffer after it, within
+  80 um of the new loads, or through a spare buffer beside the driver. A tap keeps room for three loads.
+- Each new flop joins one chain between two neighbours of its own phase and clock mux whose outputs span at
+  most 100 um (LC1 as in release 1.3: chain 7 takes the flag, the two group 0 bits the cheapest pair of
+  chains 0, 1 and 5). Shift and capture hold are measured on every scan input that the change wired, and
+  one under 0.1 ns takes a spare buffer in front of it.
+- Only the nets whose pins changed lose their wires: the new nets, the base nets that gained a load and the
+  tie nets that lost one. An antenna violation is repaired by jumpers (a layer change) and then by a free
+  spare diode within 50 um of the gate, never by a new diode. No cell is added, removed, moved or resized,
+  the touch-up rounds never run, and a status that is not clean fails the stage.
+- The GDS is streamed, sealed and filled as the base's. The project's GDS comparison
+  (``scripts/check_gds_layers.py``) then requires every layer below Metal1, fill included, to equal the
+  base's and lists the layers that changed.
+
+Level ``hearthstone_eco`` keeps its name and locked limits. Its frozen table starts from the base's final
+database and keeps ports, pins, pin order, outline, placement, base layers, the clock tree and the grid's
+TopVia and TopMetal layers, with nothing excepted. Its goals are 0 cells added, removed, moved and resized,
+and at most 250 nets rerouted: the change touches about 100 nets with the tie nets of the groups it uses,
+and sign-off counts the neighbours that the router reroutes too.
