@@ -8,21 +8,28 @@ Release 1.3 is release 1.2 with one more interrupt source, ``class_change`` (bit
 ``IRQ_ENABLE``), so that a host in always-on use can wake only when the gesture changes (Hearthstone-SNE
 interface, Interrupt). Nothing else changes. It is an ECO on release 1.2's final database: release 1.2's RTL,
 bench and scripts stay as they are, the RTL and bench changes are patches in ``eco/``, and
-``flow/class_change.tcl`` adds the new cells to the routed layout (specification, Late change). Its sign-off
+``flow/class_change.tcl`` of commit 74124bb adds the new cells to the routed layout (specification, Late
+change). Its sign-off
 level is ``hearthstone_eco``, with the same limits as ``hearthstone``, a frozen comparison against release
 1.2's final database and equivalence against the patched RTL's synthesis.
 
-The layout is run eco13: ``make class-change FLOW_CORES=4`` on a clean checkout of commit 7bdbd0c, on a
-copy of release13's build (release 1.2). The sign-off of record is ``signoff run
-signoff/hearthstone_eco.toml --record`` on that layout with the bench patch and mutant draw of commit
-f040c98, which change no file that the layout is built from:
+Its run of record is release14 in the run records: ``make signoff FLOW_CORES=8`` on a clean checkout of
+commit 74124bb with an empty build folder, which built release 1.2 and then the change in one piece. Its
+sign-off of the level:
 
 .. code-block:: text
 
-   SIGNOFF OPEN hearthstone_eco (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN hearthstone_eco (not signed off): 29 passed; open: goals
 
 It is **not signed off**, for the same reason as release 1.2: the die-area goal is open, and an ECO keeps
-release 1.2's outline, so the level lists the goal in its own pending row.
+release 1.2's outline, so the level lists the goal in its own pending row. The change's final DEF and
+netlist are byte-identical to those of run eco13 (``make class-change`` on a copy of release13's build,
+commit 7bdbd0c), on which the release was first judged, and every figure but the mutants is eco13's. The
+final bench patch of 74124bb catches 28 of the level's 30 mutants, where eco13's sign-off of record (bench
+of f040c98) caught 27.
+
+Releases 1.2 and 1.3 are rebuilt by ``make signoff FLOW_CORES=8`` on a clean checkout of 74124bb. Later
+commits build release 1.4.
 
 What the change added
 ~~~~~~~~~~~~~~~~~~~~~
@@ -83,7 +90,7 @@ Figures of release 1.3
      - clean
      - clean
    * - bench, gate-level bench, coverage, mutants
-     - 18 of 18 (patched bench), 24 of 24, 100% lines and 99.4% branches, 27 of 30 and 20 of 20 (drawn on the changed modules)
+     - 18 of 18 (patched bench), 24 of 24, 100% lines and 99.4% branches, 28 of 30 and 20 of 20 (drawn on the changed modules)
      - 18 of 18, 24 of 24, 100% lines and 99.4% branches, 26 of 30 and 17 of 20
    * - netlist simulations
      - scan shift and capture (960 shift cycles), BIST and inverted BIST, four-state on the ECO netlist and on the patched RTL: pass
@@ -107,15 +114,19 @@ Known limits of release 1.3
   timing holds (hold +0.050 ns at fast), but the wires stay in the layout.
 - The change flag is loaded at the sweep's end from the readout's best index, and an engine reset does not
   clear it; the first step after the reset is covered by ``CLASS.valid`` (specification, Late change).
-- The level's mutants are drawn on the changed modules. Three survive in their released logic and have no
-  test yet: ``command_wdata_q`` and ``stage_q`` of ``hs_regs`` never reset, and ``stopped`` stuck at 1 in
-  the weight RAM's host select. On another draw (seed 2) the rate fell to 25 of 30, under the 85% bar, all
-  survivors again in released logic of ``hs_regs`` and ``hs_readout``.
-- The patched bench tries a clear in the same cycle as a set for bits 0 and 4 only, checks a change across
-  BIST only as a repeat, and discriminates the ``CLASS.valid`` term only with a first class of 0.
-- ``make signoff`` builds release 1.2 and then release 1.3 in one run from a clean checkout, but that whole
-  sequence has not run in one piece: release 1.2's part ran as release13 (commit 3e098ba), and the change
-  ran as eco13 on a copy of its build.
+- The level's mutants are drawn on the changed modules. Two survive in their released logic, and the pins
+  cannot show either at RTL: ``command_wdata_q`` of ``hs_regs`` never reset (every use follows a request
+  that reloads it) and ``stopped`` stuck at 1 in the weight RAM's host select (the fetch takes a host
+  select only while its registered copy of the same four terms is 1, so the fault is equivalent). A
+  design and a faulty copy run side by side over every bench run showed no pin difference for either. On
+  another draw (seed 2) the rate is 26 of 30, with four survivors of the same kind (run records, Thirteenth
+  release run).
+- The patched bench places a clear in the same cycle as a set for bits 0, 1, 2 and 4, not for bit 3
+  (``spi_error``), which would need a frame error timed against the clear's cycle. Its check of
+  ``CLASS.valid`` with a first class of 15 cannot expose a missing valid term on this RTL, since an engine
+  reset clears the readout's class to 0; it catches a design that keeps the old class across the reset.
+- The bench's 18 runs take about 42 s together on a loaded machine, over the 40 s that sign-off advises
+  for gate-level and mutant runs.
 
 Release 1.2
 -----------
@@ -128,7 +139,10 @@ checkout of commit 3e098ba, the compact plan. The sign-off of record is
 
    SIGNOFF OPEN hearthstone (not signed off): 27 passed; open: goals
 
-``--release`` on the same build gave ``SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals``
+Run release14 (commit 74124bb, the run of record of release 1.3) rebuilt release 1.2 with a byte-identical
+final DEF and netlist, every GDS layer equal and the same sign-off figures, and gave ``SIGNOFF OPEN
+hearthstone (not signed off): 28 passed; open: goals`` with record passing against that csv.
+``--release`` on release13's build gave ``SIGNOFF FAIL hearthstone (not signed off): 28 passed; failed: goals``
 once ``--record`` had written the figures (run before it, it failed record too, on release 1.1's figures).
 It is **not signed off**: the release bars allow nothing open, and the die-area goal is open. Every other
 check of the sign-off command passes, in all four modes at the slow, typical and fast corners. Among the

@@ -10,28 +10,33 @@ staggered chains and memory BIST.
 ![layout](runs/layout.png)
 
 Release 1.3 is release 1.2 with one more interrupt source, `class_change`, made as an ECO on release 1.2's
-final database (run `eco13`: `make class-change FLOW_CORES=4` on a clean checkout of 7bdbd0c, on a copy of
-release13's build). It adds 30 cells and moves or removes none, and its own sign-off level,
-`hearthstone_eco`, proves it equivalent to the patched RTL and holds the rest of the layout frozen. Its
-sign-off of record, `--record` with the final bench (f040c98), gives `SIGNOFF OPEN hearthstone_eco (not
-signed off): 28 passed; open: goals`.
+final database. Its run of record is `release14`: `make signoff FLOW_CORES=8` on a clean checkout of commit
+74124bb, which built release 1.2 and then the change in one piece (4 hours 16 minutes). The change adds 30 cells and
+moves or removes none, and its own sign-off level, `hearthstone_eco`, proves it equivalent to the patched
+RTL and holds the rest of the layout frozen: `SIGNOFF OPEN hearthstone_eco (not signed off): 29 passed; open:
+goals`, with record passing against runs/signoff.csv.
 
 Release 1.2 is the layout of run `release13`: `make signoff FLOW_CORES=8` on a clean checkout of commit
 3e098ba (2 hours 35 minutes), judged again on the same build by `signoff run signoff/hearthstone.toml
 --record`, the sign-off of record, whose figures are in runs/signoff.csv: `SIGNOFF OPEN hearthstone (not
-signed off): 27 passed; open: goals`.
+signed off): 27 passed; open: goals`. release14 rebuilt it with a byte-identical final DEF and netlist, the
+same GDS on every layer and the same sign-off figures, and its `make signoff` gave `SIGNOFF OPEN hearthstone
+(not signed off): 28 passed; open: goals` with record passing against that csv.
+
+Releases 1.2 and 1.3 are rebuilt by `make signoff FLOW_CORES=8` on a clean checkout of 74124bb. Later
+commits build release 1.4 (below).
 
 Neither is **signed off**, for one reason alone: the die-area goal, and with it the 52% utilization and the
 die aspect, is a target that three different attempts have missed (below), and the ECO keeps release 1.2's
 outline. Every timing, electrical, clock, layout and verification check passes at both levels. The release
 notes (doc/release.rst) list what each release holds, what changed and the known limits.
 
-| target | specification | release 1.2 (release13) | release 1.3 (eco13) |
+| target | specification | release 1.2 (release13) | release 1.3 (release14) |
 |---|---|---|---|
 | core clock, slow corner with OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.350 ns, met in func, bist, shift and capture | +0.348 ns |
 | hold, all modes and corners | WNS >= 0 | met, +0.052 ns worst (shift and capture, fast) | met, +0.050 ns worst |
 | throughput | >= 3.8 synapses a cycle | 3.987 (bench `test=workload`) | 3.987 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 18 of 18 items; 100% lines, 99.4% branches; 26 of 30 and 17 of 20 | 18 of 18 items (patched bench); 100% lines, 99.4% branches; 27 of 30 and 20 of 20 (drawn on the changed modules) |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 18 of 18 items; 100% lines, 99.4% branches; 26 of 30 and 17 of 20 | 18 of 18 items (patched bench); 100% lines, 99.4% branches; 28 of 30 and 20 of 20 (drawn on the changed modules) |
 | gate-level bench | every run on both netlists | 24 of 24 items | 24 of 24 items |
 | size | about 31,000 cells (ceiling 62,000) | 20,266 logic cells in the netlist, 28,747 placed (492,840 um2) | 20,334 logic cells, 28,784 placed (493,364 um2) |
 | the change (specification, Late change) | at most 60 cells added, none removed or moved, at most 200 nets rerouted, equivalent to the patched RTL | n/a | 30 added, 0 removed, 0 moved, 131 rerouted; equiv 6 of 6, frozen 7 of 7 |
@@ -39,7 +44,7 @@ notes (doc/release.rst) list what each release holds, what changed and the known
 | die | at most 4,650,000 um2, near-square (aspect at most 1.15) | 5,011,097 um2, aspect 1.230, missed by three attempts (below) | the same (frozen) |
 | scan | 8 chains equal within one flop, shift with staggered clocks on the final netlist | 444 x 7 and 443; `SCAN PASS: 8 chains, 959 shift cycles, capture of 1236 flops with 16 clock gates held shut` | 445, 445 and 444 x 6; `SCAN PASS: 8 chains, 960 shift cycles, capture of 1236 flops with 16 clock gates held shut` |
 | BIST | passes on all ten macros on the final netlist | `BIST PASS: all ten fail flags clear, and all ten set with invert` | the same |
-| four-state reset | no control output unknown after reset | `FOUR-STATE PASS: 348 signal checks` (RTL) | `FOUR-STATE PASS: 463 flops checked twice` (ECO netlist), 348 signal checks on the patched RTL |
+| four-state reset | no control output unknown after reset | `FOUR-STATE PASS: 348 signal checks` (RTL); `FOUR-STATE PASS: 460 flops checked twice` on the netlist (release14's build, after the run) | `FOUR-STATE PASS: 463 flops checked twice` (ECO netlist), 348 signal checks on the patched RTL |
 | clocks | port skew and clock-pin slew within the specification's limits | met (clock-pin slew 132 ps, port skew 0.82 ns against 1.2 ns) | met (134 ps, 0.82 ns) |
 | routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) | 0 violations; Metal2 to Metal5 |
 | slew and capacitance | Liberty and SDC limits | no pin over at any corner | the same |
@@ -105,23 +110,32 @@ Closed:
   both windows (run records, Compact plan's clock causes and Twelfth release run).
 
 The class-change interrupt (release 1.3) is an ECO on release 1.2's final database, with release 1.2's RTL,
-bench and scripts left as they are: the RTL and bench changes are patches in eco/, `flow/class_change.tcl`
-adds three scan flops, 25 gates and two buffers in gaps beside their loads with every released cell
-locked, and only the nets whose pins changed lose their wires. Its level `hearthstone_eco` passes the
-frozen comparison against release 1.2 (cells added 30, removed 0, moved 0; outline, ports, pins and clock
-tree unchanged but for the three new sinks), equivalence with the patched RTL's synthesis, the patched
-bench on RTL and both netlists, and every timing and layout item (run records, Late change trials and
-Late change release run).
+bench and scripts left as they are: the RTL and bench changes are patches in eco/, and at 74124bb
+`flow/class_change.tcl` adds three scan flops, 25 gates and two buffers in gaps beside their loads with
+every released cell locked, and only the nets whose pins changed lose their wires. Its level
+`hearthstone_eco` passes the frozen comparison against release 1.2 (cells added 30, removed 0, moved 0;
+outline, ports, pins and clock tree unchanged but for the three new sinks), equivalence with the patched
+RTL's synthesis, the patched bench on RTL and both netlists, and every timing and layout item (run records,
+Late change trials, Late change release run and Thirteenth release run).
+
+Release 1.4 is in progress on main: the base layout of release 1.2's design with 45 groups of spare cells
+placed by the flow (specification, Spare cells and the late change by metal only), and the class-change
+interrupt made of those spares by metal only, judged by `hearthstone_eco` with base layers frozen and no
+cell added, removed, moved or resized. Main's `make signoff` builds that pair. It has not yet run in one
+piece, so release 1.4 does not exist and no figure of it is given here; what has run is listed in the run
+records (Spare cell trials).
+
+Open for release 1.4 (not in signoff/pending, since no release 1.4 run exists):
+- The base with spare cells has run only as a trial to detailed routing (setup -1.645 ns before its ECO
+  stage, against release13's -0.993 ns); its ECO stage, sign-off and closure figures are not yet known.
+- The change by metal only has run on that trial base and on a development copy of release 1.2: it maps
+  onto the spares with none added, moved or resized, but takes 16 spare buffers as taps and wires of up to
+  507 um, and whether it keeps the base's timing is not known until the base is closed (run records,
+  Spare cell trials).
 
 Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
   levels: the ECO keeps release 1.2's outline, so `hearthstone_eco` has its own row for the goal.
-
-Not run: `make signoff` in one piece from a clean checkout, which now builds release 1.2 and then release
-1.3 (about four hours). Its two parts ran as release13 and eco13, and eco13's own four-state RTL check and
-record item were run again on its build after two mends. `make class-change` on a clean checkout of the
-final commit (run eco14, on release13's build) then gave `SIGNOFF OPEN hearthstone_eco (not signed off):
-29 passed; open: goals` with record passing (run records, Late change release run).
 
 The clock nets' wider spacing rules stay off after the tree: with them, global routing dropped them one
 net at a time in the crowded weight channel mouths and took 25 minutes against 4 to 6 (run records,
@@ -144,14 +158,14 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the Murphi protocol models, outside CI (about six minutes) |
 | `make place` | synthesis, floorplan and placement (ORFS, results in build/flow/) |
-| `make signoff` | the chip from a clean checkout: flow, ECO stage, sealed and filled GDS, the sign-off command, the own checks and simulations, and the hand-off views (release 1.2), then `make class-change` on its result (release 1.3) |
+| `make signoff` | the chip from a clean checkout: flow with spare cells, ECO stage, sealed and filled GDS, the sign-off command, the own checks and simulations, and the hand-off views (the base), then `make class-change` on its result (at 74124bb: release 1.2 and release 1.3) |
 | `make` | the flow, the ECO stage and the hand-off views in build/handoff/ |
 | `make handoff` | from the final database: GDS with seal ring and fill, LEF, Liberty and SPEF per corner, netlist, SDC per mode, and MANIFEST.txt listing each file with its run and commit |
 | `make pinout scan-order` | the pinout and the scan chain order from the final database, as csv in build/handoff/ |
 | `make test-figures` | the test clocks' lags, the `scan_in` window and the farthest `scan_en` delay on the final database with sign-off's extraction, one corner a session (build/procedures/test_figures.txt) |
 | `make sim-checks` | own simulations on the final netlist: four-state reset, staggered scan shift with one capture, and BIST, each with its must-fail cases |
 | `make checks checks-bad` | own physical checks (clock tap, hold buffers, utilization, TopMetal2 spacing, IR drop in both workloads, signal layers) and their must-fail cases |
-| `make class-change` | the class-change interrupt (release 1.3) alone, from release 1.2's final database in build/flow: the patched sources and their synthesis, the ECO on the routed database (`flow/class_change.tcl`), the sign-off of `hearthstone_eco`, the own checks and simulations on its result and its hand-off views in build/handoff_eco/ |
+| `make class-change` | the class-change interrupt alone, from the base's final database in build/flow: the patched sources and their synthesis, the change by metal only of the base's spare cells (`flow/class_change.tcl`), the sign-off of `hearthstone_eco`, the own checks, simulations and GDS layer comparison on its result and its hand-off views in build/handoff_eco/ |
 
 `build/` is the only output folder.
 
