@@ -72,8 +72,9 @@ check-floorplan-fails:
 	grep -q "FAIL: die aspect .* is above 1.05" $(FLOW_LOGS)/check_floorplan_bad_settings.log
 	grep -q "FAIL: die area .* is above the plan's 4650000 um2" $(FLOW_LOGS)/check_floorplan_bad_settings.log
 
-# A copy of the placed design without channel C4's spare groups, and with one
-# spare flop's scan input open, so the check must fail on both.
+# A copy of the placed design without channel C4's spare groups, with no spare
+# flop left on group 3's clock and one spare flop's scan input open, so the
+# check must fail on all three.
 check-floorplan-spares-fails:
 	$(ORFS) run RUN_SCRIPT=$(abspath tests/cases/floorplan_spares_removed.tcl) \
 	  RUN_LOG_NAME_STEM=floorplan_spares_removed CHECK_STAGE=3_5_place_dp
@@ -81,6 +82,7 @@ check-floorplan-spares-fails:
 	  CHECK_STAGE=3_5_place_dp_spares_removed UTILIZATION_BAND="$(PLACE_UTILIZATION_BAND)"
 	grep -q "FAIL: spare region C4 has no spare group" $(FLOW_LOGS)/check_floorplan_spares_removed.log
 	grep -q "FAIL: spare flop .* has SCD off a tie cell" $(FLOW_LOGS)/check_floorplan_spares_removed.log
+	grep -q "FAIL: scan group 3 has no spare flop" $(FLOW_LOGS)/check_floorplan_spares_removed.log
 
 # The SDC names a port that does not exist, so the check must fail.
 # With only the func constraints the test clock divider is unclocked, so the comparison must fail.

@@ -1,7 +1,8 @@
-# The placed design with the spare groups of channel C4 taken out, and the scan input of one spare flop
-# elsewhere cut from its tie cell.
+# The placed design with the spare groups of channel C4 taken out, the other spare flops of scan group 3
+# moved to group 2's clock, and the scan input of one spare flop cut from its tie cell.
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
 source [file join [file dirname [info script]] .. .. flow spare_regions.tcl]
+source [file join [file dirname [info script]] .. .. flow scan_clock.tcl]
 set block [ord::get_db_block]
 set regions [spare::regions]
 set removed 0
@@ -29,5 +30,19 @@ foreach net [$block getNets] {
 if { $removed == 0 } {
   utl::error FLW 980 "No spare group in C4 to remove"
 }
-puts "Removed $removed spare groups from C4, cut [$cut getName]/SCD from its tie"
+
+set group_2_clock [[[$block findInst u_core/u_clock_mux_clk_2/u_cell] findITerm X] getNet]
+set moved 0
+dict for { group insts } [spare::groups] {
+  foreach inst $insts {
+    set clock [$inst findITerm CLK]
+    if { $clock ne "NULL" && [lindex [scan::clock_group $clock] 0] == 3 } {
+      $clock disconnect
+      $clock connect $group_2_clock
+      incr moved
+    }
+  }
+}
+puts "Removed $removed spare groups from C4, moved $moved group 3 spare flops to group 2,\
+ cut [$cut getName]/SCD from its tie"
 write_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE)_spares_removed.odb
