@@ -122,7 +122,7 @@ Release 1.4 is in progress on main: the base layout of release 1.2's design with
 placed by the flow (specification, Spare cells and the late change by metal only), and the class-change
 interrupt made of those spares by metal only, judged by `hearthstone_eco` with base layers frozen and no
 cell added, removed, moved or resized. Main's `make signoff` builds that pair. It has not yet run in one
-piece, so release 1.4 does not exist and no figure of it is given here; what has run is listed in the run
+piece, so release 1.4 does not exist and the table gives none of its figures; what has run is listed in the run
 records (Spare cell trials).
 
 Open for release 1.4 (not in signoff/pending, since no release 1.4 run exists):
