@@ -136,17 +136,8 @@ proc connect { inst pin net } {
   lappend ::touched_nets $net
 }
 
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc pin_anchor { net } {
-  set driver [driver_of $net]
+  set driver [driver_inst $net]
   if { $driver eq "NULL" } {
     return {}
   }
@@ -254,7 +245,7 @@ proc net_distance { net point } {
 }
 
 proc base_signal { net consumers } {
-  set driver [driver_of $net]
+  set driver [driver_inst $net]
   if { $driver eq "NULL" } {
     return $net
   }
@@ -270,7 +261,7 @@ proc base_signal { net consumers } {
   set best NULL
   set best_distance [expr { 2 * $::tap_distance * $::units }]
   foreach candidate [lrange [buffer_tree $net] 1 end] {
-    if { [regexp {_1$} [[[driver_of $candidate] getMaster] getName]]
+    if { [regexp {_1$} [[[driver_inst $candidate] getMaster] getName]]
          || [input_count $candidate] + $::tap_room > 8 || [driver_slack $candidate] < $::tap_slack } {
       continue
     }
@@ -426,7 +417,7 @@ set read_bit     [gate and2 read_bit [list A $selected B $read] [list $rdata4]]
 # The base path into reg_rdata[4] is the release's worst (+0.35 ns), so its
 # one new gate sits between that path's last cell and the flop.
 set rdata_next   [gate or2 read_data [list A $rdata_before B $read_bit] \
-  [list [driver_of $rdata_before] $rdata4] 1]
+  [list [driver_inst $rdata_before] $rdata4] 1]
 connect $rdata4 D $rdata_next
 
 # RESET AND SCAN ENABLE
@@ -507,7 +498,7 @@ proc net_span { net } {
 proc clock_mux { inst } {
   set net [[$inst findITerm CLK] getNet]
   while { $net ne "NULL" } {
-    set driver [driver_of $net]
+    set driver [driver_inst $net]
     if { $driver eq "NULL" } {
       break
     }
