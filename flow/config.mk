@@ -102,9 +102,6 @@ export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macro_place.tcl
 # clear of the macro's edge.
 export MACRO_PLACE_HALO      ?= 4 20
 export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
-# Spare cells are placed after the tap step under this name prefix, which the
-# scan stitcher, the chain checks and the netlist simulations leave out.
-export SPARE_PREFIX           = spare_
 export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 export MAKE_TRACKS            = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl

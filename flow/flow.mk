@@ -4,6 +4,12 @@ FLOW_CONFIG   = $(abspath flow/config.mk)
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/$(FLOW_VARIANT)
 FLOW_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/hearthstone/$(FLOW_VARIANT)
 FLOW_CORES   ?= 4
+
+# Spare cells are placed after the tap step under this name prefix, which the
+# scan stitcher, the chain checks and the netlist simulations leave out. It is
+# set here, not in config.mk, so that the project's own targets see it as well
+# as the flow's steps.
+export SPARE_PREFIX = spare_
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
                 WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
