@@ -32,3 +32,13 @@ proc spare_untied { inst } {
   }
   return $untied
 }
+
+# The first spare flop whose name the given chain members do not hold, or an error
+proc unlisted_spare { block prefix listed } {
+  foreach inst [spare_flops $block $prefix] {
+    if { [$inst getName] ni $listed } {
+      return $inst
+    }
+  }
+  error "no spare flop outside the chains"
+}

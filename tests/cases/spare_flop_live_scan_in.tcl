@@ -3,16 +3,7 @@
 # would report first.
 set block [ord::get_db_block]
 set listed [concat {*}[lmap chain [array names members] { set members($chain) }]]
-set spare ""
-foreach inst [spare_flops $block $::env(SPARE_PREFIX)] {
-  if { [$inst getName] ni $listed } {
-    set spare $inst
-    break
-  }
-}
-if { $spare eq "" } {
-  error "no spare flop outside the chains"
-}
+set spare [unlisted_spare $block $::env(SPARE_PREFIX) $listed]
 set live ""
 foreach name $members(0) {
   set net [[[$block findInst $name] findITerm D] getNet]
