@@ -399,3 +399,66 @@ SP5 to SP7 in the trials of the base with spare cells.
      - The weight pairs stand 28 um apart at their back edges, which leaves three rows in that gap, and
        every macro signal pin must face a row within its halo and 10 um.
      - the floorplan check in CI and its bad case without the gap's rows; sign-off's electrical item
+
+Power recovery
+--------------
+
+The plan for release 1.5 (unit clock gates on the base with spare cells) was given, with the requirements,
+the released specification, RTL, constraints, flow, sign-off configurations and run records, to a reviewer
+who had no part in it. The reviewer looked for faults in ordinary operation, at resets and mode changes, and
+against the budgets, read the RTL and the scan simulation script, and ran nothing. The plan was corrected
+for every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - PW1
+     - high
+     - The lanes' datapath stages (144 of about 185 flops a lane) load on every edge from the bank's port A
+       capture register, which loads on every accumulate read. In ``test=dense`` the first propagation
+       gives them a new D while the lanes' gate is closed, so the closed-gate assertion fails; kept open
+       instead, the lanes' gate never closes outside the sweep. The banks' write history (97 flops)
+       follows port B's write data during the sweep in the same way.
+     - Stage registers take their stage's valid bit as load condition where their value is unused in
+       other cycles (the lanes' stages, the banks' write history).
+     - the closed-gate assertions in every bench run on RTL; the bench on both netlists; the lanes' gate's
+       open share in the dense burst (run records, Power breakdown)
+   * - PW2
+     - high
+     - The reset synchronizer gives no clock edge when its second stage starts at 0, so a two-state
+       simulation clears a register only at a clock edge while reset is low. With the counters' gate
+       closed for the whole reset, ``PROP_CYCLES`` keeps a random start value, and ``test=spi``, which
+       reads it as 0 after power-on, fails in sign-off's gate-level runs from random starts.
+       ``STEP_COUNT`` and the BIST fail flags fail the same way. The four-state check cannot see it.
+     - Every unit gate is also open while its domain's reset is asserted, as the register file's staging
+       gate is.
+     - sign-off's gate-level bench from random starts and all ones on both netlists
+   * - PW3
+     - medium
+     - A host read of a weight word while the engine is stopped passes through the fetch's read load and
+       the crossbar's transport register, and with both closed while no row streams it returns the old
+       word. A reserved code with the FIFO empty moves the bad-code count through the synchronizers, but
+       the held count sits behind the event receiver's gate, which stays closed, so ``BAD_CODE`` reads 0.
+     - Enables include every host access that passes through a unit and a synchronized count that
+       differs from its held copy.
+     - the bench's host memory reads and bad-code and loss counts, with the closed-gate assertions on
+   * - PW4
+     - low
+     - The engine reset is a register file flop in group 0, so the gate of lanes 2 and 3 (group 3) has a
+       group 0 term. In capture that flop loads at 0 ns and the gate latches at 30 ns, so the gate follows
+       the captured value, and a scan simulation that predicts a gate only from one scan flop clocking no
+       earlier than the gated flops skips it. The crossbar and the lanes' sweep start are the same.
+     - Enables may take terms from other groups, each listed in the specification. The scan simulation
+       evaluates each gate's enable at its own group's edge, after earlier groups have captured, and no
+       gate is left out.
+     - the scan shift simulation with capture on both netlists, and its bad case with one gate left out
+
+The reviewer also recomputed the power goal from release 1.2's sign-off figures, in which the clock network
+and the flops make 29.45 of 30.95 mW, and found it within reach of unit gating alone. Lowering the tree's
+target latency would remove only about 40 of its 394 delay cells.

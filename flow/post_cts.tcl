@@ -149,6 +149,22 @@ proc balance_regions { region_latency first_index } {
   return $added
 }
 
+# Mean register arrival below each unit clock gate, as a dict of gate to
+# latency, to set beside its group's.
+proc gate_latencies { } {
+  set latencies [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {/u_unit_gate[./]u_cell$} [$inst getName]] } {
+      continue
+    }
+    set pins [clock_tap::register_pins [[$inst findITerm GCLK] getNet]]
+    if { [llength $pins] } {
+      dict set latencies [$inst getName] [clock_tap::mean_arrival $pins]
+    }
+  }
+  return $latencies
+}
+
 proc report_round { round latency taps region_latency } {
   puts [format "Clock tap round %d: group latencies %s" $round \
     [join [lmap { group value } $latency { format "%d:%.3f" $group $value }]]]
@@ -161,6 +177,11 @@ proc report_round { round latency taps region_latency } {
   }
   puts [format "Clock tap round %d: widest region spread %.3f ns on %s" $round {*}$widest]
   puts [format "Clock tap round %d: taps %s" $round [join [lmap { pin value } $taps { format %.3f $value }]]]
+  set gates [gate_latencies]
+  if { [dict size $gates] } {
+    puts [format "Clock tap round %d: unit gate subtrees %s" $round \
+      [join [lmap { gate value } $gates { format "%s:%.3f" [regsub {^u_core/(.*)/u_unit_gate[./]u_cell$} $gate {\1}] $value }]]]
+  }
 }
 
 # GROUP BALANCE AND TAP

@@ -43,6 +43,40 @@ lassign [$pad_pin getAvgXY] placed pad_x pad_y
 set core [$block getCoreArea]
 $mux setLocation [expr { [$core xMin] + [ord::microns_to_dbu 5.0] }] $pad_y
 $mux setPlacementStatus PLACED
+
+# UNIT CLOCK GATES
+# A unit gate is the root of its unit's subtree, so it goes to the middle of
+# the box round its loads: the builder starts the subtree there, and the
+# group tree reaches the unit with one wire.
+set unit_gates 0
+foreach inst [$block getInsts] {
+  if { ![regexp {/u_unit_gate[./]u_cell$} [$inst getName]] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] eq $inst } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { ![llength $xs] } {
+    utl::error FLW 944 "Unit clock gate [$inst getName] drives nothing"
+  }
+  set box [$inst getBBox]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  set moved [expr { (abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) \
+    / double([$block getDbUnitsPerMicron]) }]
+  $inst setLocation [expr { $x - [$box getDX] / 2 }] [expr { $y - [$box getDY] / 2 }]
+  $inst setPlacementStatus PLACED
+  puts [format "Unit clock gates: %s to the middle of its %d loads, %.1f um" [$inst getName] [llength $xs] $moved]
+  incr unit_gates
+}
+puts "Unit clock gates: $unit_gates placed"
 detailed_placement
 
 # SCAN ENABLE
