@@ -85,6 +85,25 @@ namespace eval clock_region {
     return $sinks
   }
 
+  # A unit clock gate's clock input, which is a root of its net like a
+  # region root: its unit's tree starts below it.
+  proc unit_gate { iterm } {
+    return [expr { [[$iterm getMTerm] getName] eq "CLK"
+                   && [regexp {/u_unit_gate[./]u_cell$} [[$iterm getInst] getName]] }]
+  }
+
+  # A root's clock input and output: a region root's A and X, a unit gate's
+  # CLK and GCLK.
+  proc root_input { inst } {
+    set iterm [$inst findITerm A]
+    return [expr { $iterm ne "NULL" ? $iterm : [$inst findITerm CLK] }]
+  }
+
+  proc root_output { inst } {
+    set iterm [$inst findITerm X]
+    return [expr { $iterm ne "NULL" ? $iterm : [$inst findITerm GCLK] }]
+  }
+
   # Whether the box round the given points overlaps no obstacle.
   proc box_open { points obstacles } {
     set xs [lmap point $points { lindex $point 0 }]
@@ -164,19 +183,30 @@ namespace eval clock_region {
 # region. The wires from the driver to the region roots are not given to the
 # builder, which placed their branch buffers across the towers as well: the
 # repeater step takes them along the open area, and the tap step balances
-# the region roots of one net against each other.
+# the region roots of one net against each other. A unit clock gate is a
+# root of its net in the same way: its unit's tree starts below it, the net's
+# other sinks get region roots even where they lie in one region, and the tap
+# step balances the gate against them.
 set regions [clock_region::regions]
 set obstacles [clock_repeater::macro_boxes]
 set ::clock_region_roots [dict create]
 set unplaced 0
 foreach net [clock_repeater::network [dict keys [clock_repeater::sources]]] {
   set driver [clock_repeater::driver $net]
-  set sinks [clock_region::sinks $net]
-  if { $driver eq "NULL" || ![llength $sinks] } {
+  set sinks {}
+  set gates {}
+  foreach sink [clock_region::sinks $net] {
+    if { [clock_region::unit_gate $sink] } {
+      lappend gates $sink
+    } else {
+      lappend sinks $sink
+    }
+  }
+  if { $driver eq "NULL" || ![llength $sinks] && ![llength $gates] } {
     continue
   }
-  set trees [clock_region::trees $sinks $regions $obstacles]
-  if { [llength $trees] == 1 } {
+  set trees [expr { [llength $sinks] ? [clock_region::trees $sinks $regions $obstacles] : {} }]
+  if { [llength $trees] == 1 && ![llength $gates] } {
     set points [lmap sink $sinks { clock_repeater::location $sink }]
     if { [clock_region::box_open [linsert $points 0 [clock_repeater::location $driver]] $obstacles] } {
       continue
@@ -191,6 +221,10 @@ foreach net [clock_repeater::network [dict keys [clock_repeater::sources]]] {
     set root [clock_region::add_root $net $tree_sinks]
     dict lappend ::clock_region_roots [$net getName] [$root getName]
     lappend roots "[join $names +] [llength $tree_sinks]"
+  }
+  foreach gate $gates {
+    dict lappend ::clock_region_roots [$net getName] [[$gate getInst] getName]
+    lappend roots "unit gate [[$gate getInst] getName]"
   }
   set home [clock_region::region_of [clock_repeater::location $driver] $regions]
   puts "Clock regions: [$net getName] from $home: [join $roots {, }]"
@@ -214,8 +248,11 @@ foreach net [clock_repeater::network [dict keys [clock_repeater::sources]]] {
   if { $driver eq "NULL" || [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
     continue
   }
-  if { [llength [clock_region::sinks $net]] } {
-    lappend tree_nets [$net getName]
+  foreach sink [clock_region::sinks $net] {
+    if { ![clock_region::unit_gate $sink] } {
+      lappend tree_nets [$net getName]
+      break
+    }
   }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \

@@ -111,7 +111,7 @@ proc region_latencies { } {
   dict for { net_name root_names } $::clock_region_roots {
     foreach root_name $root_names {
       set pins {}
-      foreach pin [clock_tap::register_pins [[[$block findInst $root_name] findITerm X] getNet]] {
+      foreach pin [clock_tap::register_pins [[clock_region::root_output [$block findInst $root_name]] getNet]] {
         set arrival [get_property $pin arrival_max_rise]
         if { [string is double -strict $arrival] && abs($arrival) < 1e6 } {
           lappend pins $pin
@@ -136,7 +136,7 @@ proc balance_regions { region_latency first_index } {
     set latest [tcl::mathfunc::max {*}[dict values $roots]]
     dict for { root_name value } $roots {
       set steps [expr { min(4, int(($latest - $value) / 0.1)) }]
-      set input [[$block findInst $root_name] findITerm A]
+      set input [clock_region::root_input [$block findInst $root_name]]
       lassign [clock_tap::center [$block findInst $root_name]] root_x root_y
       for { set step 0 } { $step < $steps } { incr step } {
         set buffer [clock_tap::insert_buffer [$input getNet] [list $input] sg13g2_buf_4 \

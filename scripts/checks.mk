@@ -198,3 +198,16 @@ check-ir-drop-bad: $(CHECKS_SIM)/dense_activity.txt
 	  IR_SDC=$(abspath constraints/func.sdc) \
 	  CHECK_CASE_TCL=$(abspath tests/cases/ir_drop_hot_registers.tcl)
 	grep -q "^FAIL: func VDD drop .* limit 2.0%" $(CHECKS_DIR)/ir_drop_bad.log
+
+# CLOCK GATE TIMING
+# A report, not a check: the enable of each unit clock gate, timed as a clock gating check in every mode
+# at the slow corner (setup) and the fast one (hold).
+gate-timing:
+	$(require_stage)
+	for mode in func bist shift capture; do \
+	  for corner in slow fast; do \
+	    $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/gate_timing.tcl) RUN_LOG_NAME_STEM=gate_timing_$${mode}_$${corner} \
+	      CHECK_STAGE=$(CHECK_STAGE) CORNERS=$$corner GATE_MODE=$$mode || exit 1; \
+	  done; \
+	done
+	grep -h "^Gate timing: .* worst" $(CHECKS_DIR)/gate_timing_*.log
