@@ -87,13 +87,15 @@ puts "Scan: $scan_flops scan flops in 8 chains of [lmap chain {0 1 2 3 4 5 6 7} 
   [expr { [llength $spares] - [llength $unused_spares] }] of them spare, [llength $unused_spares] spare flops in no chain"
 
 # CAPTURE EXPECTATIONS
-# Taken from the netlist before any bad input edits it. Three kinds of flop capture a value that the loaded
-# pattern alone decides:
-# - held: behind a clock gate whose enable is the Q of a scan flop that the pattern loads with 0 (the SRAM
-#   read flags and the crossbar's word load, as when the engine is stopped), so the flop keeps its own bit
-# - copied: on an ungated clock with D wired through buffers to another flop's Q, which still holds its
-#   loaded bit when this flop clocks, because it clocks no earlier in the cycle or is held
-# - tied: on an ungated clock with D on a tie cell (the first stage of a reset synchronizer)
+# Taken from the netlist before any bad input edits it. Every flop behind a clock gate is checked against
+# the enable that its gate's latch takes at the gate's own clock edge, which the bench samples in the
+# simulation, so an enable may be logic on flops of any group. A gate whose enable is the Q of a scan flop
+# that clocks no earlier than the flops behind it also has that flop's loaded bit as its expected enable,
+# and the first pattern loads such flops with 0. Flops on an ungated clock are checked where the pattern
+# fixes their value:
+# - copied: D wired through buffers to another flop's Q, which still holds its loaded bit when this flop
+#   clocks because it clocks no earlier, or else sits behind a gate, so its new value is predicted
+# - tied: D on a tie cell (the first stage of a reset synchronizer)
 proc first_driver { net passed } {
   while { $net ne "NULL" } {
     set driver ""
@@ -110,6 +112,15 @@ proc first_driver { net passed } {
   return ""
 }
 
+# The clock gate that drives a clock pin through buffers, inverters and delay cells, or ""
+proc clock_gate { pin } {
+  set driver [first_driver [$pin getNet] {buf_|dlygate|inv_}]
+  if { $driver ne "" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
+    return [$driver getInst]
+  }
+  return ""
+}
+
 set place [dict create]
 foreach chain [lsort -integer [array names members]] {
   set position 0
@@ -119,39 +130,48 @@ foreach chain [lsort -integer [array names members]] {
   }
 }
 
+# Clock gates in front of chain flops, with the gates above them
+set gates [dict create]
 set gated [dict create]
 set ungated {}
 foreach name [dict keys $place] {
-  set clock_driver [first_driver [[[$block findInst $name] findITerm CLK] getNet] {buf_|dlygate|inv_}]
-  if { $clock_driver ne "" && [[[$clock_driver getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
-    dict lappend gated [[$clock_driver getInst] getName] $name
-  } else {
+  set gate [clock_gate [[$block findInst $name] findITerm CLK]]
+  if { $gate eq "" } {
     lappend ungated $name
+    continue
   }
+  dict set gated $name [$gate getName]
+  set phase [lindex [dict get $place $name] 2]
+  while { $gate ne "" } {
+    set gate_name [$gate getName]
+    set parent [clock_gate [$gate findITerm CLK]]
+    if { ![dict exists $gates $gate_name] } {
+      dict set gates $gate_name [dict create parent [expr { $parent eq "" ? "" : [$parent getName] }] \
+        flops {} phase $phase enable {}]
+    } elseif { $phase > [dict get $gates $gate_name phase] } {
+      dict set gates $gate_name phase $phase
+    }
+    set gate $parent
+  }
+  dict set gates [dict get $gated $name] flops [concat [dict get $gates [dict get $gated $name] flops] [list $name]]
 }
 
-# The gate's latch follows its enable until the gate's clock rises, so the enable flop must not clock
-# earlier in the cycle than the flops behind the gate.
-set forced {}
-set checks {}
-set held [dict create]
-dict for { gate flops } $gated {
-  set enable [first_driver [[[$block findInst $gate] findITerm GATE] getNet] {buf_|dlygate}]
+# The latch follows its enable until the gate's clock rises, so an enable flop that clocks earlier in the
+# cycle than the flops behind the gate gives no expected enable.
+set predicted 0
+dict for { name gate } $gates {
+  set enable [first_driver [[[$block findInst $name] findITerm GATE] getNet] {buf_|dlygate}]
   if { $enable eq "" || [[$enable getMTerm] getName] ne "Q" || ![dict exists $place [[$enable getInst] getName]] } {
     continue
   }
   lassign [dict get $place [[$enable getInst] getName]] enable_chain enable_position enable_phase
-  if { [tcl::mathfunc::max {*}[lmap flop $flops { lindex [dict get $place $flop] 2 }]] > $enable_phase } {
-    continue
-  }
-  lappend forced [list $enable_chain $enable_position]
-  foreach flop $flops {
-    dict set held $flop 1
-    lassign [dict get $place $flop] chain position
-    lappend checks [list held $chain $position $chain $position 0 $flop]
+  if { $enable_phase >= [dict get $gate phase] } {
+    dict set gates $name enable [list $enable_chain $enable_position]
+    incr predicted
   }
 }
 
+set checks {}
 foreach name $ungated {
   lassign [dict get $place $name] chain position phase
   set data [first_driver [[[$block findInst $name] findITerm D] getNet] {buf_|dlygate}]
@@ -164,19 +184,21 @@ foreach name $ungated {
     lappend checks [list tied $chain $position -1 0 [expr { $source_master eq "sg13g2_tiehi" }] $name]
   } elseif { [dict exists $place $source] && [[$data getMTerm] getName] eq "Q" } {
     lassign [dict get $place $source] source_chain source_position source_phase
-    if { $source_phase >= $phase || [dict exists $held $source] } {
+    if { $source_phase >= $phase } {
       lappend checks [list copied $chain $position $source_chain $source_position 0 $name]
+    } elseif { [dict exists $gated $source] } {
+      lappend checks [list copied $chain $position $source_chain $source_position 1 $name $source]
     }
   }
 }
-if { [llength $forced] == 0 || [llength $checks] == 0 } {
-  fail "no flop with a known captured value: [llength $forced] clock gates held shut, [llength $checks] flops"
+if { [dict size $gates] == 0 || [llength $checks] == 0 } {
+  fail "no flop with a known captured value: [dict size $gates] clock gates, [llength $checks] ungated flops"
 }
-foreach kind {held copied tied} {
+foreach kind {copied tied} {
   set count($kind) [llength [lsearch -all -index 0 $checks $kind]]
 }
-puts "Scan: capture checks $count(held) held, $count(copied) copied and $count(tied) tied flops,\
-  with [llength $forced] clock gate enables loaded with 0"
+puts "Scan: capture checks [dict size $gated] flops behind [dict size $gates] clock gates ($predicted with a flop's Q\
+  as enable), $count(copied) copied and $count(tied) tied flops"
 
 set group_clocks {}
 foreach group {0 1 2 3} {
@@ -200,6 +222,73 @@ foreach inst $unused_spares {
     fail "spare flop [$inst getName] is in no chain and not tied off: [join $untied {, }]"
   }
 }
+
+# GATE COUNT
+# Each clock gate is followed down its clock net, through buffers, inverters, delay cells and the gates
+# below it. Every gate that reaches a scan flop's clock pin this way must have a prediction.
+set scan_flop_names [dict create]
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    dict set scan_flop_names [$inst getName] 1
+  }
+}
+foreach inst $unused_spares {
+  dict unset scan_flop_names [$inst getName]
+}
+
+proc drives_scan_flop { gate scan_flop_names } {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set visited [dict create]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    if { $net eq "NULL" || [dict exists $visited [$net getName]] } {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "CLK" && [dict exists $scan_flop_names [$inst getName]] } {
+        return 1
+      }
+      if { ($pin eq "A" && [regexp {^sg13g2_(buf_|dlygate|inv_)} $master]) || \
+           ($pin eq "CLK" && $master eq "sg13g2_slgcp_1") } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set all_gates 0
+set counted {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+    incr all_gates
+    if { [drives_scan_flop $inst $scan_flop_names] } {
+      lappend counted [$inst getName]
+    }
+  }
+}
+foreach name $counted {
+  if { ![dict exists $gates $name] } {
+    fail "clock gate $name drives scan flops and has no capture prediction"
+  }
+}
+foreach name [dict keys $gates] {
+  if { $name ni $counted } {
+    fail "clock gate $name is predicted but drives no scan flop"
+  }
+}
+puts "Scan: [llength $counted] of $all_gates clock gates drive scan flops, every one predicted"
 
 # NETLIST
 set physical {}
@@ -256,16 +345,63 @@ foreach group {0 1 2 3} {
   puts $include "wire group_clock_$group = dut.\\[lindex $group_clocks $group] ;"
 }
 puts $include ""
+# A gate comes after the gate above it, so the bench can settle each gate from its parent.
+set depths {}
+foreach name [lsort [dict keys $gates]] {
+  set depth 0
+  set above $name
+  while { [dict exists $gates $above] && [dict get $gates $above parent] ne "" } {
+    set above [dict get $gates $above parent]
+    incr depth
+  }
+  lappend depths [list $depth $name]
+}
+set gate_order [lmap entry [lsort -integer -index 0 $depths] { lindex $entry 1 }]
+set gate_index [dict create]
+foreach name $gate_order {
+  dict set gate_index $name [dict size $gate_index]
+}
+
+puts $include "localparam int GATES = [dict size $gate_index];"
+puts $include "localparam int GATED_FLOPS = [llength [concat {*}[lmap name $gate_order { dict get $gates $name flops }]]];"
+puts $include ""
 puts $include "task automatic capture_table();"
-foreach bit $forced {
-  puts $include "  force_zero([join $bit {, }]);"
+foreach name $gate_order {
+  set parent [dict get $gates $name parent]
+  lassign [concat [dict get $gates $name enable] -1 0] enable_chain enable_position
+  puts $include "  clock_gate([expr { [dict exists $gate_index $parent] ? [dict get $gate_index $parent] : -1 }],\
+    [dict get $gates $name phase], $enable_chain, $enable_position, \"[string map {\\ ""} $name]\");"
+}
+foreach name $gate_order {
+  foreach flop [dict get $gates $name flops] {
+    lassign [dict get $place $flop] chain position
+    puts $include "  gated_flop($chain, $position, [dict get $gate_index $name], \"[string map {\\ ""} $flop]\");"
+  }
 }
 foreach check $checks {
-  lassign $check kind chain position source_chain source_position value name
+  lassign $check kind chain position source_chain source_position value name source
+  if { $kind eq "copied" && $value && ![dict exists $gate_index [dict get $gated $source]] } {
+    continue
+  }
   puts $include "  expect_capture([string toupper $kind], $chain, $position, $source_chain, $source_position, 1'b$value,\
     \"[string map {\\ ""} $name]\");"
 }
 puts $include "endtask"
+puts $include ""
+
+# The latch takes GATE at the rising edge of its clock pin, and each flop its D at its own.
+foreach name $gate_order {
+  set cell "dut.\\[string map {\\ ""} $name] "
+  puts $include "always @(posedge $cell.CLK) sample_gate([dict get $gate_index $name], $cell.GATE);"
+}
+set flop_index 0
+foreach name $gate_order {
+  foreach flop [dict get $gates $name flops] {
+    set cell "dut.\\[string map {\\ ""} $flop] "
+    puts $include "always @(posedge $cell.CLK) sample_flop($flop_index, $cell.D);"
+    incr flop_index
+  }
+}
 close $include
 
 # SIMULATION
@@ -283,8 +419,9 @@ set seed [expr { [info exists ::env(SIM_SEED)] ? $::env(SIM_SEED) : 1 }]
 if { ![info exists capture_scan_en] } {
   set capture_scan_en 0
 }
+set patterns [expr { [info exists ::env(SIM_PATTERNS)] ? $::env(SIM_PATTERNS) : 32 }]
 if { [catch { exec vvp -n $work/scan_shift_sim.vvp +seed=$seed +capture_scan_en=$capture_scan_en \
-    >& $work/scan_shift_sim.log } ] } {
+    +patterns=$patterns >& $work/scan_shift_sim.log } ] } {
   fail "vvp failed, see $work/scan_shift_sim.log"
 }
 set seconds [expr { [clock seconds] - $started }]
@@ -293,11 +430,14 @@ set seconds [expr { [clock seconds] - $started }]
 set log [open $work/scan_shift_sim.log]
 set passed 0
 set failed 0
+set reported {}
 while { [gets $log line] >= 0 } {
-  if { [regexp {^(CHAIN|CAPTURE|FAIL)} $line] } {
+  if { [regexp {^(CHAIN|CAPTURE|GATE|FAIL)} $line] } {
     puts $line
   }
-  if { [regexp {^SCAN PASS} $line] } {
+  if { [regexp {^GATE (\S+) } $line -> name] } {
+    lappend reported $name
+  } elseif { [regexp {^SCAN PASS} $line] } {
     set passed 1
     set result $line
   } elseif { [regexp {^(SCAN FAIL|FAIL|ERROR)} $line] } {
@@ -307,6 +447,11 @@ while { [gets $log line] >= 0 } {
 close $log
 if { !$passed || $failed } {
   fail "see $work/scan_shift_sim.log ($seconds s)"
+}
+foreach name $counted {
+  if { [string map {\\ ""} $name] ni $reported } {
+    fail "clock gate $name has no capture report in $work/scan_shift_sim.log"
+  }
 }
 puts "$result ($seconds s, netlist of $::env(SIM_DATABASE))"
 

@@ -58,6 +58,9 @@ scan-sim:
 $(SCAN_ACTIVITY): $(SIM_DATABASE) $(SIM_CHAINS) scripts/scan_shift_sim.sv scripts/scan_shift_sim.tcl
 	$(SCAN_SIM_RUN)
 
+# Bad cases fail in the chain check or in the first capture, so they load two patterns.
+SCAN_BAD_PATTERNS ?= 2
+
 # Two flops of different phase trade places, so the chain shoots through twice and shifts short.
 # One flop is bypassed, so the chain shifts one short.
 # A chain ending on a lower group is sampled at its own group's edge, a cycle after its last flop took the bit.
@@ -68,34 +71,34 @@ scan-sim-bad:
 	mkdir -p $(addprefix $(SCAN_SIM_DIR)/bad/,scan_swapped_flops scan_skipped_flop scan_wrong_tail \
 	  scan_capture_gate_open scan_capture_scan_en_high spare_flop_live_scan_in)
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_swapped_flops SIM_CASE=tests/cases/scan_swapped_flops.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt; test $$status -ne 0
 	grep -q "chain [0-7]: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_skipped_flop SIM_CASE=tests/cases/scan_skipped_flop.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt; test $$status -ne 0
 	grep -q "chain 0: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_wrong_tail SIM_CASE=tests/cases/scan_wrong_tail.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt; test $$status -ne 0
 	grep -q "chain [0-7]: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_capture_gate_open SIM_CASE=tests/cases/scan_capture_gate_open.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt; test $$status -ne 0
 	grep -q "flop [0-9]* u_core/u_queue_ram/a_rdata.* (held) captured" \
 	  $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high SIM_CASE=tests/cases/scan_capture_scan_en_high.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt; test $$status -ne 0
 	grep -q "group [0-3] had 0 capture pulses, expected 1" $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt
 	grep -q "mismatched held [0-9]* copied [1-9]" $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in SIM_CASE=tests/cases/spare_flop_live_scan_in.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in/result.txt; test $$status -ne 0
 	grep -q "^SCAN FAIL: spare flop .* is in no chain and not tied off: SCD on " \
