@@ -8,7 +8,7 @@ SIM_OPENROAD  = openroad -exit -no_init -threads 4
 SIM_DIR      ?= build/sim
 
 .PHONY: sim-checks four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad four-state-netlist \
-        four-state-netlist-bad
+        four-state-netlist-bad scan-sim-gate-left-out
 
 sim-checks: four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad
 
@@ -61,13 +61,23 @@ $(SCAN_ACTIVITY): $(SIM_DATABASE) $(SIM_CHAINS) scripts/scan_shift_sim.sv script
 # Bad cases fail in the chain check or in the first capture, so they load two patterns.
 SCAN_BAD_PATTERNS ?= 2
 
+# A clock gate with a logic enable is left out of the capture prediction.
+scan-sim-gate-left-out:
+	mkdir -p $(SCAN_SIM_DIR)/bad/scan_gate_left_out
+	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_gate_left_out SIM_CASE=tests/cases/scan_gate_left_out.tcl \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_gate_left_out/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_gate_left_out/result.txt; test $$status -ne 0
+	grep -q "^SCAN FAIL: clock gate .* drives scan flops and has no capture prediction$$" \
+	  $(SCAN_SIM_DIR)/bad/scan_gate_left_out/result.txt
+
 # Two flops of different phase trade places, so the chain shoots through twice and shifts short.
 # One flop is bypassed, so the chain shifts one short.
 # A chain ending on a lower group is sampled at its own group's edge, a cycle after its last flop took the bit.
 # A read data gate opens on test_mode, so its register takes the macro's output in the capture cycle.
 # scan_en stays high through the capture, so no group sees a capture pulse and every flop shifts instead.
 # A spare flop that no chain lists takes its scan input from a live net.
-scan-sim-bad:
+scan-sim-bad: scan-sim-gate-left-out
 	mkdir -p $(addprefix $(SCAN_SIM_DIR)/bad/,scan_swapped_flops scan_skipped_flop scan_wrong_tail \
 	  scan_capture_gate_open scan_capture_scan_en_high spare_flop_live_scan_in)
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_swapped_flops SIM_CASE=tests/cases/scan_swapped_flops.tcl \
