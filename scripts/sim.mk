@@ -8,9 +8,9 @@ SIM_OPENROAD  = openroad -exit -no_init -threads 4
 SIM_DIR      ?= build/sim
 
 .PHONY: sim-checks four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad four-state-netlist \
-        four-state-netlist-bad scan-sim-gate-left-out
+        four-state-netlist-bad scan-sim-gate-left-out scan-sim-nested-gate
 
-sim-checks: four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad
+sim-checks: four-state scan-sim scan-sim-nested-gate bist-sim four-state-bad scan-sim-bad bist-sim-bad
 
 # FOUR-STATE RTL SIMULATION
 FOUR_STATE_DESIGN ?= design.json
@@ -57,6 +57,19 @@ scan-sim:
 
 $(SCAN_ACTIVITY): $(SIM_DATABASE) $(SIM_CHAINS) scripts/scan_shift_sim.sv scripts/scan_shift_sim.tcl
 	$(SCAN_SIM_RUN)
+
+# A unit gate with an enable from three other groups, inserted above the crossbar's gates and in front of
+# any ungated crossbar flops, is predicted with the gates below it.
+scan-sim-nested-gate:
+	mkdir -p $(SCAN_SIM_DIR)/nested_gate
+	SIM_DATABASE=$(SIM_DATABASE) NESTED_DATABASE=$(SCAN_SIM_DIR)/nested_gate/nested.odb \
+	  $(SIM_OPENROAD) tests/cases/scan_nested_unit_gate.tcl
+	SIM_WORK=$(SCAN_SIM_DIR)/nested_gate SIM_DATABASE=$(SCAN_SIM_DIR)/nested_gate/nested.odb SIM_CHAINS=$(SIM_CHAINS) \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/nested_gate/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/nested_gate/result.txt; test $$status -eq 0
+	grep -q "^GATE scan_case_unit_gate phase [0-9]* flops [0-9]* open [1-9][0-9]* closed [1-9]" \
+	  $(SCAN_SIM_DIR)/nested_gate/result.txt
+	grep -q "^GATE u_core/u_xbar/u_transport_gate/u_cell .* unclocked [1-9]" $(SCAN_SIM_DIR)/nested_gate/result.txt
 
 # Bad cases fail in the chain check or in the first capture, so they load two patterns.
 SCAN_BAD_PATTERNS ?= 2
