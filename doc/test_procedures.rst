@@ -181,6 +181,30 @@ group 0 edge, 10 ns with ``test_clk`` running. The group 0 flops clock about 4 n
 ``test_clk`` edge at the slow corner, so release13 meets this with 1.79 ns of slack
 (``u_core/u_queue/event_head_code[5]``). The pause adds to that margin.
 
+Clock gates in capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate is an ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gate is open in
+shift. In capture a gate's latch takes its functional enable at the rising edge of its own group's pulse.
+An enable term from a group that clocks earlier in the cycle has then already captured, and a term from the
+same group or a later one still holds its loaded bit. The flops behind a closed gate keep their loaded bits,
+and a gate below a closed gate gets no clock edge at all. A pattern generator must model the gates this
+way, including enables that are logic on flops of other groups.
+
+The netlist scan simulation checks this in 32 captures, each between a load and an unload. It finds the
+gates by tracing every chain flop's clock pin up through buffers, inverters and delay cells, and each gate's
+clock pin the same way to any gate above it. In each capture the bench samples every gate's enable at the
+edge of its clock pin and every gated flop's D at its own edge, and requires each flop to take that D on
+one edge behind an open gate, or to keep its loaded bit with no edge behind a closed one. Where the enable
+is the Q of a chain flop that clocks no earlier than the gate, the sampled enable must also equal that
+flop's loaded bit, and the first pattern loads such flops with 0. Every other pattern loads a low or high
+share of ones, so that enables made of wide AND or OR terms also take their rarer value. Before it
+simulates, the script counts every ``sg13g2_slgcp_1`` whose output reaches a scan flop's clock pin through
+buffers, inverters, delay cells and other gates, and fails on any such gate without a prediction (``make
+scan-sim-gate-left-out``). ``make scan-sim-nested-gate`` runs the simulation on a copy of the database with a
+unit gate added above the crossbar's gates, with an enable from groups 0, 2 and 3. The log gives, for each
+gate, the number of patterns in which it was open, closed, or without a clock from a closed gate above it.
+
 Chains
 ~~~~~~
 
