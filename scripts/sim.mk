@@ -8,9 +8,9 @@ SIM_OPENROAD  = openroad -exit -no_init -threads 4
 SIM_DIR      ?= build/sim
 
 .PHONY: sim-checks four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad four-state-netlist \
-        four-state-netlist-bad
+        four-state-netlist-bad scan-sim-gate-left-out scan-sim-nested-gate
 
-sim-checks: four-state scan-sim bist-sim four-state-bad scan-sim-bad bist-sim-bad
+sim-checks: four-state scan-sim scan-sim-nested-gate bist-sim four-state-bad scan-sim-bad bist-sim-bad
 
 # FOUR-STATE RTL SIMULATION
 FOUR_STATE_DESIGN ?= design.json
@@ -58,44 +58,70 @@ scan-sim:
 $(SCAN_ACTIVITY): $(SIM_DATABASE) $(SIM_CHAINS) scripts/scan_shift_sim.sv scripts/scan_shift_sim.tcl
 	$(SCAN_SIM_RUN)
 
+# A unit gate with an enable from three other groups, inserted above the crossbar's gates and in front of
+# any ungated crossbar flops, is predicted with the gates below it.
+scan-sim-nested-gate:
+	mkdir -p $(SCAN_SIM_DIR)/nested_gate
+	SIM_DATABASE=$(SIM_DATABASE) NESTED_DATABASE=$(SCAN_SIM_DIR)/nested_gate/nested.odb \
+	  $(SIM_OPENROAD) tests/cases/scan_nested_unit_gate.tcl
+	SIM_WORK=$(SCAN_SIM_DIR)/nested_gate SIM_DATABASE=$(SCAN_SIM_DIR)/nested_gate/nested.odb SIM_CHAINS=$(SIM_CHAINS) \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/nested_gate/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/nested_gate/result.txt; test $$status -eq 0
+	grep -q "^GATE scan_case_unit_gate phase [0-9]* flops [0-9]* open [1-9][0-9]* closed [1-9]" \
+	  $(SCAN_SIM_DIR)/nested_gate/result.txt
+	grep -q "^GATE u_core/u_xbar/u_transport_gate/u_cell .* unclocked [1-9]" $(SCAN_SIM_DIR)/nested_gate/result.txt
+
+# Bad cases fail in the chain check or in the first capture, so they load two patterns.
+SCAN_BAD_PATTERNS ?= 2
+
+# A clock gate with a logic enable is left out of the capture prediction.
+scan-sim-gate-left-out:
+	mkdir -p $(SCAN_SIM_DIR)/bad/scan_gate_left_out
+	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_gate_left_out SIM_CASE=tests/cases/scan_gate_left_out.tcl \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
+	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_gate_left_out/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_gate_left_out/result.txt; test $$status -ne 0
+	grep -q "^SCAN FAIL: clock gate .* drives scan flops and has no capture prediction$$" \
+	  $(SCAN_SIM_DIR)/bad/scan_gate_left_out/result.txt
+
 # Two flops of different phase trade places, so the chain shoots through twice and shifts short.
 # One flop is bypassed, so the chain shifts one short.
 # A chain ending on a lower group is sampled at its own group's edge, a cycle after its last flop took the bit.
 # A read data gate opens on test_mode, so its register takes the macro's output in the capture cycle.
 # scan_en stays high through the capture, so no group sees a capture pulse and every flop shifts instead.
 # A spare flop that no chain lists takes its scan input from a live net.
-scan-sim-bad:
+scan-sim-bad: scan-sim-gate-left-out
 	mkdir -p $(addprefix $(SCAN_SIM_DIR)/bad/,scan_swapped_flops scan_skipped_flop scan_wrong_tail \
 	  scan_capture_gate_open scan_capture_scan_en_high spare_flop_live_scan_in)
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_swapped_flops SIM_CASE=tests/cases/scan_swapped_flops.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt; test $$status -ne 0
 	grep -q "chain [0-7]: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_swapped_flops/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_skipped_flop SIM_CASE=tests/cases/scan_skipped_flop.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt; test $$status -ne 0
 	grep -q "chain 0: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_skipped_flop/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_wrong_tail SIM_CASE=tests/cases/scan_wrong_tail.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt; test $$status -ne 0
 	grep -q "chain [0-7]: the pattern arrives after" $(SCAN_SIM_DIR)/bad/scan_wrong_tail/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_capture_gate_open SIM_CASE=tests/cases/scan_capture_gate_open.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt; test $$status -ne 0
 	grep -q "flop [0-9]* u_core/u_queue_ram/a_rdata.* (held) captured" \
 	  $(SCAN_SIM_DIR)/bad/scan_capture_gate_open/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high SIM_CASE=tests/cases/scan_capture_scan_en_high.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt; test $$status -ne 0
 	grep -q "group [0-3] had 0 capture pulses, expected 1" $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt
 	grep -q "mismatched held [0-9]* copied [1-9]" $(SCAN_SIM_DIR)/bad/scan_capture_scan_en_high/result.txt
 	SIM_WORK=$(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in SIM_CASE=tests/cases/spare_flop_live_scan_in.tcl \
-	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) \
+	  SIM_DATABASE=$(SIM_DATABASE) SIM_CHAINS=$(SIM_CHAINS) SIM_PATTERNS=$(SCAN_BAD_PATTERNS) \
 	  $(SIM_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in/result.txt; \
 	  status=$$?; cat $(SCAN_SIM_DIR)/bad/spare_flop_live_scan_in/result.txt; test $$status -ne 0
 	grep -q "^SCAN FAIL: spare flop .* is in no chain and not tied off: SCD on " \
