@@ -897,6 +897,7 @@ module hs_core #(
   ) u_lane_0 (
     .clk             (clk_group2),
     .rst_n           (rst_n_clk),
+    .scan_en         (scan_en),
     .clear           (engine_reset),
     .sweep_start     (sweep_start),
     .lane_read       (lane_read[0 +: BANKS_PER_LANE]),
@@ -918,6 +919,7 @@ module hs_core #(
   ) u_lane_1 (
     .clk             ((LANES == 4) ? clk_group2 : clk_group3),
     .rst_n           (rst_n_clk),
+    .scan_en         (scan_en),
     .clear           (engine_reset),
     .sweep_start     (sweep_start),
     .lane_read       (lane_read[BANKS_PER_LANE +: BANKS_PER_LANE]),
@@ -940,6 +942,7 @@ module hs_core #(
     ) u_lane_2 (
       .clk             (clk_group3),
       .rst_n           (rst_n_clk),
+      .scan_en         (scan_en),
       .clear           (engine_reset),
       .sweep_start     (sweep_start),
       .lane_read       (lane_read[2]),
@@ -961,6 +964,7 @@ module hs_core #(
     ) u_lane_3 (
       .clk             (clk_group3),
       .rst_n           (rst_n_clk),
+      .scan_en         (scan_en),
       .clear           (engine_reset),
       .sweep_start     (sweep_start),
       .lane_read       (lane_read[3]),
