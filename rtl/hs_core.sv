@@ -987,6 +987,7 @@ module hs_core #(
   ) u_readout (
     .clk             (clk_group3),
     .rst_n           (rst_n_clk),
+    .scan_en         (scan_en),
     .clear           (engine_reset),
     .result_valid    (result_valid),
     .result_group    (result_group),
