@@ -2,6 +2,7 @@
 module hs_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // CROSSBAR
@@ -41,10 +42,16 @@ module hs_bank (
   output logic        accumulate
 );
 
+  // UNIT CLOCK GATE
+  logic               unit_enable;
+  logic               unit_clk;
+
   // READ STAGE (cycle 7)
   logic               read_valid_q;
   logic [6:0]         read_address_q;
   logic [5:0]         read_weight_q;
+  logic               read_stage_load;
+  logic               read_valid_next;
 
   // WRITE STAGE (cycle 8)
   logic               write_valid_q;
@@ -52,60 +59,121 @@ module hs_bank (
   logic [5:0]         write_weight_q;
   logic               forward_newer_q;   // take the write of the last cycle
   logic               forward_older_q;   // take the write of two cycles ago
+  logic               write_stage_load;
+  logic               write_valid_next;
+  logic               forward_newer_next;
+  logic               forward_older_next;
 
   // WRITE HISTORY
   logic               newer_valid_q;
   logic [6:0]         newer_address_q;
   logic [31:0]        newer_data_q;
   logic [31:0]        older_data_q;
+  logic               newer_load;
+  logic               older_load;
+  logic               newer_valid_next;
 
   // ADD
   logic [31:0]        current;
   logic signed [16:0] sum;
   logic [15:0]        membrane_next;
 
+  // UNIT CLOCK GATE
+  // Sweep and host accesses pass through the port select alone and load no register here. The gate is open
+  // while reset is asserted, so that every register is cleared on a clock edge from any start state.
+  assign unit_enable = !rst_n
+                    || clear
+                    || syn_valid
+                    || read_valid_q
+                    || write_valid_q
+                    || newer_valid_q
+                    || forward_newer_q
+                    || forward_older_q;
+
+  hs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // ACCUMULATE PIPELINE
   // The forward compare for cycle 8 is made in cycle 7 against the write leaving in
   // cycle 7 and the one that left in cycle 6, so cycle 8 keeps only a select and the add.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid_q    <= 1'b0;
-      write_valid_q   <= 1'b0;
-      newer_valid_q   <= 1'b0;
-      forward_newer_q <= 1'b0;
-      forward_older_q <= 1'b0;
-    end else if (clear) begin
-      read_valid_q    <= 1'b0;
-      write_valid_q   <= 1'b0;
-      newer_valid_q   <= 1'b0;
-      forward_newer_q <= 1'b0;
-      forward_older_q <= 1'b0;
+  always_comb begin
+    if (clear) begin
+      read_valid_next    = 1'b0;
+      write_valid_next   = 1'b0;
+      newer_valid_next   = 1'b0;
+      forward_newer_next = 1'b0;
+      forward_older_next = 1'b0;
     end else begin
-      read_valid_q    <= syn_valid;
-      write_valid_q   <= read_valid_q;
-      newer_valid_q   <= write_valid_q;
-      forward_newer_q <= write_valid_q && (read_address_q == write_address_q);
-      forward_older_q <= newer_valid_q && (read_address_q == newer_address_q);
+      read_valid_next    = syn_valid;
+      write_valid_next   = read_valid_q;
+      newer_valid_next   = write_valid_q;
+      forward_newer_next = write_valid_q && (read_address_q == write_address_q);
+      forward_older_next = newer_valid_q && (read_address_q == newer_address_q);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_address_q  <= 7'd0;
-      read_weight_q   <= 6'd0;
+      read_valid_q    <= 1'b0;
+      write_valid_q   <= 1'b0;
+      newer_valid_q   <= 1'b0;
+      forward_newer_q <= 1'b0;
+      forward_older_q <= 1'b0;
+    end else begin
+      read_valid_q    <= read_valid_next;
+      write_valid_q   <= write_valid_next;
+      newer_valid_q   <= newer_valid_next;
+      forward_newer_q <= forward_newer_next;
+      forward_older_q <= forward_older_next;
+    end
+  end
+
+  // Each stage and the write history load with their synapse only, so that they hold through a sweep, when
+  // port B's write data follows the lanes' reads.
+  assign read_stage_load  = syn_valid;
+  assign write_stage_load = read_valid_q;
+  assign newer_load       = write_valid_q;
+  assign older_load       = newer_valid_q;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address_q <= 7'd0;
+      read_weight_q  <= 6'd0;
+    end else if (read_stage_load) begin
+      read_address_q <= syn_address;
+      read_weight_q  <= syn_weight;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address_q <= 7'd0;
       write_weight_q  <= 6'd0;
-      newer_address_q <= 7'd0;
-      newer_data_q    <= 32'd0;
-      older_data_q    <= 32'd0;
-    end else begin
-      read_address_q  <= syn_address;
-      read_weight_q   <= syn_weight;
+    end else if (write_stage_load) begin
       write_address_q <= read_address_q;
       write_weight_q  <= read_weight_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newer_address_q <= 7'd0;
+      newer_data_q    <= 32'd0;
+    end else if (newer_load) begin
       newer_address_q <= write_address_q;
       newer_data_q    <= b_wdata;
-      older_data_q    <= newer_data_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older_data_q <= 32'd0;
+    end else if (older_load) begin
+      older_data_q <= newer_data_q;
     end
   end
 
@@ -178,6 +246,19 @@ module hs_bank (
         assert (!sweep_active && !host_active && syn_valid && write_valid_q);
       end
       assert (!((sweep_active || host_active) && (syn_valid || read_valid_q || write_valid_q)));
+    end
+  end
+
+  // While the gate is closed, no register may be due to change.
+  always @(posedge clk) begin
+    if (rst_n && !scan_en && !unit_enable) begin
+      closed_gate_holds: assert (
+        {read_valid_next, write_valid_next, newer_valid_next, forward_newer_next, forward_older_next}
+          == {read_valid_q, write_valid_q, newer_valid_q, forward_newer_q, forward_older_q}
+        && (!read_stage_load || {syn_address, syn_weight} == {read_address_q, read_weight_q})
+        && (!write_stage_load || {read_address_q, read_weight_q} == {write_address_q, write_weight_q})
+        && (!newer_load || {write_address_q, b_wdata} == {newer_address_q, newer_data_q})
+        && (!older_load || newer_data_q == older_data_q));
     end
   end
 

@@ -666,6 +666,7 @@ module hs_core #(
   hs_bank u_bank_0 (
     .clk          (clk_group2),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .clear        (engine_reset),
     .syn_valid    (syn_valid[0]),
     .syn_address  (syn_address[0]),
@@ -722,6 +723,7 @@ module hs_core #(
   hs_bank u_bank_1 (
     .clk          (clk_group2),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .clear        (engine_reset),
     .syn_valid    (syn_valid[1]),
     .syn_address  (syn_address[1]),
@@ -779,6 +781,7 @@ module hs_core #(
   hs_bank u_bank_2 (
     .clk          (clk_group3),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .clear        (engine_reset),
     .syn_valid    (syn_valid[2]),
     .syn_address  (syn_address[2]),
@@ -835,6 +838,7 @@ module hs_core #(
   hs_bank u_bank_3 (
     .clk          (clk_group3),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .clear        (engine_reset),
     .syn_valid    (syn_valid[3]),
     .syn_address  (syn_address[3]),
