@@ -113,3 +113,27 @@ bist-sim-bad:
 	  > $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt; \
 	  status=$$?; cat $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt; test $$status -ne 0
 	grep -q "fail flag 4 is 0, expected 1" $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt
+
+# LANE GATE CHECK
+# The lanes' gate enable loses its engine reset term in a copy of rtl/. The bench's interrupt test then
+# resets the engine with the lanes idle, so their gate stays closed while lane_address is due to clear,
+# and closed_gate_holds must stop the run. Assertions are left at Verilator's default, which keeps them
+# on, as in the sign-off bench.
+GATE_BAD_LANE_DIR = $(SIM_DIR)/bad/lane_gate_without_clear
+
+.PHONY: gate-assert-bad-lane
+
+gate-assert-bad-lane:
+	rm -rf $(GATE_BAD_LANE_DIR)
+	mkdir -p $(GATE_BAD_LANE_DIR)
+	cp -r rtl $(GATE_BAD_LANE_DIR)/
+	patch -d $(GATE_BAD_LANE_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/cases/lane_gate_without_clear.patch
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -j 4 --Mdir $(GATE_BAD_LANE_DIR)/obj --top-module hearthstone_tb -o bench -Itb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(GATE_BAD_LANE_DIR)/rtl/*.sv tb/hs_reference_model.sv tb/hearthstone_tb.sv \
+	  > $(GATE_BAD_LANE_DIR)/build.log 2>&1
+	$(GATE_BAD_LANE_DIR)/obj/bench +test=irq +verilator+seed+1 +period_ns=8.333 > $(GATE_BAD_LANE_DIR)/result.txt 2>&1; \
+	  status=$$?; tail -n 4 $(GATE_BAD_LANE_DIR)/result.txt; test $$status -ne 0
+	grep -q "Assertion failed in .*u_lane_[0-3]\.closed_gate_holds" $(GATE_BAD_LANE_DIR)/result.txt
+	! grep -q "^BENCH PASS" $(GATE_BAD_LANE_DIR)/result.txt
