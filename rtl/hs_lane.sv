@@ -101,6 +101,7 @@ module hs_lane #(
   logic signed [15:0]        threshold_membrane_q;
   logic [15:0]               threshold_adaptation_q;
   logic signed [17:0]        adaptation_term;
+  logic signed [17:0]        threshold_next;
   logic signed [17:0]        threshold_q;
   logic [3:0]                threshold_increment_q;
   logic                      threshold_readout_q;
@@ -109,8 +110,6 @@ module hs_lane #(
   logic [8:0]                raised_upper;
   logic [15:0]               raised_adaptation;
   logic [31:0]               state_next;
-
-  logic signed [17:0]        threshold_next;
 
   logic                      fire_load;
   logic                      results_hold;     // held results of a bank pair, for the gate check
