@@ -666,6 +666,7 @@ module hs_core #(
   hs_bank u_bank_0 (
     .clk          (clk_group2),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .clear        (engine_reset),
     .syn_valid    (syn_valid[0]),
     .syn_address  (syn_address[0]),
@@ -722,6 +723,7 @@ module hs_core #(
   hs_bank u_bank_1 (
     .clk          (clk_group2),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .clear        (engine_reset),
     .syn_valid    (syn_valid[1]),
     .syn_address  (syn_address[1]),
@@ -779,6 +781,7 @@ module hs_core #(
   hs_bank u_bank_2 (
     .clk          (clk_group3),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .clear        (engine_reset),
     .syn_valid    (syn_valid[2]),
     .syn_address  (syn_address[2]),
@@ -835,6 +838,7 @@ module hs_core #(
   hs_bank u_bank_3 (
     .clk          (clk_group3),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .clear        (engine_reset),
     .syn_valid    (syn_valid[3]),
     .syn_address  (syn_address[3]),
@@ -897,6 +901,7 @@ module hs_core #(
   ) u_lane_0 (
     .clk             (clk_group2),
     .rst_n           (rst_n_clk),
+    .scan_en         (scan_en),
     .clear           (engine_reset),
     .sweep_start     (sweep_start),
     .lane_read       (lane_read[0 +: BANKS_PER_LANE]),
@@ -918,6 +923,7 @@ module hs_core #(
   ) u_lane_1 (
     .clk             ((LANES == 4) ? clk_group2 : clk_group3),
     .rst_n           (rst_n_clk),
+    .scan_en         (scan_en),
     .clear           (engine_reset),
     .sweep_start     (sweep_start),
     .lane_read       (lane_read[BANKS_PER_LANE +: BANKS_PER_LANE]),
@@ -940,6 +946,7 @@ module hs_core #(
     ) u_lane_2 (
       .clk             (clk_group3),
       .rst_n           (rst_n_clk),
+      .scan_en         (scan_en),
       .clear           (engine_reset),
       .sweep_start     (sweep_start),
       .lane_read       (lane_read[2]),
@@ -961,6 +968,7 @@ module hs_core #(
     ) u_lane_3 (
       .clk             (clk_group3),
       .rst_n           (rst_n_clk),
+      .scan_en         (scan_en),
       .clear           (engine_reset),
       .sweep_start     (sweep_start),
       .lane_read       (lane_read[3]),
@@ -983,6 +991,7 @@ module hs_core #(
   ) u_readout (
     .clk             (clk_group3),
     .rst_n           (rst_n_clk),
+    .scan_en         (scan_en),
     .clear           (engine_reset),
     .result_valid    (result_valid),
     .result_group    (result_group),
