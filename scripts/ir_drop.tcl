@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set check_name ir_drop
 source [file join [file dirname [info script]] check_common.tcl]
 source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] activity_table.tcl]
 
 # INPUTS
 set stage $::env(CHECK_STAGE)
@@ -63,47 +64,7 @@ set registers [lmap register [all_registers -cells] {
   expr { [dict exists $unused_spares [get_full_name $register]] ? [continue] : $register }
 }]
 if { $mode eq "func" } {
-  # An output takes the simulated activity of the RTL signal that its cell or
-  # net is named after: a register by its own name, a macro or pad pin by its
-  # path, anything else by its net. The timer propagates it through the rest.
-  set activity [dict create]
-  set channel [open $::env(IR_ACTIVITY)]
-  set number 0
-  while { [gets $channel line] >= 0 } {
-    incr number
-    if { [llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]] } {
-      fail "$::env(IR_ACTIVITY):$number can't be read: $line"
-      break
-    }
-    dict set activity [lindex $line 0] [lrange $line 1 2]
-  }
-  close $channel
-  set annotated [dict create]
-  foreach inst [$block getInsts] {
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        lappend outputs $iterm
-      }
-    }
-    set inst_key [string map { \\ "" . / } [regsub {\$.*$} [$inst getName] ""]]
-    foreach iterm $outputs {
-      set pin_name [[$iterm getMTerm] getName]
-      set keys [list $inst_key/$pin_name [string map { \\ "" . / } [[$iterm getNet] getName]]]
-      if { [llength $outputs] == 1 } {
-        set keys [linsert $keys 0 $inst_key]
-      }
-      foreach key $keys {
-        if { [dict exists $activity $key] } {
-          lassign [dict get $activity $key] density duty
-          set pin [get_pins [$inst getName]/$pin_name]
-          set_power_activity -pins $pin -density $density -duty $duty
-          dict set annotated [get_full_name [get_cells -of_objects $pin]] 1
-          break
-        }
-      }
-    }
-  }
+  set annotated [annotate_activity $block $::env(IR_ACTIVITY)]
   set register_count 0
   set register_annotated 0
   foreach register $registers {
