@@ -26,6 +26,7 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 include scripts/sim.mk
 include scripts/checks.mk
+include scripts/power.mk
 include eco/eco.mk
 
 # SIGN-OFF
