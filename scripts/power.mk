@@ -3,7 +3,33 @@ include scripts/checks.mk
 endif
 
 # POWER
+# The final database with its extraction at sign-off's power corner, typical (the flow's TYP_LIB_FILES: the
+# kit's sg13g2_stdcell_typ_1p20V_25C, the SRAMs' typ_1p20V_25C and the pads' sg13g2_io_typ_1p2V_3p3V_25C
+# Liberty), in func mode, with activity from RTL simulations. The dense burst is the IR check's window (steps
+# 2 to 5 of test=dense), but with SCLK at the specified 80 ns as in sign-off's workload, where the IR check's
+# run polls at the bench's bulk 16 ns.
+POWER_DIR     = $(CHECKS_DIR)/power
+POWER_DENSE   = $(CHECKS_SIM)/power_dense_activity.txt
 POWER_STANDBY = $(CHECKS_SIM)/power_standby_activity.txt
+POWER_WHOLE   = $(CHECKS_SIM)/power_run_activity.txt
+POWER_RUN     = $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/power_report.tcl) CHECK_STAGE=$(FINAL_STAGE) CORNERS=typ \
+                POWER_SDC=$(abspath constraints/func.sdc)
+
+# Arguments: run name, workload, activity table, results folder, further settings
+power_run = $(POWER_RUN) RUN_LOG_NAME_STEM=power_$(1) POWER_WORKLOAD="$(2)" POWER_ACTIVITY=$(abspath $(3)) \
+            RESULTS_DIR=$(abspath $(4)) POWER_OUT=$(abspath $(POWER_DIR))/$(1) $(5)
+
+.PHONY: power-breakdown
+
+# DENSE BURST
+# The IR check's simulation binary.
+$(CHECKS_SIM)/power_dense.saif: $(CHECKS_SIM)/obj/ir_trace
+	$< +test=dense +period_ns=8.333 +sclk_ns=80 +verilator+seed+1 +trace_file=$@.part > $(CHECKS_SIM)/power_dense.log 2>&1
+	grep -q "^ir_trace: window closed" $(CHECKS_SIM)/power_dense.log
+	mv $@.part $@
+
+$(POWER_DENSE): $(CHECKS_SIM)/power_dense.saif scripts/ir_activity.py
+	$(PYTHON_EXE) scripts/ir_activity.py $< $@
 
 # STANDBY
 POWER_STANDBY_SOURCES = $(sort $(wildcard $(IR_RTL)/*.sv)) tests/cases/standby_trace.sv
@@ -22,3 +48,44 @@ $(CHECKS_SIM)/power_standby.saif: $(CHECKS_SIM)/obj_standby/standby_trace
 
 $(POWER_STANDBY): $(CHECKS_SIM)/power_standby.saif scripts/ir_activity.py
 	$(PYTHON_EXE) scripts/ir_activity.py $< $@ --top standby_trace --design dut
+
+# WHOLE DENSE RUN
+# The workload of sign-off's power item, for the breakdown's closed fractions and clock pin figures.
+POWER_WHOLE_SOURCES = $(sort $(wildcard $(IR_RTL)/*.sv)) $(IR_BENCH)/hs_reference_model.sv $(IR_BENCH)/hearthstone_tb.sv \
+                      tests/cases/dense_run_trace.sv
+
+$(CHECKS_SIM)/obj_run/dense_run_trace: $(POWER_WHOLE_SOURCES) $(IR_BENCH)/hearthstone_tb_tests.svh $(CELL_MODELS)
+	@mkdir -p $(CHECKS_SIM)
+	verilator --binary --timing --timescale 1ns/1ps --trace-saif -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-SPECIFYIGN -j 4 --Mdir $(CHECKS_SIM)/obj_run --top-module dense_run_trace -o dense_run_trace -I$(IR_BENCH) \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(POWER_WHOLE_SOURCES) > $(CHECKS_SIM)/run_build.log 2>&1
+
+$(CHECKS_SIM)/power_run.saif: $(CHECKS_SIM)/obj_run/dense_run_trace
+	$< +test=dense +period_ns=8.333 +sclk_ns=80 +verilator+seed+1 +trace_file=$@.part > $(CHECKS_SIM)/power_run.log 2>&1
+	grep -q "^BENCH PASS" $(CHECKS_SIM)/power_run.log
+	grep -q "^dense_run_trace: window closed" $(CHECKS_SIM)/power_run.log
+	mv $@.part $@
+
+$(POWER_WHOLE): $(CHECKS_SIM)/power_run.saif scripts/ir_activity.py
+	$(PYTHON_EXE) scripts/ir_activity.py $< $@ --top dense_run_trace
+
+# BREAKDOWN
+# Sign-off's own per-instance table of the same database, from make signoff's run of this level, is summed
+# the same way as the project's three runs.
+POWER_SIGNOFF ?= build/signoff/hearthstone
+
+power-breakdown: $(POWER_DENSE) $(POWER_STANDBY) $(POWER_WHOLE)
+	@mkdir -p $(POWER_DIR)
+	$(call power_run,dense,dense burst,$(POWER_DENSE),$(FLOW_RESULTS)); dense=$$?; \
+	$(call power_run,standby,standby,$(POWER_STANDBY),$(FLOW_RESULTS)); standby=$$?; \
+	$(call power_run,run,whole dense run,$(POWER_WHOLE),$(FLOW_RESULTS)); whole=$$?; \
+	test $$dense -eq 0 -a $$standby -eq 0 -a $$whole -eq 0
+	$(PYTHON_EXE) scripts/power_tables.py --classes $(POWER_DIR)/dense/classes.tsv \
+	  --workload "sign-off, whole dense run" $(POWER_SIGNOFF)/power/instances.tsv $(POWER_DIR)/run/registers.tsv \
+	    $(POWER_WHOLE) \
+	  --workload "dense burst" $(POWER_DIR)/dense/instances.tsv $(POWER_DIR)/dense/registers.tsv $(POWER_DENSE) \
+	  --workload standby $(POWER_DIR)/standby/instances.tsv $(POWER_DIR)/standby/registers.tsv $(POWER_STANDBY) \
+	  --groups "sign-off, whole dense run" $(POWER_SIGNOFF)/report.json \
+	  --groups "own, whole dense run" $(POWER_DIR)/run/groups.tsv \
+	  --groups "dense burst" $(POWER_DIR)/dense/groups.tsv --groups standby $(POWER_DIR)/standby/groups.tsv \
+	  --rst $(POWER_DIR)/breakdown.rst
