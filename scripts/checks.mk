@@ -27,7 +27,7 @@ endef
         check-clock-paths check-clock-paths-bad
 
 checks: check-clock-tap check-clock-paths check-hold-buffers check-utilization check-tm2-spacing check-ir-drop \
-  check-signal-layers
+  check-signal-layers check-power
 
 checks-bad: check-clock-tap-bad check-clock-paths-bad check-hold-buffers-bad check-utilization-bad check-tm2-spacing-bad \
   check-ir-drop-bad check-signal-layers-bad activ-fill-bad

@@ -19,7 +19,7 @@ POWER_RUN     = $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/power_report.tcl) CHE
 power_run = $(POWER_RUN) RUN_LOG_NAME_STEM=power_$(1) POWER_WORKLOAD="$(2)" POWER_ACTIVITY=$(abspath $(3)) \
             RESULTS_DIR=$(abspath $(4)) POWER_OUT=$(abspath $(POWER_DIR))/$(1) $(5)
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown check-power check-power-bad
 
 # DENSE BURST
 # The IR check's simulation binary.
@@ -89,3 +89,32 @@ power-breakdown: $(POWER_DENSE) $(POWER_STANDBY) $(POWER_WHOLE)
 	  --groups "own, whole dense run" $(POWER_DIR)/run/groups.tsv \
 	  --groups "dense burst" $(POWER_DIR)/dense/groups.tsv --groups standby $(POWER_DIR)/standby/groups.tsv \
 	  --rst $(POWER_DIR)/breakdown.rst
+
+# CHECK
+# Release 1.4's figures on the same stimuli and corner, measured by this script on run release15's final base
+# database (commit c98e495, variant base_eco). Release 1.5 must come at least 10% below the dense burst's and
+# to at most 40% of standby's.
+POWER_RELEASE14_DENSE_MW   = 80.413
+POWER_RELEASE14_STANDBY_MW = 31.884
+POWER_DENSE_LIMIT          = POWER_BASELINE_MW=$(POWER_RELEASE14_DENSE_MW) POWER_LIMIT_FRACTION=0.90
+POWER_STANDBY_LIMIT        = POWER_BASELINE_MW=$(POWER_RELEASE14_STANDBY_MW) POWER_LIMIT_FRACTION=0.40
+
+check-power: $(POWER_DENSE) $(POWER_STANDBY)
+	@mkdir -p $(POWER_DIR)
+	$(call power_run,dense,dense burst,$(POWER_DENSE),$(FLOW_RESULTS),$(POWER_DENSE_LIMIT)); dense=$$?; \
+	$(call power_run,standby,standby,$(POWER_STANDBY),$(FLOW_RESULTS),$(POWER_STANDBY_LIMIT)); standby=$$?; \
+	test $$dense -eq 0 -a $$standby -eq 0
+
+# Release 1.4's own final base database, which has no unit clock gates, misses both limits. The folder holds
+# a copy of its 6_final.odb and 6_final.spef from a build of c98e495. make signoff does not build it, so
+# checks-bad leaves this case out.
+POWER_RELEASE14_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/release14
+
+check-power-bad: $(POWER_DENSE) $(POWER_STANDBY)
+	@mkdir -p $(POWER_DIR)
+	! $(call power_run,release14_dense,dense burst,$(POWER_DENSE),$(POWER_RELEASE14_RESULTS),$(POWER_DENSE_LIMIT))
+	grep -q "^FAIL: dense burst power .* of release 1.4's $(POWER_RELEASE14_DENSE_MW) mW: over$$" \
+	  $(CHECKS_DIR)/power_release14_dense.log
+	! $(call power_run,release14_standby,standby,$(POWER_STANDBY),$(POWER_RELEASE14_RESULTS),$(POWER_STANDBY_LIMIT))
+	grep -q "^FAIL: standby power .* of release 1.4's $(POWER_RELEASE14_STANDBY_MW) mW: over$$" \
+	  $(CHECKS_DIR)/power_release14_standby.log
