@@ -76,18 +76,21 @@ POWER_SIGNOFF ?= build/signoff/hearthstone
 
 power-breakdown: $(POWER_DENSE) $(POWER_STANDBY) $(POWER_WHOLE)
 	@mkdir -p $(POWER_DIR)
-	$(call power_run,dense,dense burst,$(POWER_DENSE),$(FLOW_RESULTS)); dense=$$?; \
-	$(call power_run,standby,standby,$(POWER_STANDBY),$(FLOW_RESULTS)); standby=$$?; \
-	$(call power_run,run,whole dense run,$(POWER_WHOLE),$(FLOW_RESULTS)); whole=$$?; \
+	$(call power_run,breakdown_dense,dense burst,$(POWER_DENSE),$(FLOW_RESULTS)); dense=$$?; \
+	$(call power_run,breakdown_standby,standby,$(POWER_STANDBY),$(FLOW_RESULTS)); standby=$$?; \
+	$(call power_run,breakdown_run,whole dense run,$(POWER_WHOLE),$(FLOW_RESULTS)); whole=$$?; \
 	test $$dense -eq 0 -a $$standby -eq 0 -a $$whole -eq 0
-	$(PYTHON_EXE) scripts/power_tables.py --classes $(POWER_DIR)/dense/classes.tsv \
-	  --workload "sign-off, whole dense run" $(POWER_SIGNOFF)/power/instances.tsv $(POWER_DIR)/run/registers.tsv \
-	    $(POWER_WHOLE) \
-	  --workload "dense burst" $(POWER_DIR)/dense/instances.tsv $(POWER_DIR)/dense/registers.tsv $(POWER_DENSE) \
-	  --workload standby $(POWER_DIR)/standby/instances.tsv $(POWER_DIR)/standby/registers.tsv $(POWER_STANDBY) \
+	$(PYTHON_EXE) scripts/power_tables.py --classes $(POWER_DIR)/breakdown_dense/classes.tsv \
+	  --workload "sign-off, whole dense run" $(POWER_SIGNOFF)/power/instances.tsv \
+	    $(POWER_DIR)/breakdown_run/registers.tsv $(POWER_WHOLE) \
+	  --workload "dense burst" $(POWER_DIR)/breakdown_dense/instances.tsv $(POWER_DIR)/breakdown_dense/registers.tsv \
+	    $(POWER_DENSE) \
+	  --workload standby $(POWER_DIR)/breakdown_standby/instances.tsv $(POWER_DIR)/breakdown_standby/registers.tsv \
+	    $(POWER_STANDBY) \
 	  --groups "sign-off, whole dense run" $(POWER_SIGNOFF)/report.json \
-	  --groups "own, whole dense run" $(POWER_DIR)/run/groups.tsv \
-	  --groups "dense burst" $(POWER_DIR)/dense/groups.tsv --groups standby $(POWER_DIR)/standby/groups.tsv \
+	  --groups "own, whole dense run" $(POWER_DIR)/breakdown_run/groups.tsv \
+	  --groups "dense burst" $(POWER_DIR)/breakdown_dense/groups.tsv \
+	  --groups standby $(POWER_DIR)/breakdown_standby/groups.tsv \
 	  --rst $(POWER_DIR)/breakdown.rst
 
 # CHECK
