@@ -362,6 +362,7 @@ module hs_core #(
     .clk                  (clk_group3),
     .rst_n                (rst_n_clk),
     .clear                (engine_reset),
+    .scan_en              (scan_en),
     .spike_phase          (spike_phase),
     .event_phase          (event_phase),
     .spike_head_valid     (spike_head_valid),

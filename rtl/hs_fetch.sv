@@ -3,6 +3,7 @@ module hs_fetch (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic        spike_phase,
   input  logic        event_phase,
@@ -88,6 +89,24 @@ module hs_fetch (
   logic [1:0]  weight_select;
   logic        weight_host_read;
 
+  logic        unit_enable;
+  logic        unit_clk;
+
+  logic [6:0]  expand_group_next;
+  logic [3:0]  expand_mask_next;
+  logic        pointer_1_valid_next;
+  logic        pointer_1_high_next;
+  logic        pointer_2_valid_next;
+  logic        pointer_2_high_next;
+  logic [10:0] stream_address_next;
+  logic [4:0]  stream_remaining_next;
+  logic [1:0]  row_count_next;
+  logic [10:0] row_start_next [ROW_DEPTH];
+  logic [4:0]  row_length_next [ROW_DEPTH];
+  logic        read_valid_next;
+  logic        read_load_next;
+  logic [1:0]  read_select_next;
+
   // ENTRY INTAKE
   // An entry leaves its queue head register only in the cycle in which its pointer read goes ahead.
   // The other sources of a spike entry follow from the expansion register before the next entry.
@@ -119,19 +138,28 @@ module hs_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    expand_group_next = expand_group;
+    expand_mask_next  = expand_mask;
+    if (clear) begin
+      expand_mask_next = 4'd0;
+    end else if (expand_pending) begin
+      if (pointer_credit) begin
+        expand_mask_next = expand_mask & (expand_mask - 4'd1);
+      end
+    end else if (take_spike) begin
+      expand_group_next = spike_head_entry[10:4];
+      expand_mask_next  = spike_mask & (spike_mask - 4'd1);
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       expand_group <= 7'd0;
       expand_mask  <= 4'd0;
-    end else if (clear) begin
-      expand_mask <= 4'd0;
-    end else if (expand_pending) begin
-      if (pointer_credit) begin
-        expand_mask <= expand_mask & (expand_mask - 4'd1);
-      end
-    end else if (take_spike) begin
-      expand_group <= spike_head_entry[10:4];
-      expand_mask  <= spike_mask & (spike_mask - 4'd1);
+    end else begin
+      expand_group <= expand_group_next;
+      expand_mask  <= expand_mask_next;
     end
   end
 
@@ -144,20 +172,35 @@ module hs_fetch (
   assign pointer_wdata   = host_pointer_wdata;
   assign host_pointer_rdata = pointer_rdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The half selects load only with their read, so they hold while no pointer is in flight.
+  always_comb begin
+    pointer_1_valid_next = 1'b0;
+    pointer_1_high_next  = pointer_1_high;
+    pointer_2_valid_next = 1'b0;
+    pointer_2_high_next  = pointer_2_high;
+    if (!clear) begin
+      pointer_1_valid_next = pointer_read;
+      pointer_2_valid_next = pointer_1_valid;
+      if (pointer_read) begin
+        pointer_1_high_next = read_source[0];
+      end
+      if (pointer_1_valid) begin
+        pointer_2_high_next = pointer_1_high;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer_1_valid <= 1'b0;
       pointer_1_high  <= 1'b0;
       pointer_2_valid <= 1'b0;
       pointer_2_high  <= 1'b0;
-    end else if (clear) begin
-      pointer_1_valid <= 1'b0;
-      pointer_2_valid <= 1'b0;
     end else begin
-      pointer_1_valid <= pointer_read;
-      pointer_1_high  <= read_source[0];
-      pointer_2_valid <= pointer_1_valid;
-      pointer_2_high  <= pointer_1_high;
+      pointer_1_valid <= pointer_1_valid_next;
+      pointer_1_high  <= pointer_1_high_next;
+      pointer_2_valid <= pointer_2_valid_next;
+      pointer_2_high  <= pointer_2_high_next;
     end
   end
 
@@ -179,23 +222,32 @@ module hs_fetch (
   assign weight_read   = (stream_active | next_available) & ~stall;
   assign next_taken    = next_available & weight_read & (~stream_active | stream_last);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    stream_address_next   = stream_address;
+    stream_remaining_next = stream_remaining;
+    if (clear) begin
+      stream_remaining_next = 5'd0;
+    end else if (weight_read) begin
+      if (!stream_active) begin
+        stream_address_next   = next_start + 11'd1;
+        stream_remaining_next = next_length - 5'd1;
+      end else if (stream_last && next_available) begin
+        stream_address_next   = next_start;
+        stream_remaining_next = next_length;
+      end else begin
+        stream_address_next   = stream_address + 11'd1;
+        stream_remaining_next = stream_remaining - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_address   <= 11'd0;
       stream_remaining <= 5'd0;
-    end else if (clear) begin
-      stream_remaining <= 5'd0;
-    end else if (weight_read) begin
-      if (!stream_active) begin
-        stream_address   <= next_start + 11'd1;
-        stream_remaining <= next_length - 5'd1;
-      end else if (stream_last && next_available) begin
-        stream_address   <= next_start;
-        stream_remaining <= next_length;
-      end else begin
-        stream_address   <= stream_address + 11'd1;
-        stream_remaining <= stream_remaining - 5'd1;
-      end
+    end else begin
+      stream_address   <= stream_address_next;
+      stream_remaining <= stream_remaining_next;
     end
   end
 
@@ -205,31 +257,34 @@ module hs_fetch (
   assign row_push  = landing_row & ~(next_taken & (row_count == 2'd0));
   assign row_slot  = row_count - 2'(row_shift);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_count <= 2'd0;
-    end else if (clear) begin
-      row_count <= 2'd0;
-    end else begin
-      row_count <= row_count - 2'(row_shift) + 2'(row_push);
+  assign row_count_next = clear ? 2'd0 : row_count - 2'(row_shift) + 2'(row_push);
+
+  always_comb begin
+    for (int i = 0; i < ROW_DEPTH; i++) begin
+      row_start_next[i]  = row_start[i];
+      row_length_next[i] = row_length[i];
+      if (row_push && 2'(i) == row_slot) begin
+        row_start_next[i]  = landing_start;
+        row_length_next[i] = landing_length;
+      end else if (row_shift && i < ROW_DEPTH - 1) begin
+        row_start_next[i]  = row_start[(i + 1) % ROW_DEPTH];
+        row_length_next[i] = row_length[(i + 1) % ROW_DEPTH];
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      row_count <= 2'd0;
       for (int i = 0; i < ROW_DEPTH; i++) begin
         row_start[i]  <= 11'd0;
         row_length[i] <= 5'd0;
       end
     end else begin
+      row_count <= row_count_next;
       for (int i = 0; i < ROW_DEPTH; i++) begin
-        if (row_push && 2'(i) == row_slot) begin
-          row_start[i]  <= landing_start;
-          row_length[i] <= landing_length;
-        end else if (row_shift && i < ROW_DEPTH - 1) begin
-          row_start[i]  <= row_start[(i + 1) % ROW_DEPTH];
-          row_length[i] <= row_length[(i + 1) % ROW_DEPTH];
-        end
+        row_start[i]  <= row_start_next[i];
+        row_length[i] <= row_length_next[i];
       end
     end
   end
@@ -250,18 +305,29 @@ module hs_fetch (
   // transport register, where the host read data is taken.
   assign weight_host_read = host_active & host_weight_cs & ~host_weight_we;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The select loads only with a read, since the host address changes with every register access.
+  always_comb begin
+    read_valid_next  = 1'b0;
+    read_load_next   = 1'b0;
+    read_select_next = read_select;
+    if (!clear) begin
+      read_valid_next = weight_read;
+      read_load_next  = weight_read | weight_host_read;
+      if (weight_read || weight_host_read) begin
+        read_select_next = weight_select;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid  <= 1'b0;
       read_load   <= 1'b0;
       read_select <= 2'd0;
-    end else if (clear) begin
-      read_valid <= 1'b0;
-      read_load  <= 1'b0;
     end else begin
-      read_valid  <= weight_read;
-      read_load   <= weight_read | weight_host_read;
-      read_select <= weight_select;
+      read_valid  <= read_valid_next;
+      read_load   <= read_load_next;
+      read_select <= read_select_next;
     end
   end
 
@@ -271,6 +337,25 @@ module hs_fetch (
               | (row_count != 2'd0)
               | stream_active
               | read_valid;
+
+  // UNIT CLOCK GATE
+  // Open while an entry waits at a head register or anything is in flight, while read_load is up, and in
+  // the cycle of a host weight read, which moves its word through read_load and read_select. The engine
+  // reset and rst_n open it too, so every register is cleared on a clock edge from any start state.
+  assign unit_enable = busy
+                     | read_load
+                     | spike_ready
+                     | event_ready
+                     | weight_host_read
+                     | clear
+                     | ~rst_n;
+
+  hs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   // CHECKS
   // A pop into an empty fetch reads its pointer in the same cycle and, for a row that is not empty and
@@ -298,6 +383,22 @@ module hs_fetch (
       weight_read_after_pointer: assert (!probe_2 || !landing_row || stall
                                          || (weight_read && issue_address == landing_start));
       row_buffer_overflow: assert (!row_push || row_shift || row_count < 2'(ROW_DEPTH));
+    end
+    if (rst_n && !unit_enable && !scan_en) begin
+      closed_gate_holds: assert (expand_group_next == expand_group
+                                 && expand_mask_next == expand_mask
+                                 && pointer_1_valid_next == pointer_1_valid
+                                 && pointer_1_high_next == pointer_1_high
+                                 && pointer_2_valid_next == pointer_2_valid
+                                 && pointer_2_high_next == pointer_2_high
+                                 && stream_address_next == stream_address
+                                 && stream_remaining_next == stream_remaining
+                                 && row_count_next == row_count
+                                 && row_start_next == row_start
+                                 && row_length_next == row_length
+                                 && read_valid_next == read_valid
+                                 && read_load_next == read_load
+                                 && read_select_next == read_select);
     end
   end
 
