@@ -47,10 +47,18 @@ module hs_xbar (
   // that raised the stall.
   localparam int SKID_DEPTH  = 3;
 
+  // UNIT CLOCK
+  logic                             unit_enable;
+  logic                             unit_clk;
+
   // WORD
   logic                             word_valid;      // weight DOUT registered this cycle
   logic                             word_load;       // engine or host word to the transport register
   logic [3:0]                       word_select_q;   // one-hot weight RAM
+  logic                             word_valid_next;
+  logic                             word_load_next;
+  logic [3:0]                       word_select_next;
+  logic                             transport_valid_next;
   logic [63:0]                      selected;
   logic                             transport_clk;
   logic                             transport_valid_q;
@@ -82,12 +90,21 @@ module hs_xbar (
   logic [1:0]                       skid_count_q;
   logic [1:0]                       skid_read_q;
   logic [1:0]                       skid_write_q;
+  logic [1:0]                       skid_count_next;
+  logic                             from_skid_next;
+  logic [1:0]                       skid_read_next;
+  logic [1:0]                       skid_write_next;
   logic                             skid_push;
   logic                             skid_pop;
   logic [1:0]                       skid_count_accept;
   logic [1:0]                       skid_count_reject;
   logic                             stall_accept;
   logic                             stall_reject;
+  logic                             stall_next;
+
+  // CLOSED GATE CHECK
+  logic [SKID_DEPTH-1:0]            skid_holds;
+  logic [3:0]                       bank_holds;
 
   // Thresholds of the number of synapses in a word for one bank
   function automatic logic [SYNAPSES:1] at_least(input logic [SYNAPSES-1:0] h);
@@ -115,21 +132,48 @@ module hs_xbar (
     return position[2:0];
   endfunction
 
+  // UNIT CLOCK GATE
+  // Open while a word is on its way from the fetch or a synapse is held, which includes a host weight
+  // read (read_load alone), and for the engine reset and rst_n. The transport, skid and store gates
+  // below are nested under it, and each of their enables implies this one.
+  assign unit_enable = read_load
+                     | word_load
+                     | busy
+                     | clear
+                     | ~rst_n;
+
+  hs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // WORD SELECT
   // The fetch's read flag crosses from the north-west in a cycle of its own and is registered here, so
-  // the one-hot select starts beside the data that it picks.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the one-hot select starts beside the data that it picks. The select loads only with a word.
+  always_comb begin
+    word_valid_next  = 1'b0;
+    word_load_next   = 1'b0;
+    word_select_next = word_select_q;
+    if (!clear) begin
+      word_valid_next = read_valid;
+      word_load_next  = read_load;
+      if (read_load) begin
+        word_select_next = 4'b0001 << read_select;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid    <= 1'b0;
       word_load     <= 1'b0;
       word_select_q <= 4'b0001;
-    end else if (clear) begin
-      word_valid <= 1'b0;
-      word_load  <= 1'b0;
     end else begin
-      word_valid    <= read_valid;
-      word_load     <= read_load;
-      word_select_q <= 4'b0001 << read_select;
+      word_valid    <= word_valid_next;
+      word_load     <= word_load_next;
+      word_select_q <= word_select_next;
     end
   end
 
@@ -141,18 +185,18 @@ module hs_xbar (
   // TRANSPORT REGISTER
   // The selected word crosses from the weight channels in this cycle with only the select in series.
   // A host read loads the word but not its valid flag, so a host word never reaches the bank FIFOs.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign transport_valid_next = ~clear & word_valid;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       transport_valid_q <= 1'b0;
-    end else if (clear) begin
-      transport_valid_q <= 1'b0;
     end else begin
-      transport_valid_q <= word_valid;
+      transport_valid_q <= transport_valid_next;
     end
   end
 
   hs_clock_gate u_transport_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (word_load),
     .test_enable (scan_en),
     .gated_clk   (transport_clk)
@@ -200,26 +244,30 @@ module hs_xbar (
   assign skid_count_accept = skid_count_q + {1'b0, transport_valid_q && from_skid_q} - {1'b0, from_skid_q};
   assign skid_count_reject = skid_count_q + {1'b0, transport_valid_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    skid_count_next = 2'd0;
+    from_skid_next  = 1'b0;
+    skid_read_next  = 2'd0;
+    skid_write_next = 2'd0;
+    if (!clear) begin
+      skid_count_next = accept ? skid_count_accept : skid_count_reject;
+      from_skid_next  = accept ? (skid_count_accept != 2'd0) : (skid_count_reject != 2'd0);
+      skid_read_next  = skid_pop ? next_slot(skid_read_q) : skid_read_q;
+      skid_write_next = skid_push ? next_slot(skid_write_q) : skid_write_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_count_q <= 2'd0;
       from_skid_q  <= 1'b0;
       skid_read_q  <= 2'd0;
       skid_write_q <= 2'd0;
-    end else if (clear) begin
-      skid_count_q <= 2'd0;
-      from_skid_q  <= 1'b0;
-      skid_read_q  <= 2'd0;
-      skid_write_q <= 2'd0;
     end else begin
-      skid_count_q <= accept ? skid_count_accept : skid_count_reject;
-      from_skid_q  <= accept ? (skid_count_accept != 2'd0) : (skid_count_reject != 2'd0);
-      if (skid_pop) begin
-        skid_read_q <= next_slot(skid_read_q);
-      end
-      if (skid_push) begin
-        skid_write_q <= next_slot(skid_write_q);
-      end
+      skid_count_q <= skid_count_next;
+      from_skid_q  <= from_skid_next;
+      skid_read_q  <= skid_read_next;
+      skid_write_q <= skid_write_next;
     end
   end
 
@@ -231,7 +279,7 @@ module hs_xbar (
     assign skid_enable = skid_push && (skid_write_q == 2'(i)) && !clear;
 
     hs_clock_gate u_clock_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (skid_enable),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
@@ -245,7 +293,8 @@ module hs_xbar (
       end
     end
 
-    assign skid_word[i] = slot_q;
+    assign skid_word[i]  = slot_q;
+    assign skid_holds[i] = !skid_enable || incoming == slot_q;
   end
 
   // BANK FIFOS
@@ -268,6 +317,12 @@ module hs_xbar (
     logic [12:0]                   first_entry;
     logic [3:0]                    count_accept;
     logic [3:0]                    count_reject;
+    logic                          head_valid_next;
+    logic [2:0]                    read_pointer_next;
+    logic [2:0]                    write_pointer_next;
+    logic [2:0]                    stored_next;
+    logic [12:0]                   head_entry_next;
+    logic [STORE_DEPTH-1:0]        entry_holds;
 
     assign need  = 3'(hit[b][0]) + 3'(hit[b][1]) + 3'(hit[b][2]) + 3'(hit[b][3]);
     assign count = {1'b0, stored_q} + {3'd0, head_valid_q};
@@ -315,37 +370,53 @@ module hs_xbar (
     assign near_full_reject[b] = (4'(FIFO_DEPTH) - count_reject) < 4'(SYNAPSES);
 
     // HEAD AND POINTERS
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        head_valid_q    <= 1'b0;
-        read_pointer_q  <= 3'd0;
-        write_pointer_q <= 3'd0;
-        stored_q        <= 3'd0;
-      end else if (clear) begin
-        head_valid_q    <= 1'b0;
-        read_pointer_q  <= 3'd0;
-        write_pointer_q <= 3'd0;
-        stored_q        <= 3'd0;
-      end else begin
+    always_comb begin
+      head_valid_next    = 1'b0;
+      read_pointer_next  = 3'd0;
+      write_pointer_next = 3'd0;
+      stored_next        = 3'd0;
+      if (!clear) begin
+        write_pointer_next = write_pointer_q;
         if (accept) begin
-          head_valid_q    <= head_from_store || (need != 3'd0);
-          stored_q        <= stored_q - {2'd0, head_from_store} + written;
-          write_pointer_q <= wrap({1'b0, write_pointer_q} + {1'b0, written});
+          head_valid_next    = head_from_store || (need != 3'd0);
+          stored_next        = stored_q - {2'd0, head_from_store} + written;
+          write_pointer_next = wrap({1'b0, write_pointer_q} + {1'b0, written});
         end else begin
-          head_valid_q <= head_from_store;
-          stored_q     <= stored_q - {2'd0, head_from_store};
+          head_valid_next = head_from_store;
+          stored_next     = stored_q - {2'd0, head_from_store};
         end
-        if (head_from_store) begin
-          read_pointer_q <= wrap({1'b0, read_pointer_q} + 4'd1);
-        end
+        read_pointer_next = head_from_store ? wrap({1'b0, read_pointer_q} + 4'd1) : read_pointer_q;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_valid_q    <= 1'b0;
+        read_pointer_q  <= 3'd0;
+        write_pointer_q <= 3'd0;
+        stored_q        <= 3'd0;
+      end else begin
+        head_valid_q    <= head_valid_next;
+        read_pointer_q  <= read_pointer_next;
+        write_pointer_q <= write_pointer_next;
+        stored_q        <= stored_next;
+      end
+    end
+
+    // The head entry loads only for a valid head, so it holds with the crossbar idle while a host read
+    // moves the transport register.
+    always_comb begin
+      head_entry_next = head_entry_q;
+      if (head_valid_next) begin
+        head_entry_next = head_from_store ? store[read_pointer_q] : first_entry;
+      end
+    end
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         head_entry_q <= 13'd0;
       end else begin
-        head_entry_q <= head_from_store ? store[read_pointer_q] : first_entry;
+        head_entry_q <= head_entry_next;
       end
     end
 
@@ -369,7 +440,7 @@ module hs_xbar (
       end
 
       hs_clock_gate u_clock_gate (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (accept && store_select && !clear),
         .test_enable (scan_en),
         .gated_clk   (store_clk)
@@ -383,8 +454,16 @@ module hs_xbar (
         end
       end
 
-      assign store[i] = entry_q;
+      assign store[i]       = entry_q;
+      assign entry_holds[i] = !(accept && store_select && !clear) || store_data == entry_q;
     end
+
+    assign bank_holds[b] = head_valid_next == head_valid_q
+                           && read_pointer_next == read_pointer_q
+                           && write_pointer_next == write_pointer_q
+                           && stored_next == stored_q
+                           && head_entry_next == head_entry_q
+                           && (&entry_holds);
 
     assign head_valid[b] = head_valid_q;
     assign head_entry[b] = head_entry_q;
@@ -398,13 +477,13 @@ module hs_xbar (
   assign stall_accept = (skid_count_accept != 2'd0) || (|near_full_accept);
   assign stall_reject = (skid_count_reject != 2'd0) || (|near_full_reject);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign stall_next = clear ? 1'b0 : (accept ? stall_accept : stall_reject);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stall <= 1'b0;
-    end else if (clear) begin
-      stall <= 1'b0;
     end else begin
-      stall <= accept ? stall_accept : stall_reject;
+      stall <= stall_next;
     end
   end
 
@@ -428,6 +507,20 @@ module hs_xbar (
   always @(posedge clk) begin
     if (rst_n) begin
       skid_overflow: assert (!(skid_push && skid_count_q == 2'(SKID_DEPTH)));
+    end
+    if (rst_n && !unit_enable && !scan_en) begin
+      closed_gate_holds_word: assert (word_valid_next == word_valid
+                                      && word_load_next == word_load
+                                      && word_select_next == word_select_q
+                                      && transport_valid_next == transport_valid_q
+                                      && (!word_load || selected == transport_q)
+                                      && stall_next == stall);
+      closed_gate_holds_skid: assert (skid_count_next == skid_count_q
+                                      && from_skid_next == from_skid_q
+                                      && skid_read_next == skid_read_q
+                                      && skid_write_next == skid_write_q
+                                      && (&skid_holds));
+      closed_gate_holds_banks: assert (&bank_holds);
     end
   end
 
