@@ -425,6 +425,7 @@ module hs_core #(
     .clk            (clk_group2),
     .rst_n          (rst_n_clk),
     .clear          (engine_reset),
+    .scan_en        (scan_en),
     .run            (run),
     .bist_active    (bist_busy),
     .spike_empty    (spike_empty),

@@ -3,6 +3,7 @@ module hs_sequencer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic        run,
   input  logic        bist_active,
@@ -47,6 +48,14 @@ module hs_sequencer (
   logic        pipeline_idle;
   logic [3:0]  accumulate_q;
   logic [2:0]  accumulate_sum;
+
+  logic        propagating;
+  logic        unit_enable;
+  logic        unit_clk;
+  logic [31:0] step_count_next;
+  logic [3:0]  accumulate_next;
+  logic [31:0] prop_cycles_next;
+  logic [31:0] synapse_count_next;
 
   // STEP CONTROL
   assign end_of_step   = (state == EVENT) & event_head_valid & event_head_end;
@@ -119,41 +128,72 @@ module hs_sequencer (
   end
 
   // STEP RESULT
+  // The class register stays on the ungated clock with the step control. Behind the counters' gate it
+  // would bring the readout's sweep_done into the enable for four flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      class_id   <= 4'd0;
-      step_count <= 32'd0;
+      class_id <= 4'd0;
     end else if (clear) begin
-      class_id   <= 4'd0;
-      step_count <= 32'd0;
-    end else begin
-      if (state == SWEEP && sweep_done) begin
-        class_id <= readout_class;
-      end
-      if (state == REPORT) begin
-        step_count <= step_count + 32'd1;
-      end
+      class_id <= 4'd0;
+    end else if (state == SWEEP && sweep_done) begin
+      class_id <= readout_class;
     end
   end
 
-  // PERFORMANCE COUNTERS
+  // COUNTER CLOCK GATE
+  // Accumulates reach the banks only while a step propagates, and DRAIN ends only with the banks idle,
+  // so accumulate_q and the counters hold outside SPIKE, EVENT, DRAIN and REPORT.
+  assign propagating = (state == SPIKE) | (state == EVENT) | (state == DRAIN);
+
+  assign unit_enable = propagating
+                     | (state == REPORT)
+                     | clear
+                     | ~rst_n;
+
+  hs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // STEP AND PERFORMANCE COUNTERS
   assign accumulate_sum = 3'(accumulate_q[0]) + 3'(accumulate_q[1]) + 3'(accumulate_q[2]) + 3'(accumulate_q[3]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    step_count_next    = 32'd0;
+    accumulate_next    = 4'd0;
+    prop_cycles_next   = 32'd0;
+    synapse_count_next = 32'd0;
+    if (!clear) begin
+      step_count_next    = (state == REPORT) ? step_count + 32'd1 : step_count;
+      accumulate_next    = accumulate;
+      prop_cycles_next   = propagating ? prop_cycles + 32'd1 : prop_cycles;
+      synapse_count_next = synapse_count + 32'(accumulate_sum);
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulate_q  <= 4'd0;
-      prop_cycles   <= 32'd0;
-      synapse_count <= 32'd0;
-    end else if (clear) begin
+      step_count    <= 32'd0;
       accumulate_q  <= 4'd0;
       prop_cycles   <= 32'd0;
       synapse_count <= 32'd0;
     end else begin
-      accumulate_q  <= accumulate;
-      synapse_count <= synapse_count + 32'(accumulate_sum);
-      if (state == SPIKE || state == EVENT || state == DRAIN) begin
-        prop_cycles <= prop_cycles + 32'd1;
-      end
+      step_count    <= step_count_next;
+      accumulate_q  <= accumulate_next;
+      prop_cycles   <= prop_cycles_next;
+      synapse_count <= synapse_count_next;
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n && !unit_enable && !scan_en) begin
+      closed_gate_holds: assert (step_count_next == step_count
+                                 && accumulate_next == accumulate_q
+                                 && prop_cycles_next == prop_cycles
+                                 && synapse_count_next == synapse_count);
     end
   end
 
