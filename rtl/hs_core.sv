@@ -276,6 +276,7 @@ module hs_core #(
   hs_event_rx u_event_rx (
     .clk             (clk_group0),
     .rst_n           (rst_n_clk),
+    .scan_en         (scan_en),
     .evt_clk         (evt_clock),
     .evt_rst_n       (rst_n_evt),
     .evt_valid       (evt_valid),

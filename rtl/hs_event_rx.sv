@@ -2,6 +2,7 @@
 module hs_event_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        evt_clk,
   input  logic        evt_rst_n,
 
@@ -167,7 +168,7 @@ module hs_event_rx (
   // CLK DOMAIN
 
   logic [4:0]  read_binary_q;
-  logic [4:0]  read_binary_next;
+  logic [4:0]  read_binary_popped;      // after a pop
   logic [4:0]  read_gray_q;
   logic [4:0]  write_gray_clk;
   logic [4:0]  write_binary_clk;
@@ -184,6 +185,19 @@ module hs_event_rx (
   logic [15:0] loss_count_q;
   logic [15:0] bad_count_q;
   logic        fifo_loss_q;
+
+  logic        unit_enable;
+  logic        unit_clk;
+  logic        fifo_filled;
+  logic        loss_changed;
+  logic        bad_changed;
+  logic [4:0]  read_binary_next;
+  logic [4:0]  read_gray_next;
+  logic        head_valid_next;
+  logic [6:0]  head_code_next;
+  logic [15:0] loss_count_next;
+  logic [15:0] bad_count_next;
+  logic        fifo_loss_next;
 
   // POINTER SYNCHRONIZERS
   for (genvar i = 0; i < 5; i++) begin : g_pointer_sync
@@ -212,44 +226,54 @@ module hs_event_rx (
     end
   end
 
-  assign fill_count       = write_binary_clk - read_binary_q;
-  assign head_pop         = head_valid_q & event_ready;
-  assign read_binary_next = read_binary_q + 5'd1;
+  assign fill_count         = write_binary_clk - read_binary_q;
+  assign head_pop           = head_valid_q & event_ready;
+  assign read_binary_popped = read_binary_q + 5'd1;
 
   always_comb begin
     if (head_pop) begin
       head_load  = fill_count > 5'd1;
-      head_index = read_binary_next[3:0];
+      head_index = read_binary_popped[3:0];
     end else begin
       head_load  = ~head_valid_q & (fill_count != 5'd0);
       head_index = read_binary_q[3:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_binary_q <= 5'd0;
-      read_gray_q   <= 5'd0;
-    end else if (event_reset) begin
-      read_binary_q <= 5'd0;
-      read_gray_q   <= 5'd0;
-    end else if (head_pop) begin
-      read_binary_q <= read_binary_next;
-      read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
+  always_comb begin
+    read_binary_next = read_binary_q;
+    read_gray_next   = read_gray_q;
+    head_valid_next  = head_valid_q;
+    head_code_next   = head_code_q;
+    if (event_reset) begin
+      read_binary_next = 5'd0;
+      read_gray_next   = 5'd0;
+      head_valid_next  = 1'b0;
+    end else begin
+      if (head_pop) begin
+        read_binary_next = read_binary_popped;
+        read_gray_next   = read_binary_popped ^ (read_binary_popped >> 1);
+      end
+      if (head_load) begin
+        head_valid_next = 1'b1;
+        head_code_next  = fifo_q[head_index];
+      end else if (head_pop) begin
+        head_valid_next = 1'b0;
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid_q <= 1'b0;
-      head_code_q  <= 7'd0;
-    end else if (event_reset) begin
-      head_valid_q <= 1'b0;
-    end else if (head_load) begin
-      head_valid_q <= 1'b1;
-      head_code_q  <= fifo_q[head_index];
-    end else if (head_pop) begin
-      head_valid_q <= 1'b0;
+      read_binary_q <= 5'd0;
+      read_gray_q   <= 5'd0;
+      head_valid_q  <= 1'b0;
+      head_code_q   <= 7'd0;
+    end else begin
+      read_binary_q <= read_binary_next;
+      read_gray_q   <= read_gray_next;
+      head_valid_q  <= head_valid_next;
+      head_code_q   <= head_code_next;
     end
   end
 
@@ -281,24 +305,66 @@ module hs_event_rx (
   end
 
   // The counts step by one at a time, so a change of the synchronized count is one lost code.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    loss_count_next = 16'd0;
+    bad_count_next  = 16'd0;
+    fifo_loss_next  = 1'b0;
+    if (!event_reset) begin
+      loss_count_next = loss_count_clk;
+      bad_count_next  = bad_count_clk;
+      fifo_loss_next  = loss_count_clk != loss_count_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       loss_count_q <= 16'd0;
       bad_count_q  <= 16'd0;
       fifo_loss_q  <= 1'b0;
-    end else if (event_reset) begin
-      loss_count_q <= 16'd0;
-      bad_count_q  <= 16'd0;
-      fifo_loss_q  <= 1'b0;
     end else begin
-      loss_count_q <= loss_count_clk;
-      bad_count_q  <= bad_count_clk;
-      fifo_loss_q  <= loss_count_clk != loss_count_q;
+      loss_count_q <= loss_count_next;
+      bad_count_q  <= bad_count_next;
+      fifo_loss_q  <= fifo_loss_next;
     end
   end
 
   assign fifo_loss_count = loss_count_q;
   assign bad_code_count  = bad_count_q;
   assign fifo_loss       = fifo_loss_q;
+
+  // UNIT CLOCK GATE
+  // The synchronizers stay on clk. The gate opens while the synchronized write pointer differs from the
+  // read pointer, which covers the head register, and while a synchronized count differs from its held
+  // copy. Gray codes are compared, which keeps the Gray to binary chains out of the enable.
+  assign fifo_filled  = write_gray_clk != read_gray_q;
+  assign loss_changed = loss_gray_clk != (loss_count_q ^ (loss_count_q >> 1));
+  assign bad_changed  = bad_gray_clk != (bad_count_q ^ (bad_count_q >> 1));
+
+  assign unit_enable = fifo_filled
+                     | loss_changed
+                     | bad_changed
+                     | fifo_loss_q
+                     | event_reset
+                     | ~rst_n;
+
+  hs_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n && !unit_enable && !scan_en) begin
+      closed_gate_holds: assert (read_binary_next == read_binary_q
+                                 && read_gray_next == read_gray_q
+                                 && head_valid_next == head_valid_q
+                                 && head_code_next == head_code_q
+                                 && loss_count_next == loss_count_q
+                                 && bad_count_next == bad_count_q
+                                 && fifo_loss_next == fifo_loss_q);
+    end
+  end
 
 endmodule
