@@ -528,6 +528,7 @@ module hs_core #(
   hs_bist u_bist (
     .clk          (clk_group0),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .bist_start   (bist_start),
     .bist_invert  (bist_invert),
     .macro_fail   (macro_fail),
