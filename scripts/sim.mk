@@ -113,3 +113,25 @@ bist-sim-bad:
 	  > $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt; \
 	  status=$$?; cat $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt; test $$status -ne 0
 	grep -q "fail flag 4 is 0, expected 1" $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt
+
+# UNIT CLOCK GATE ASSERTION, FETCH
+# The fetch's enable loses its host weight read term, so the first host read of a weight word with the
+# engine stopped finds the fetch's gate closed while read_load must rise, and closed_gate_holds fails the
+# bench. The patch is applied to a copy of rtl/, and the bench's spi run alone is built on the copy.
+GATE_BAD_FETCH_DIR ?= build/sim/bad/gate_assert_fetch
+
+.PHONY: gate-assert-bad-fetch
+
+gate-assert-bad-fetch:
+	rm -rf $(GATE_BAD_FETCH_DIR)
+	mkdir -p $(GATE_BAD_FETCH_DIR)
+	cp -r rtl $(GATE_BAD_FETCH_DIR)/
+	patch -d $(GATE_BAD_FETCH_DIR) -p1 --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/cases/gate_assert_bad_fetch.patch
+	jq --arg rtl $(GATE_BAD_FETCH_DIR)/rtl/ '.files |= map(sub("^rtl/"; $$rtl)) | .bench.plusargs = ["+test=spi"]' \
+	  design.json > $(GATE_BAD_FETCH_DIR)/design.json
+	! signoff run tests/cases/gate_assert_bad_fetch.toml -D work=$(GATE_BAD_FETCH_DIR) --only design,bench \
+	  --out $(GATE_BAD_FETCH_DIR)/signoff > $(GATE_BAD_FETCH_DIR)/result.txt 2>&1
+	cat $(GATE_BAD_FETCH_DIR)/result.txt
+	grep -q "^FAIL  bench" $(GATE_BAD_FETCH_DIR)/result.txt
+	grep -q "Assertion failed in .*u_fetch\.closed_gate_holds" $(GATE_BAD_FETCH_DIR)/signoff/bench/run.test=spi.log
