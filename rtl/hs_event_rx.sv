@@ -355,7 +355,13 @@ module hs_event_rx (
   );
 
   // CHECKS
+  // The loss flag takes each change of the held count for one lost code, so outside the event reset the
+  // held counts step by at most one a cycle.
   always @(posedge clk) begin
+    if (rst_n && !event_reset && !scan_en) begin
+      count_steps_by_one: assert ((loss_count_next == loss_count_q || loss_count_next == loss_count_q + 16'd1)
+                                  && (bad_count_next == bad_count_q || bad_count_next == bad_count_q + 16'd1));
+    end
     if (rst_n && !unit_enable && !scan_en) begin
       closed_gate_holds: assert (read_binary_next == read_binary_q
                                  && read_gray_next == read_gray_q

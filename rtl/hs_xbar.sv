@@ -504,9 +504,11 @@ module hs_xbar (
   assign busy = word_valid || transport_valid_q || from_skid_q || (|held);
 
   // CHECKS
+  // The engine reset empties the crossbar at the next edge.
   always @(posedge clk) begin
     if (rst_n) begin
       skid_overflow: assert (!(skid_push && skid_count_q == 2'(SKID_DEPTH)));
+      empty_after_clear: assert (!$past(clear) || (!busy && !stall && skid_count_q == 2'd0));
     end
     if (rst_n && !unit_enable && !scan_en) begin
       closed_gate_holds_word: assert (word_valid_next == word_valid
