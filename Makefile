@@ -47,7 +47,7 @@ signoff:
 	-signoff run $(SIGNOFF_CONFIG) -D variant=$(RELEASE_VARIANT) --out build/signoff/hearthstone; \
 	  echo $$? > build/signoff/status
 	-$(MAKE) -k sim-checks four-state-netlist four-state-netlist-bad checks checks-bad pinout-bad spare-groups-bad \
-	  scan-order-bad test-figures test-figures-bad \
+	  scan-order-bad test-figures test-figures-bad gate-assert-bad \
 	  FLOW_VARIANT=$(RELEASE_VARIANT); \
 	  echo $$? > build/signoff/checks_status
 	-$(MAKE) pinout scan-order spare-groups handoff FLOW_VARIANT=$(RELEASE_VARIANT); \

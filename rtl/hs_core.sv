@@ -276,6 +276,7 @@ module hs_core #(
   hs_event_rx u_event_rx (
     .clk             (clk_group0),
     .rst_n           (rst_n_clk),
+    .scan_en         (scan_en),
     .evt_clk         (evt_clock),
     .evt_rst_n       (rst_n_evt),
     .evt_valid       (evt_valid),
@@ -362,6 +363,7 @@ module hs_core #(
     .clk                  (clk_group3),
     .rst_n                (rst_n_clk),
     .clear                (engine_reset),
+    .scan_en              (scan_en),
     .spike_phase          (spike_phase),
     .event_phase          (event_phase),
     .spike_head_valid     (spike_head_valid),
@@ -424,6 +426,7 @@ module hs_core #(
     .clk            (clk_group2),
     .rst_n          (rst_n_clk),
     .clear          (engine_reset),
+    .scan_en        (scan_en),
     .run            (run),
     .bist_active    (bist_busy),
     .spike_empty    (spike_empty),
@@ -525,6 +528,7 @@ module hs_core #(
   hs_bist u_bist (
     .clk          (clk_group0),
     .rst_n        (rst_n_clk),
+    .scan_en      (scan_en),
     .bist_start   (bist_start),
     .bist_invert  (bist_invert),
     .macro_fail   (macro_fail),

@@ -147,7 +147,9 @@ bist-sim-bad:
 # on, as in the sign-off bench.
 GATE_BAD_LANE_DIR = $(SIM_DIR)/bad/lane_gate_without_clear
 
-.PHONY: gate-assert-bad-lane
+.PHONY: gate-assert-bad gate-assert-bad-lane
+
+gate-assert-bad: gate-assert-bad-lane gate-assert-bad-fetch
 
 gate-assert-bad-lane:
 	rm -rf $(GATE_BAD_LANE_DIR)
@@ -163,3 +165,26 @@ gate-assert-bad-lane:
 	  status=$$?; tail -n 4 $(GATE_BAD_LANE_DIR)/result.txt; test $$status -ne 0
 	grep -q "Assertion failed in .*u_lane_[0-3]\.closed_gate_holds" $(GATE_BAD_LANE_DIR)/result.txt
 	! grep -q "^BENCH PASS" $(GATE_BAD_LANE_DIR)/result.txt
+
+# UNIT CLOCK GATE ASSERTION, FETCH
+# The fetch's enable loses its host weight read term in a copy of rtl/, so the first host read of a weight
+# word with the engine stopped finds the fetch's gate closed while read_load must rise, and
+# closed_gate_holds must stop the bench's spi run.
+GATE_BAD_FETCH_DIR = $(SIM_DIR)/bad/gate_assert_fetch
+
+.PHONY: gate-assert-bad-fetch
+
+gate-assert-bad-fetch:
+	rm -rf $(GATE_BAD_FETCH_DIR)
+	mkdir -p $(GATE_BAD_FETCH_DIR)
+	cp -r rtl $(GATE_BAD_FETCH_DIR)/
+	patch -d $(GATE_BAD_FETCH_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/cases/gate_assert_bad_fetch.patch
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -j 4 --Mdir $(GATE_BAD_FETCH_DIR)/obj --top-module hearthstone_tb -o bench -Itb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(GATE_BAD_FETCH_DIR)/rtl/*.sv tb/hs_reference_model.sv tb/hearthstone_tb.sv \
+	  > $(GATE_BAD_FETCH_DIR)/build.log 2>&1
+	$(GATE_BAD_FETCH_DIR)/obj/bench +test=spi +verilator+seed+1 +period_ns=8.333 > $(GATE_BAD_FETCH_DIR)/result.txt 2>&1; \
+	  status=$$?; tail -n 4 $(GATE_BAD_FETCH_DIR)/result.txt; test $$status -ne 0
+	grep -q "Assertion failed in .*u_fetch\.closed_gate_holds" $(GATE_BAD_FETCH_DIR)/result.txt
+	! grep -q "^BENCH PASS" $(GATE_BAD_FETCH_DIR)/result.txt
