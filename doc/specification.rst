@@ -366,6 +366,13 @@ macro a chain of its own along the open area (the path search of the SRAM clock 
 step then delays the region roots of each net towards the latest of them, in whole ``sg13g2_buf_4``
 cells, before it balances the four groups and sets the SRAM taps.
 
+A unit clock gate (Power) is a root of its net in the same way. It is placed in the middle of its
+unit's registers, the builder starts the unit's tree below it, and the net's other sinks get region
+roots even where they lie in one region. The tap step then balances the gate's subtree against those
+roots. Left as a plain sink, the gate took the same latency as the registers beside it, so its unit
+ended a gate delay and a subtree later than its group (0.31 ns for the fetch on trial t15_fetch, 0.05 ns
+with the gate as a root).
+
 We chose regions over a step that moves a detoured sink to a buffer on its own side after the tree.
 The stock builder's upper levels for group 2 alternated between C3 and C4, so often no buffer of the same
 level stood on the load's side, and its leaf nets already carry the fanout limit of 8. The project's
@@ -1045,3 +1052,154 @@ database and keeps ports, pins, pin order, outline, placement, base layers, the 
 TopVia and TopMetal layers, with nothing excepted. Its goals are 0 cells added, removed, moved and resized,
 and at most 250 nets rerouted: the change touches about 100 nets with the tie nets of the groups it uses,
 and sign-off counts the neighbours that the router reroutes too.
+
+Power
+-----
+
+The part is always on, and most of its time passes with the engine waiting for events or stopped while
+the host loads the network. Release 1.4 clocked nearly every flop on every ``clk`` edge, and in its power
+breakdown (run records, Power breakdown) the clock network and the flops make 29.2 of sign-off's
+30.66 mW. Release 1.5 therefore closes each unit's clock while the unit has no work. Function, cycle
+behaviour, clocks, floorplan and outline are release 1.4's.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+Each gate is an ``hs_clock_gate`` (``sg13g2_slgcp_1``) named ``u_unit_gate`` inside its unit, on the
+unit's group clock, with ``scan_en`` on its test enable. Every unit sits in one scan group, so each has
+one gate. A term marked with a group comes from a flop of another scan group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 8 42 30
+
+   * - unit
+     - group
+     - flops
+     - enable (own terms)
+     - terms from other groups
+   * - lanes 0 and 1
+     - 2
+     - 185 each
+     - reading or in the read gap, a lane read or write, a datapath stage valid, the last write, done,
+       result valid
+     - ``engine_reset`` (0), domain reset (0)
+   * - lanes 2 and 3
+     - 3
+     - 185 each
+     - as lanes 0 and 1
+     - ``sweep_start`` (2), ``engine_reset`` (0), domain reset (0)
+   * - readout
+     - 3
+     - 76
+     - a spike push, a pair in flight, a finish pending, ``sweep_done``, done of lanes 2 and 3
+     - result valid and done of lanes 0 and 1 (2), ``engine_reset`` (0), domain reset (0)
+   * - banks 0 and 1
+     - 2
+     - 102 each
+     - read, write and forwarding stage valids
+     - the crossbar's synapse valid (1), ``engine_reset`` (0), domain reset (0)
+   * - banks 2 and 3
+     - 3
+     - 102 each
+     - as banks 0 and 1
+     - as banks 0 and 1
+   * - fetch
+     - 3
+     - 85
+     - busy (expand, pointers in flight, row buffer, stream, read valid), ``read_load``
+     - a spike or event entry waiting in its phase (sequencer state, 2; queue head, 0), a host weight read
+       (``host_active``, 2; the register file's memory select and write flag, 0), ``engine_reset`` (0),
+       domain reset (0)
+   * - crossbar
+     - 1
+     - 675
+     - ``word_load``, busy
+     - ``read_load`` (the fetch, 3), ``engine_reset`` (0), domain reset (0)
+   * - sequencer counters
+     - 2
+     - 100
+     - state SPIKE, EVENT, DRAIN or REPORT
+     - ``engine_reset`` (0), domain reset (0)
+   * - event receiver, ``clk`` side
+     - 0
+     - 51
+     - synchronized write pointer, loss count or bad-code count differing from its held copy, the loss
+       flag, ``event_reset``, domain reset
+     - none
+   * - BIST controller
+     - 0
+     - 52
+     - ``bist_start``, running, draining, the cycle after done
+     - none
+
+The crossbar's 24 FIFO entry gates, three skid gates and the transport gate sit below its unit gate, so
+a flop there is clocked only when both gates are open. The unit gates do not change what any port or
+register shows, so the interface is unchanged.
+
+What stays ungated, and why:
+
+- Synchronizers, the SPI handshake's ``clk`` side and the interrupt hold counter, which must see every
+  edge.
+- The register file's control, which decodes every host access.
+- Every SRAM wrapper and its clock tap, since the taps are timed against the register leaves (SRAM clock
+  tap), and the spare flops, which are sinks of their group's ungated tree so that a change by metal only
+  needs no clock edit.
+- The event receiver's ``evt_clk`` side and the SPI port, on their own clocks.
+
+The closed-gate rule
+~~~~~~~~~~~~~~~~~~~~
+
+A unit gate is an added layer. Every register behind it keeps its own load condition, and the gate's
+enable is true in every cycle in which any of them could change: the unit's own work, every host access
+that passes through it, a synchronized count that differs from its held copy, the cycle of a soft reset,
+and the whole time its domain's reset is asserted. The last term means that every gated register is
+cleared on a clock edge from any start state, as the sign-off gate-level runs from random starts need
+(design review PW2).
+
+Stage registers that loaded on every edge now take their stage's valid bit as load condition where the
+value is unused in other cycles: 144 flops of each lane's datapath and the 97 flops of each bank's write
+history (PW1). The fetch's pointer half selects and read select, the crossbar's word select and its bank
+FIFO heads, and the readout's spike entry load only with their stage.
+
+Each gated unit holds an assertion ``closed_gate_holds`` on its ungated clock. In every cycle in which the
+gate is closed, outside reset and shift, every register behind the gate must have its load condition
+false or its next value equal to its present one. The assertions are on in every bench run. Two bad cases
+show them failing (``make gate-assert-bad``): the lanes' enable without its engine reset term, and the
+fetch's without its host weight read.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate stands at the root of its unit's subtree in the unit's region (Clock tree), so its clock pin is
+earlier than its flops' by the subtree's latency. Every enable is a flop output or a few levels of logic
+on flops. The timer takes each gate's enable as a clock gating check against the gate's clock pin, in
+every mode and at both corners, and ``make gate-timing`` lists each unit gate's setup and hold slack.
+
+In shift, ``scan_en`` opens every gate. In capture, each gate follows its functional enable, which its
+latch takes at its own group's edge, after the groups that clock earlier in the cycle have captured. The
+scan shift simulation samples each gate's enable at that edge and checks that its flops capture or hold as
+it says, for every gate that drives a scan flop (test procedures, Clock gates in capture).
+
+Power targets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run release15)
+     - target
+     - measured by
+   * - sign-off's ``power_mw`` (the whole dense run, func, typical)
+     - 30.66 mW
+     - at most 18.4 mW
+     - sign-off's power item, at both levels
+   * - dense recurrent burst (steps 2 to 5 of ``test=dense``, SCLK 80 ns, typical)
+     - 80.41 mW
+     - at most 90% of release 1.4's
+     - ``make check-power``
+   * - standby (engine running and waiting, no events, no host access, 10,000 ``clk`` cycles)
+     - 31.88 mW
+     - at most 40% of release 1.4's
+     - ``make check-power``

@@ -13,6 +13,7 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name group
   dict lappend macros_of_group $group $inst_name
   dict lappend pins_of_macro $inst_name $pin_name
+  dict set group_of_pin $inst_name/$pin_name $group
 }
 dict for { group macro_names } $macros_of_group {
   set mux [$block findInst u_core/u_clock_mux_clk_$group/u_cell]
@@ -223,9 +224,40 @@ for { set round 1 } { $round <= 16 } { incr round } {
     incr delay_count $added
     set changed 1
   }
+  # Where every tapped pin of a group is too long, the group's macro root
+  # takes the smallest excess in whole sg13g2_buf_4 cells, so that each pin's
+  # own chain keeps only its remainder: one chain for the group, not one for
+  # each of its pins, all of which run on every clock edge.
+  set shared_groups {}
+  dict for { group macro_names } $macros_of_group {
+    set excesses {}
+    dict for { pin_path tap } $taps {
+      if { [dict get $group_of_pin $pin_path] == $group } {
+        lappend excesses [expr { $tap - ($clock_tap::tap_low + $clock_tap::tap_high) / 2 }]
+      }
+    }
+    if { ![llength $excesses] } {
+      continue
+    }
+    set steps [expr { min(4, int([tcl::mathfunc::min {*}$excesses] / 0.1)) }]
+    if { $steps < 1 } {
+      continue
+    }
+    set root [$block findInst macro_clock_root_$group]
+    set input [$root findITerm A]
+    lassign [clock_tap::center $root] root_x root_y
+    for { set step 0 } { $step < $steps } { incr step } {
+      set buffer [clock_tap::insert_buffer [$input getNet] [list $input] sg13g2_buf_4 \
+        macro_clock_delay_$delay_count $root_x $root_y]
+      incr delay_count
+      set input [$buffer findITerm A]
+    }
+    lappend shared_groups $group
+    set changed 1
+  }
   dict for { pin_path tap } $taps {
     set excess [expr { $tap - ($clock_tap::tap_low + $clock_tap::tap_high) / 2 }]
-    if { $tap <= $clock_tap::tap_high - 0.03 || $excess <= 0.0 } {
+    if { $tap <= $clock_tap::tap_high - 0.03 || $excess <= 0.0 || [dict get $group_of_pin $pin_path] in $shared_groups } {
       continue
     }
     regexp {^(.*)/([A-Z_]+)$} $pin_path -> inst_name pin_name

@@ -30,7 +30,7 @@ checks: check-clock-tap check-clock-paths check-hold-buffers check-utilization c
   check-signal-layers check-power
 
 checks-bad: check-clock-tap-bad check-clock-paths-bad check-hold-buffers-bad check-utilization-bad check-tm2-spacing-bad \
-  check-ir-drop-bad check-signal-layers-bad activ-fill-bad
+  check-ir-drop-bad check-signal-layers-bad activ-fill-bad check-power-bad
 
 # SRAM CLOCK TAP
 # One session for each corner, so that no arrival mixes the two.

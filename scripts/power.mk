@@ -19,7 +19,7 @@ POWER_RUN     = $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/power_report.tcl) CHE
 power_run = $(POWER_RUN) RUN_LOG_NAME_STEM=power_$(1) POWER_WORKLOAD="$(2)" POWER_ACTIVITY=$(abspath $(3)) \
             RESULTS_DIR=$(abspath $(4)) POWER_OUT=$(abspath $(POWER_DIR))/$(1) $(5)
 
-.PHONY: power-breakdown check-power check-power-bad
+.PHONY: power-breakdown power-estimate check-power check-power-bad
 
 # DENSE BURST
 # The IR check's simulation binary.
@@ -108,16 +108,19 @@ check-power: $(POWER_DENSE) $(POWER_STANDBY)
 	$(call power_run,standby,standby,$(POWER_STANDBY),$(FLOW_RESULTS),$(POWER_STANDBY_LIMIT)); standby=$$?; \
 	test $$dense -eq 0 -a $$standby -eq 0
 
-# Release 1.4's own final base database, which has no unit clock gates, misses both limits. The folder holds
-# a copy of its 6_final.odb and 6_final.spef from a build of c98e495. make signoff does not build it, so
-# checks-bad leaves this case out.
-POWER_RELEASE14_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/hearthstone/release14
-
-check-power-bad: $(POWER_DENSE) $(POWER_STANDBY)
+# Every unit clock gate held open: standby then misses its limit.
+check-power-bad: $(POWER_STANDBY)
 	@mkdir -p $(POWER_DIR)
-	! $(call power_run,release14_dense,dense burst,$(POWER_DENSE),$(POWER_RELEASE14_RESULTS),$(POWER_DENSE_LIMIT))
-	grep -q "^FAIL: dense burst power .* of release 1.4's $(POWER_RELEASE14_DENSE_MW) mW: over$$" \
-	  $(CHECKS_DIR)/power_release14_dense.log
-	! $(call power_run,release14_standby,standby,$(POWER_STANDBY),$(POWER_RELEASE14_RESULTS),$(POWER_STANDBY_LIMIT))
+	! $(call power_run,gates_open,standby,$(POWER_STANDBY),$(FLOW_RESULTS),$(POWER_STANDBY_LIMIT) \
+	  CHECK_CASE_TCL=$(abspath tests/cases/power_gates_open.tcl))
 	grep -q "^FAIL: standby power .* of release 1.4's $(POWER_RELEASE14_STANDBY_MW) mW: over$$" \
-	  $(CHECKS_DIR)/power_release14_standby.log
+	  $(CHECKS_DIR)/power_gates_open.log
+
+# POWER ESTIMATE
+# A trial's figures at the latest stage before routing, with estimated parasitics, for judging ideas.
+power-estimate: $(POWER_DENSE) $(POWER_STANDBY) $(POWER_WHOLE)
+	@mkdir -p $(POWER_DIR)
+	for run in dense:$(POWER_DENSE) standby:$(POWER_STANDBY) run:$(POWER_WHOLE); do \
+	  $(call power_run,estimate_$${run%%:*},$${run%%:*},$${run#*:},$(FLOW_RESULTS),POWER_ESTIMATE=1) || exit 1; \
+	done
+	grep -h "^Power: \|^POWER " $(CHECKS_DIR)/power_estimate_*.log

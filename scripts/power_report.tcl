@@ -17,7 +17,16 @@ if { $::env(CORNERS) ne "typ" } {
 if { $gate_activity ni { simulation timer } } {
   fail "POWER_GATE_ACTIVITY is $gate_activity, not simulation or timer"
 }
-foreach file [list $odb_file $::env(RESULTS_DIR)/$stage.spef $::env(POWER_SDC) $::env(POWER_ACTIVITY)] {
+# A trial before routing may be read with estimated parasitics; its figures are estimates and no limit is
+# judged on them.
+set estimate [expr { [info exists ::env(POWER_ESTIMATE)] && $::env(POWER_ESTIMATE) eq "1" }]
+set inputs [list $odb_file $::env(POWER_SDC) $::env(POWER_ACTIVITY)]
+if { !$estimate } {
+  lappend inputs $::env(RESULTS_DIR)/$stage.spef
+} elseif { [info exists ::env(POWER_LIMIT_FRACTION)] } {
+  fail "a limit is judged only on the final extraction, not with POWER_ESTIMATE"
+}
+foreach file $inputs {
   if { ![file exists $file] } {
     fail "$file does not exist"
   }
@@ -34,7 +43,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] load_parasitics.tcl]
-if { ![string match extracted* $parasitics] } {
+if { $estimate } {
+  puts "Power: an estimate, with parasitics $parasitics"
+} elseif { ![string match extracted* $parasitics] } {
   fail "parasitics $parasitics, not the final extraction"
 }
 
@@ -103,6 +114,10 @@ foreach net $network {
   if { [lindex [get_property $pin activity] 2] ne "user" && !($kind ne "mux2" && $gate_activity eq "timer") } {
     fail "clock cell output [get_full_name $pin] takes no activity from the simulation"
   }
+}
+
+if { [info exists ::env(CHECK_CASE_TCL)] && $::env(CHECK_CASE_TCL) ne "" } {
+  source $::env(CHECK_CASE_TCL)
 }
 
 # A register clock pin at the constraint's own clock rate has a clock source above it that the activity
