@@ -792,6 +792,14 @@ from a report, a review or a failing test, and are listed with it in the run rec
   ``host_command_held`` (Timing plan, SRAM clock tap), which holds the two-cycle paths of
   host accesses. The third release run's worst setup paths (-1.83 ns) were these paths timed over one
   cycle. The copies have no load, so synthesis removes them, and the function is unchanged.
+- Release 1.5 adds unit clock gates and the load conditions that let them close (Power). Release 1.4's
+  power breakdown (run records, Power breakdown) put 18.3 mW of sign-off's 30.66 mW in the clock network
+  and 10.9 mW in the flops, and estimated that gating the lanes, readout, banks, fetch, crossbar,
+  sequencer counters, event receiver and BIST saves 17.8 mW of sign-off's workload and of standby, but
+  leaves standby at about 44% of release 1.4's against the target of 40%. The spike queue and the event
+  receiver's FIFO storage, the largest ungated units there, are gated as well, and the sequencer's
+  propagation cycle count, which counts while the engine waits, has a gate of its own. Function and cycle
+  behaviour are unchanged, and the released testbench passes as it stands.
 
 From that pass's measured cell area (463,305 um2 after routing), the 52% rule gives a free area of
 0.891 mm2, so with the routable core width of 1,887.36 um the core would be 1,887.36 x 1,159 um and the

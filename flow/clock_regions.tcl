@@ -89,7 +89,7 @@ namespace eval clock_region {
   # region root: its unit's tree starts below it.
   proc unit_gate { iterm } {
     return [expr { [[$iterm getMTerm] getName] eq "CLK"
-                   && [regexp {/u_unit_gate[./]u_cell$} [[$iterm getInst] getName]] }]
+                   && [regexp $::unit_gate_pattern [[$iterm getInst] getName]] }]
   }
 
   # A root's clock input and output: a region root's A and X, a unit gate's

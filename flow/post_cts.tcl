@@ -155,7 +155,7 @@ proc balance_regions { region_latency first_index } {
 proc gate_latencies { } {
   set latencies [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {/u_unit_gate[./]u_cell$} [$inst getName]] } {
+    if { ![regexp $::unit_gate_pattern [$inst getName]] } {
       continue
     }
     set pins [clock_tap::register_pins [[$inst findITerm GCLK] getNet]]
@@ -181,7 +181,7 @@ proc report_round { round latency taps region_latency } {
   set gates [gate_latencies]
   if { [dict size $gates] } {
     puts [format "Clock tap round %d: unit gate subtrees %s" $round \
-      [join [lmap { gate value } $gates { format "%s:%.3f" [regsub {^u_core/(.*)/u_unit_gate[./]u_cell$} $gate {\1}] $value }]]]
+      [join [lmap { gate value } $gates { format "%s:%.3f" [regsub {^u_core/(.*)/u_(\w+)_gate[./]u_cell$} $gate {\1.\2}] $value }]]]
   }
 }
 

@@ -47,10 +47,13 @@ $mux setPlacementStatus PLACED
 # UNIT CLOCK GATES
 # A unit gate is the root of its unit's subtree, so it goes to the middle of
 # the box round its loads: the builder starts the subtree there, and the
-# group tree reaches the unit with one wire.
+# group tree reaches the unit with one wire. The event receiver's storage gate
+# and the sequencer's second counter gate stand in front of whole parts of
+# their units in the same way.
+set ::unit_gate_pattern {/u_(unit|storage|counter)_gate[./]u_cell$}
 set unit_gates 0
 foreach inst [$block getInsts] {
-  if { ![regexp {/u_unit_gate[./]u_cell$} [$inst getName]] } {
+  if { ![regexp $::unit_gate_pattern [$inst getName]] } {
     continue
   }
   set xs {}

@@ -68,7 +68,7 @@ foreach gate $gates {
   }
   set worst_setup [expr { min($worst_setup, $setup) }]
   set worst_hold [expr { min($worst_hold, $hold) }]
-  if { [regexp {u_unit_gate} $gate] } {
+  if { [regexp {/u_(unit|storage|counter)_gate/} $gate] } {
     lappend lines [format "%-60s %10.3f %10.3f" $gate $setup $hold]
   }
 }

@@ -1,6 +1,6 @@
 # Every unit clock gate passes each clock edge, as if its enable were held high.
 foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"] {
-  if { ![string match */u_unit_gate/* [get_full_name $gate]] } {
+  if { ![regexp {/u_(unit|storage|counter)_gate/} [get_full_name $gate]] } {
     continue
   }
   lassign [get_property [get_pins [get_full_name $gate]/CLK] activity] density duty
