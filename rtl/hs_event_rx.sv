@@ -50,11 +50,20 @@ module hs_event_rx (
 
   logic        input_lost;
   logic [15:0] loss_binary_q;
-  logic [15:0] loss_binary_next;
+  logic [15:0] loss_binary_incremented;
   logic [15:0] loss_gray_q;
   logic [15:0] bad_binary_q;
-  logic [15:0] bad_binary_next;
+  logic [15:0] bad_binary_incremented;
   logic [15:0] bad_gray_q;
+
+  logic        storage_enable;
+  logic        storage_clk;
+  logic [7:0]  pending_next;
+  logic [6:0]  fifo_next [16];
+  logic [15:0] loss_binary_next;
+  logic [15:0] loss_gray_next;
+  logic [15:0] bad_binary_next;
+  logic [15:0] bad_gray_next;
 
   // CAPTURE
   // The pads drive these flops directly, so the bus hold budget sees only the pad and the evt_clk tree.
@@ -111,57 +120,101 @@ module hs_event_rx (
     end
   end
 
+  // STORAGE CLOCK GATE
+  // The pad capture, the write pointer that crosses into clk and the read pointer's synchronizers stay on
+  // evt_clk. The other write-side registers change only with a captured transfer or the event reset, and
+  // while end-of-step codes wait, because a waiting code is written to the FIFO without a transfer.
+  assign storage_enable = capture_valid_q
+                        | ~pending_empty
+                        | reset_evt
+                        | ~evt_rst_n;
+
+  hs_clock_gate u_storage_gate (
+    .clk         (evt_clk),
+    .enable      (storage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
   // A 256th waiting end-of-step code has no place in the 8-bit count and is lost.
-  always_ff @(posedge evt_clk or negedge evt_rst_n) begin
+  always_comb begin
+    pending_next = pending_q;
+    if (reset_evt) begin
+      pending_next = 8'd0;
+    end else if (pending_push && !pending_pop && !pending_full) begin
+      pending_next = pending_q + 8'd1;
+    end else if (pending_pop && !pending_push) begin
+      pending_next = pending_q - 8'd1;
+    end
+  end
+
+  always_ff @(posedge storage_clk or negedge evt_rst_n) begin
     if (!evt_rst_n) begin
       pending_q <= 8'd0;
-    end else if (reset_evt) begin
-      pending_q <= 8'd0;
-    end else if (pending_push && !pending_pop && !pending_full) begin
-      pending_q <= pending_q + 8'd1;
-    end else if (pending_pop && !pending_push) begin
-      pending_q <= pending_q - 8'd1;
+    end else begin
+      pending_q <= pending_next;
     end
   end
 
   // FIFO STORAGE
-  always_ff @(posedge evt_clk or negedge evt_rst_n) begin
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      fifo_next[i] = fifo_q[i];
+      if (write_enable && write_binary_q[3:0] == 4'(i)) begin
+        fifo_next[i] = write_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge storage_clk or negedge evt_rst_n) begin
     if (!evt_rst_n) begin
       for (int i = 0; i < 16; i++) begin
         fifo_q[i] <= 7'd0;
       end
-    end else if (write_enable) begin
-      fifo_q[write_binary_q[3:0]] <= write_entry;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        fifo_q[i] <= fifo_next[i];
+      end
     end
   end
 
   // LOSS AND BAD CODE COUNTERS
-  assign loss_binary_next = loss_binary_q + 16'd1;
-  assign bad_binary_next  = bad_binary_q + 16'd1;
+  assign loss_binary_incremented = loss_binary_q + 16'd1;
+  assign bad_binary_incremented  = bad_binary_q + 16'd1;
 
-  always_ff @(posedge evt_clk or negedge evt_rst_n) begin
-    if (!evt_rst_n) begin
-      loss_binary_q <= 16'd0;
-      loss_gray_q   <= 16'd0;
-    end else if (reset_evt) begin
-      loss_binary_q <= 16'd0;
-      loss_gray_q   <= 16'd0;
-    end else if (input_lost && loss_binary_q != 16'hFFFF) begin
-      loss_binary_q <= loss_binary_next;
-      loss_gray_q   <= loss_binary_next ^ (loss_binary_next >> 1);
+  always_comb begin
+    loss_binary_next = loss_binary_q;
+    loss_gray_next   = loss_gray_q;
+    bad_binary_next  = bad_binary_q;
+    bad_gray_next    = bad_gray_q;
+    if (reset_evt) begin
+      loss_binary_next = 16'd0;
+      loss_gray_next   = 16'd0;
+      bad_binary_next  = 16'd0;
+      bad_gray_next    = 16'd0;
+    end else begin
+      if (input_lost && loss_binary_q != 16'hFFFF) begin
+        loss_binary_next = loss_binary_incremented;
+        loss_gray_next   = loss_binary_incremented ^ (loss_binary_incremented >> 1);
+      end
+      if (code_bad && bad_binary_q != 16'hFFFF) begin
+        bad_binary_next = bad_binary_incremented;
+        bad_gray_next   = bad_binary_incremented ^ (bad_binary_incremented >> 1);
+      end
     end
   end
 
-  always_ff @(posedge evt_clk or negedge evt_rst_n) begin
+  always_ff @(posedge storage_clk or negedge evt_rst_n) begin
     if (!evt_rst_n) begin
-      bad_binary_q <= 16'd0;
-      bad_gray_q   <= 16'd0;
-    end else if (reset_evt) begin
-      bad_binary_q <= 16'd0;
-      bad_gray_q   <= 16'd0;
-    end else if (code_bad && bad_binary_q != 16'hFFFF) begin
-      bad_binary_q <= bad_binary_next;
-      bad_gray_q   <= bad_binary_next ^ (bad_binary_next >> 1);
+      loss_binary_q <= 16'd0;
+      loss_gray_q   <= 16'd0;
+      bad_binary_q  <= 16'd0;
+      bad_gray_q    <= 16'd0;
+    end else begin
+      loss_binary_q <= loss_binary_next;
+      loss_gray_q   <= loss_gray_next;
+      bad_binary_q  <= bad_binary_next;
+      bad_gray_q    <= bad_gray_next;
     end
   end
 
@@ -355,6 +408,17 @@ module hs_event_rx (
   );
 
   // CHECKS
+  always @(posedge evt_clk) begin
+    if (evt_rst_n && !storage_enable && !scan_en) begin
+      closed_gate_holds_storage: assert (pending_next == pending_q
+                                         && fifo_next == fifo_q
+                                         && loss_binary_next == loss_binary_q
+                                         && loss_gray_next == loss_gray_q
+                                         && bad_binary_next == bad_binary_q
+                                         && bad_gray_next == bad_gray_q);
+    end
+  end
+
   // The loss flag takes each change of the held count for one lost code, so outside the event reset the
   // held counts step by at most one a cycle.
   always @(posedge clk) begin
