@@ -52,6 +52,8 @@ module hs_sequencer (
   logic        propagating;
   logic        unit_enable;
   logic        unit_clk;
+  logic        counter_enable;
+  logic        counter_clk;
   logic [31:0] step_count_next;
   logic [3:0]  accumulate_next;
   logic [31:0] prop_cycles_next;
@@ -140,15 +142,28 @@ module hs_sequencer (
     end
   end
 
-  // COUNTER CLOCK GATE
-  // Accumulates reach the banks only while a step propagates, and DRAIN ends only with the banks idle,
-  // so accumulate_q and the counters hold outside SPIKE, EVENT, DRAIN and REPORT.
+  // COUNTER CLOCK GATES
+  // PROP_CYCLES counts every cycle of a step, the engine's wait for events included, so it has a gate of
+  // its own. The step count, the accumulate copy and the synapse count change only in REPORT and while
+  // accumulates are in flight, so their gate stays shut while the engine waits.
   assign propagating = (state == SPIKE) | (state == EVENT) | (state == DRAIN);
 
-  assign unit_enable = propagating
-                     | (state == REPORT)
+  assign counter_enable = propagating
+                        | clear
+                        | ~rst_n;
+
+  assign unit_enable = (state == REPORT)
+                     | (accumulate != 4'd0)
+                     | (accumulate_q != 4'd0)
                      | clear
                      | ~rst_n;
+
+  hs_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_enable),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
 
   hs_clock_gate u_unit_gate (
     .clk         (clk),
@@ -173,26 +188,34 @@ module hs_sequencer (
     end
   end
 
+  always_ff @(posedge counter_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prop_cycles <= 32'd0;
+    end else begin
+      prop_cycles <= prop_cycles_next;
+    end
+  end
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_count    <= 32'd0;
       accumulate_q  <= 4'd0;
-      prop_cycles   <= 32'd0;
       synapse_count <= 32'd0;
     end else begin
       step_count    <= step_count_next;
       accumulate_q  <= accumulate_next;
-      prop_cycles   <= prop_cycles_next;
       synapse_count <= synapse_count_next;
     end
   end
 
   // CHECKS
   always @(posedge clk) begin
+    if (rst_n && !counter_enable && !scan_en) begin
+      closed_gate_holds_prop_cycles: assert (prop_cycles_next == prop_cycles);
+    end
     if (rst_n && !unit_enable && !scan_en) begin
       closed_gate_holds: assert (step_count_next == step_count
                                  && accumulate_next == accumulate_q
-                                 && prop_cycles_next == prop_cycles
                                  && synapse_count_next == synapse_count);
     end
   end
