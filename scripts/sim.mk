@@ -149,7 +149,7 @@ GATE_BAD_LANE_DIR = $(SIM_DIR)/bad/lane_gate_without_clear
 
 .PHONY: gate-assert-bad gate-assert-bad-lane
 
-gate-assert-bad: gate-assert-bad-lane gate-assert-bad-fetch
+gate-assert-bad: gate-assert-bad-lane gate-assert-bad-fetch gate-assert-bad-queue
 
 gate-assert-bad-lane:
 	rm -rf $(GATE_BAD_LANE_DIR)
@@ -188,3 +188,26 @@ gate-assert-bad-fetch:
 	  status=$$?; tail -n 4 $(GATE_BAD_FETCH_DIR)/result.txt; test $$status -ne 0
 	grep -q "Assertion failed in .*u_fetch\.closed_gate_holds" $(GATE_BAD_FETCH_DIR)/result.txt
 	! grep -q "^BENCH PASS" $(GATE_BAD_FETCH_DIR)/result.txt
+
+# UNIT CLOCK GATE ASSERTION, QUEUE
+# The queue's enable loses the readout's spike push in a copy of rtl/. The first push after a sweep then
+# finds the queue's gate closed while its write register must load, and closed_gate_holds must stop the
+# bench's latency run.
+GATE_BAD_QUEUE_DIR = $(SIM_DIR)/bad/gate_assert_queue
+
+.PHONY: gate-assert-bad-queue
+
+gate-assert-bad-queue:
+	rm -rf $(GATE_BAD_QUEUE_DIR)
+	mkdir -p $(GATE_BAD_QUEUE_DIR)
+	cp -r rtl $(GATE_BAD_QUEUE_DIR)/
+	patch -d $(GATE_BAD_QUEUE_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/cases/gate_assert_bad_queue.patch
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -j 4 --Mdir $(GATE_BAD_QUEUE_DIR)/obj --top-module hearthstone_tb -o bench -Itb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(GATE_BAD_QUEUE_DIR)/rtl/*.sv tb/hs_reference_model.sv tb/hearthstone_tb.sv \
+	  > $(GATE_BAD_QUEUE_DIR)/build.log 2>&1
+	$(GATE_BAD_QUEUE_DIR)/obj/bench +test=latency +verilator+seed+1 +period_ns=8.333 > $(GATE_BAD_QUEUE_DIR)/result.txt 2>&1; \
+	  status=$$?; tail -n 4 $(GATE_BAD_QUEUE_DIR)/result.txt; test $$status -ne 0
+	grep -q "Assertion failed in .*u_queue\.closed_gate_holds" $(GATE_BAD_QUEUE_DIR)/result.txt
+	! grep -q "^BENCH PASS" $(GATE_BAD_QUEUE_DIR)/result.txt
