@@ -1074,8 +1074,9 @@ Unit clock gates
 ~~~~~~~~~~~~~~~~
 
 Each gate is an ``hs_clock_gate`` (``sg13g2_slgcp_1``) named ``u_unit_gate`` inside its unit, on the
-unit's group clock, with ``scan_en`` on its test enable. Every unit sits in one scan group, so each has
-one gate. A term marked with a group comes from a flop of another scan group.
+unit's group clock, with ``scan_en`` on its test enable. Every unit sits in one scan group. The sequencer
+and the event receiver have a second gate, for a part that works at other times than the rest. A term
+marked with a group comes from a flop of another scan group.
 
 .. list-table::
    :header-rows: 1
@@ -1124,16 +1125,34 @@ one gate. A term marked with a group comes from a flop of another scan group.
      - 675
      - ``word_load``, busy
      - ``read_load`` (the fetch, 3), ``engine_reset`` (0), domain reset (0)
-   * - sequencer counters
+   * - sequencer: step count, accumulate copy, synapse count
      - 2
-     - 100
-     - state SPIKE, EVENT, DRAIN or REPORT
+     - 68
+     - state REPORT, a bank's accumulate or its copy non-zero
      - ``engine_reset`` (0), domain reset (0)
+   * - sequencer: ``PROP_CYCLES`` (``u_counter_gate``)
+     - 2
+     - 32
+     - a step propagating
+     - ``engine_reset`` (0), domain reset (0)
+   * - spike queue
+     - 0
+     - 178
+     - a push or a registered push, ``event_valid``, a read-ahead that the head credit allows, either read
+       stage, the loss flag, the end of BIST, ``engine_reset``, domain reset
+     - a held head in its own phase (the sequencer's spike and event phases, 2)
    * - event receiver, ``clk`` side
      - 0
      - 51
      - synchronized write pointer, loss count or bad-code count differing from its held copy, the loss
        flag, ``event_reset``, domain reset
+     - none
+   * - event receiver, ``evt_clk`` side (``u_storage_gate``): FIFO storage, waiting end-of-step count,
+       loss and bad-code counts
+     - 0
+     - 184
+     - the registered ``evt_valid`` capture, end-of-step codes waiting, the synchronized event reset, the
+       ``evt_clk`` domain's reset
      - none
    * - BIST controller
      - 0
@@ -1141,9 +1160,11 @@ one gate. A term marked with a group comes from a flop of another scan group.
      - ``bist_start``, running, draining, the cycle after done
      - none
 
-The crossbar's 24 FIFO entry gates, three skid gates and the transport gate sit below its unit gate, so
-a flop there is clocked only when both gates are open. The unit gates do not change what any port or
-register shows, so the interface is unchanged.
+The crossbar's unit gate clocks its 107 control and stage flops. Its 24 FIFO entry gates, three skid
+gates and transport gate stand beside it on the group clock, and each of their enables implies the unit
+gate's. Nested below it they put a second gate delay on 568 of the crossbar's flops, which made group 1
+the latest group by 0.5 to 0.7 ns on trial t15d and raised the target latency of every group. The unit gates do not change
+what any port or register shows, so the interface is unchanged.
 
 What stays ungated, and why:
 
@@ -1153,7 +1174,8 @@ What stays ungated, and why:
 - Every SRAM wrapper and its clock tap, since the taps are timed against the register leaves (SRAM clock
   tap), and the spare flops, which are sinks of their group's ungated tree so that a change by metal only
   needs no clock edit.
-- The event receiver's ``evt_clk`` side and the SPI port, on their own clocks.
+- The event receiver's pad capture, its write pointer and its synchronizers on ``evt_clk``, which must
+  see every transfer, and the SPI port, whose clock runs only during a frame.
 
 The closed-gate rule
 ~~~~~~~~~~~~~~~~~~~~
@@ -1173,8 +1195,8 @@ FIFO heads, and the readout's spike entry load only with their stage.
 Each gated unit holds an assertion ``closed_gate_holds`` on its ungated clock. In every cycle in which the
 gate is closed, outside reset and shift, every register behind the gate must have its load condition
 false or its next value equal to its present one. The assertions are on in every bench run. Two bad cases
-show them failing (``make gate-assert-bad``): the lanes' enable without its engine reset term, and the
-fetch's without its host weight read.
+show them failing (``make gate-assert-bad``): the lanes' enable without its engine reset term, the
+fetch's without its host weight read, and the queue's without the readout's spike push.
 
 Enable timing
 ~~~~~~~~~~~~~

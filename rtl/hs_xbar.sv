@@ -135,7 +135,8 @@ module hs_xbar (
   // UNIT CLOCK GATE
   // Open while a word is on its way from the fetch or a synapse is held, which includes a host weight
   // read (read_load alone), and for the engine reset and rst_n. The transport, skid and store gates
-  // below are nested under it, and each of their enables implies this one.
+  // below stand beside it on the group clock, since nested they put a second gate delay on most of the
+  // crossbar's flops, and each of their enables implies this one.
   assign unit_enable = read_load
                      | word_load
                      | busy
@@ -196,7 +197,7 @@ module hs_xbar (
   end
 
   hs_clock_gate u_transport_gate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (word_load),
     .test_enable (scan_en),
     .gated_clk   (transport_clk)
@@ -279,7 +280,7 @@ module hs_xbar (
     assign skid_enable = skid_push && (skid_write_q == 2'(i)) && !clear;
 
     hs_clock_gate u_clock_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (skid_enable),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
@@ -440,7 +441,7 @@ module hs_xbar (
       end
 
       hs_clock_gate u_clock_gate (
-        .clk         (unit_clk),
+        .clk         (clk),
         .enable      (accept && store_select && !clear),
         .test_enable (scan_en),
         .gated_clk   (store_clk)
