@@ -8,7 +8,7 @@
  
    // SEQUENCER AND REGISTERS
    logic        host_active;
-@@ -508,6 +509,7 @@
+@@ -514,6 +515,7 @@
      .engine_idle          (engine_idle),
      .step_done            (step_done),
      .class_id             (class_id),
@@ -16,7 +16,7 @@
      .step_count           (step_count),
      .prop_cycles          (prop_cycles),
      .synapse_count        (synapse_count),
-@@ -992,7 +994,8 @@
+@@ -1008,7 +1010,8 @@
      .spike_push      (spike_push),
      .spike_entry     (spike_entry),
      .sweep_done      (sweep_done),
@@ -28,7 +28,7 @@
    // LATENCY CHECK
 --- a/rtl/hs_readout.sv
 +++ b/rtl/hs_readout.sv
-@@ -19,7 +19,8 @@
+@@ -20,7 +20,8 @@
  
    // SEQUENCER
    output logic                  sweep_done,
@@ -38,7 +38,7 @@
  );
  
    // A negative lane count fails elaboration when LANES is neither 2 nor 4
-@@ -167,6 +168,17 @@
+@@ -237,6 +238,17 @@
      end
    end
  
