@@ -65,7 +65,6 @@ module hs_queue (
   logic [10:0] spike_head [HEAD_DEPTH];
   logic [2:0]  spike_held;
   logic [2:0]  spike_in_flight;
-  logic        spike_read_wanted;
   logic        spike_read;
   logic        spike_land;
   logic        spike_take;
@@ -77,7 +76,6 @@ module hs_queue (
   logic [6:0]  event_head [HEAD_DEPTH];
   logic [2:0]  event_held;
   logic [2:0]  event_in_flight;
-  logic        event_read_wanted;
   logic        event_read;
   logic        event_land;
   logic        event_take;
@@ -145,10 +143,13 @@ module hs_queue (
   assign spike_in_flight = 3'(spike_read_1) + 3'(spike_read_2);
   assign event_in_flight = 3'(event_read_1) + 3'(event_read_2);
 
-  assign spike_read_wanted = (spike_unread != 8'd0) & (spike_held + spike_in_flight < 3'(HEAD_DEPTH));
-  assign event_read_wanted = (event_unread != 9'd0) & (event_held + event_in_flight < 3'(HEAD_DEPTH));
-  assign spike_read        = ~host_read & spike_read_wanted;
-  assign event_read        = ~host_read & ~spike_read & event_read_wanted;
+  assign spike_read = ~host_read
+                    & (spike_unread != 8'd0)
+                    & (spike_held + spike_in_flight < 3'(HEAD_DEPTH));
+  assign event_read = ~host_read
+                    & ~spike_read
+                    & (event_unread != 9'd0)
+                    & (event_held + event_in_flight < 3'(HEAD_DEPTH));
 
   assign a_cs    = host_read | spike_read | event_read;
   assign a_we    = 1'b0;
@@ -437,11 +438,13 @@ module hs_queue (
   // Host accesses reach the queue RAM through muxes alone and load no register here. A pop needs its
   // phase and a held head, and every ring write or drop needs event_valid or a registered push, so the
   // gate stays shut while the engine waits with empty rings. The SRAM wrapper keeps the group clock.
+  // A read-ahead is covered by an unread entry and a free head slot without the reads in flight, which
+  // open the gate themselves, so the read credit's adder stays out of the enable.
   assign unit_enable = spike_push
                      | spike_write_valid
                      | event_valid
-                     | spike_read_wanted
-                     | event_read_wanted
+                     | ((spike_unread != 8'd0) & (spike_held < 3'(HEAD_DEPTH)))
+                     | ((event_unread != 9'd0) & (event_held < 3'(HEAD_DEPTH)))
                      | read_1_valid
                      | read_2_valid
                      | (spike_phase & spike_head_valid)
