@@ -239,7 +239,9 @@ for { set round 1 } { $round <= 16 } { incr round } {
     if { ![llength $excesses] } {
       continue
     }
-    set steps [expr { min(4, int([tcl::mathfunc::min {*}$excesses] / 0.1)) }]
+    # Each pin keeps at least two cells of its own, which the ECO touch-up
+    # adds to or takes from.
+    set steps [expr { min(4, int(([tcl::mathfunc::min {*}$excesses] - 0.2) / 0.1)) }]
     if { $steps < 1 } {
       continue
     }
