@@ -36,6 +36,13 @@ same GDS on every layer and the same sign-off figures, and its `make signoff` ga
 Releases 1.2 and 1.3 are rebuilt by `make signoff FLOW_CORES=8` on a clean checkout of 74124bb, and release
 1.4 on a clean checkout of c98e495 or a later commit of main.
 
+Main now builds release 1.5's pieces, which have run only as trials: release 1.4 with unit clock gates
+(specification, Power), released the same way, the base with spare cells and the class change by metal only
+on it. Release 1.5 does not exist yet. Its trials (run records, Unit clock gate trials; last t15e, commit
+2abad8b, global route at 8 threads) estimate 70.8 mW for the dense burst (limit 72.4), 12.4 mW for standby
+(limit 12.8) and 13.3 mW for the whole dense run (sign-off's goal 18.4), with setup -0.088 ns and hold
++0.053 ns at global route.
+
 No release is **signed off**, for one reason alone: the die-area goal, and with it the 52% utilization and
 the die aspect, is a target that three different attempts have missed (below), and each change keeps its
 base's outline. Every timing, electrical, clock, layout and verification check passes at both levels. The release
@@ -58,6 +65,7 @@ notes (doc/release.rst) list what each release holds, what changed and the known
 | clocks | port skew and clock-pin slew within the specification's limits | met (clock-pin slew 132 ps, port skew 0.82 ns against 1.2 ns) | met (134 ps, 0.82 ns) | met (clock-pin slew 70 ps, port skew 0.78 ns against 1.2 ns) at both levels; no clock load reached only round a macro (`make check-clock-paths`) |
 | routing | no violation, signals on Metal2 to Metal5 | 0 violations (sign-off); signal routing on Metal2 to Metal5 (`make check-signal-layers`) | 0 violations; Metal2 to Metal5 | 0 violations; Metal2 to Metal5 |
 | slew and capacitance | Liberty and SDC limits | no pin over at any corner | the same | no pin over at any corner, every SRAM output within 0.06 pF |
+| power, typical, func | sign-off's `power_mw` on the whole dense run at most 18.4 mW (goal from release 1.5 on); the own script's dense burst at most 90% and standby at most 40% of release 1.4's | 30.95 mW (sign-off) | 30.95 mW; 30.98 mW with the change | 30.66 mW at both levels (sign-off); dense burst 80.41 mW, standby 31.88 mW (`make check-power` on release15's database, after the run) |
 | hold buffers | under 8% of cell area | 2.18% | 2.18% | 3.55% |
 | static IR drop | 2% per rail at 1.25 x power | see below; 0.26% in sign-off | burst 0.64% / 0.58%, shift 0.20% / 0.19% (VDD / VSS); 0.26% in sign-off | burst 0.56% / 0.58%, shift 0.18% / 0.19% (VDD / VSS); 0.26% in sign-off |
 | SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | all 30 pins inside: 0.956 to 1.081 ns at slow, 0.426 to 0.492 ns at fast | all 30 inside: 0.957 to 1.085 ns at slow, 0.427 to 0.493 ns at fast | all 30 inside: 0.976 to 1.070 ns at slow, 0.419 to 0.468 ns at fast |
@@ -147,6 +155,11 @@ Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
   levels: the change keeps its base's outline, which is release 1.2's, so `hearthstone_eco` has its own row
   for the goal.
+- The power goal (`power_mw` at most 18.4 mW) at both levels, and the own script's dense burst and standby
+  limits, with release 1.4's figures until release 1.5's run.
+- Mutants on main's unit-gated RTL: 25 of 30 caught in the draw over all modules, against 26. Two of the
+  survivors change no output, and the check's proof, which replaced them in release 1.4's draw, stops
+  undecided on the gated RTL (run records, Unit clock gate trials).
 
 The clock nets' wider spacing rules stay off after the tree: with them, global routing dropped them one
 net at a time in the crowded weight channel mouths and took 25 minutes against 4 to 6 (run records,
@@ -176,6 +189,11 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | `make image-spares FLOW_VARIANT=class_change` | the layout picture with the spare groups marked, filled where the change by metal only uses their cells |
 | `make test-figures` | the test clocks' lags, the `scan_in` window and the farthest `scan_en` delay on the final database with sign-off's extraction, one corner a session (build/procedures/test_figures.txt) |
 | `make sim-checks` | own simulations on the final netlist: four-state reset, staggered scan shift with one capture, and BIST, each with its must-fail cases |
+| `make power-estimate FINAL_STAGE=5_1_grt` | the own power script on a trial database with placement parasitics: dense burst, standby and the whole dense run (estimates, no limit judged) |
+| `make check-power check-power-bad` | the own power limits on the final database with its extraction (dense burst and standby against release 1.4's figures), and the case with every unit gate held open |
+| `make power-breakdown` | the power tables by group, unit and clock-tree level for the three workloads, with sign-off's own per-instance table |
+| `make gate-timing` | each unit clock gate's enable as a clock gating check in the four modes at both corners (a report) |
+| `make gate-assert-bad` | the closed-gate assertions seen to fail on three patched copies of the RTL (lane, fetch, queue) |
 | `make checks checks-bad` | own physical checks (clock tap, clock paths round the macros, hold buffers, utilization, TopMetal2 spacing, IR drop in both workloads, signal layers) and their must-fail cases |
 | `make class-change` | the class-change interrupt alone, from the base's final database in build/flow: the patched sources and their synthesis, the change by metal only of the base's spare cells (`flow/class_change.tcl`), the sign-off of `hearthstone_eco`, the own checks, simulations and GDS layer comparison on its result and its hand-off views in build/handoff_eco/ |
 
