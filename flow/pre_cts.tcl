@@ -82,6 +82,30 @@ foreach inst [$block getInsts] {
 puts "Unit clock gates: $unit_gates placed"
 detailed_placement
 
+# The band above weight RAM 3 holds three rows that face the queue RAM's pins.
+# A gate that the legalizer put there drew a repeater wire through the band
+# that could not be routed past the RAM's supply straps (the event receiver's
+# gates on trial t15e), so such a gate goes beside the RAM's east edge.
+set weight_top [[[$block findInst u_core/u_weight_ram_3/u_macro] getBBox] yMax]
+set queue_box [[$block findInst u_core/u_queue_ram/u_macro] getBBox]
+set band_moves 0
+foreach inst [$block getInsts] {
+  if { ![regexp $::unit_gate_pattern [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $y > $weight_top && $y < [$queue_box yMin] && $x < [$queue_box xMax] } {
+    $inst setLocation [expr { [$queue_box xMax] + [ord::microns_to_dbu 25.0] }] [[$inst getBBox] yMin]
+    puts "Unit clock gates: [$inst getName] out of the band above weight RAM 3"
+    incr band_moves
+  }
+}
+if { $band_moves } {
+  detailed_placement
+}
+
 # SCAN ENABLE
 # The flow's constraints hold scan_en and test_mode by case analysis, which
 # hides their loads (every scan flop) from repair_design. One pass without the
