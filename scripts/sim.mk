@@ -140,74 +140,42 @@ bist-sim-bad:
 	  status=$$?; cat $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt; test $$status -ne 0
 	grep -q "fail flag 4 is 0, expected 1" $(SIM_DIR)/bad/bist_fail_flag_tied/result.txt
 
-# LANE GATE CHECK
-# The lanes' gate enable loses its engine reset term in a copy of rtl/. The bench's interrupt test then
-# resets the engine with the lanes idle, so their gate stays closed while lane_address is due to clear,
-# and closed_gate_holds must stop the run. Assertions are left at Verilator's default, which keeps them
-# on, as in the sign-off bench.
-GATE_BAD_LANE_DIR = $(SIM_DIR)/bad/lane_gate_without_clear
+# CLOSED-GATE ASSERTIONS
+# Each case removes one term from a unit gate's enable in a copy of rtl/ and runs one bench test on it,
+# which must stop on that unit's closed_gate_holds without BENCH PASS. Assertions are left at Verilator's
+# default, which keeps them on, as in the sign-off bench.
+# - lane: without the engine reset, the interrupt test resets the engine with the lanes idle, so their gate
+#   stays closed while lane_address is due to clear
+# - fetch: without the host weight read, the first host read of a weight word with the engine stopped finds
+#   the gate closed while read_load must rise
+# - queue: without the readout's spike push, the first push after a sweep finds the gate closed while the
+#   write register must load
+# Arguments: case name, patch, bench test, unit instance pattern
+define gate_assert_bad
+	rm -rf $(SIM_DIR)/bad/$(1)
+	mkdir -p $(SIM_DIR)/bad/$(1)
+	cp -r rtl $(SIM_DIR)/bad/$(1)/
+	patch -d $(SIM_DIR)/bad/$(1) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/cases/$(2)
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -j 4 --Mdir $(SIM_DIR)/bad/$(1)/obj --top-module hearthstone_tb -o bench -Itb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(SIM_DIR)/bad/$(1)/rtl/*.sv tb/hs_reference_model.sv tb/hearthstone_tb.sv \
+	  > $(SIM_DIR)/bad/$(1)/build.log 2>&1
+	$(SIM_DIR)/bad/$(1)/obj/bench +test=$(3) +verilator+seed+1 +period_ns=8.333 > $(SIM_DIR)/bad/$(1)/result.txt 2>&1; \
+	  status=$$?; tail -n 4 $(SIM_DIR)/bad/$(1)/result.txt; test $$status -ne 0
+	grep -q "Assertion failed in .*$(4)\.closed_gate_holds" $(SIM_DIR)/bad/$(1)/result.txt
+	! grep -q "^BENCH PASS" $(SIM_DIR)/bad/$(1)/result.txt
+endef
 
-.PHONY: gate-assert-bad gate-assert-bad-lane
+.PHONY: gate-assert-bad gate-assert-bad-lane gate-assert-bad-fetch gate-assert-bad-queue
 
 gate-assert-bad: gate-assert-bad-lane gate-assert-bad-fetch gate-assert-bad-queue
 
 gate-assert-bad-lane:
-	rm -rf $(GATE_BAD_LANE_DIR)
-	mkdir -p $(GATE_BAD_LANE_DIR)
-	cp -r rtl $(GATE_BAD_LANE_DIR)/
-	patch -d $(GATE_BAD_LANE_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
-	  < tests/cases/lane_gate_without_clear.patch
-	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	  -j 4 --Mdir $(GATE_BAD_LANE_DIR)/obj --top-module hearthstone_tb -o bench -Itb \
-	  $(CELL_MODELS) $(SRAM_MODELS) $(GATE_BAD_LANE_DIR)/rtl/*.sv tb/hs_reference_model.sv tb/hearthstone_tb.sv \
-	  > $(GATE_BAD_LANE_DIR)/build.log 2>&1
-	$(GATE_BAD_LANE_DIR)/obj/bench +test=irq +verilator+seed+1 +period_ns=8.333 > $(GATE_BAD_LANE_DIR)/result.txt 2>&1; \
-	  status=$$?; tail -n 4 $(GATE_BAD_LANE_DIR)/result.txt; test $$status -ne 0
-	grep -q "Assertion failed in .*u_lane_[0-3]\.closed_gate_holds" $(GATE_BAD_LANE_DIR)/result.txt
-	! grep -q "^BENCH PASS" $(GATE_BAD_LANE_DIR)/result.txt
-
-# UNIT CLOCK GATE ASSERTION, FETCH
-# The fetch's enable loses its host weight read term in a copy of rtl/, so the first host read of a weight
-# word with the engine stopped finds the fetch's gate closed while read_load must rise, and
-# closed_gate_holds must stop the bench's spi run.
-GATE_BAD_FETCH_DIR = $(SIM_DIR)/bad/gate_assert_fetch
-
-.PHONY: gate-assert-bad-fetch
+	$(call gate_assert_bad,lane_gate_without_clear,lane_gate_without_clear.patch,irq,u_lane_[0-3])
 
 gate-assert-bad-fetch:
-	rm -rf $(GATE_BAD_FETCH_DIR)
-	mkdir -p $(GATE_BAD_FETCH_DIR)
-	cp -r rtl $(GATE_BAD_FETCH_DIR)/
-	patch -d $(GATE_BAD_FETCH_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
-	  < tests/cases/gate_assert_bad_fetch.patch
-	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	  -j 4 --Mdir $(GATE_BAD_FETCH_DIR)/obj --top-module hearthstone_tb -o bench -Itb \
-	  $(CELL_MODELS) $(SRAM_MODELS) $(GATE_BAD_FETCH_DIR)/rtl/*.sv tb/hs_reference_model.sv tb/hearthstone_tb.sv \
-	  > $(GATE_BAD_FETCH_DIR)/build.log 2>&1
-	$(GATE_BAD_FETCH_DIR)/obj/bench +test=spi +verilator+seed+1 +period_ns=8.333 > $(GATE_BAD_FETCH_DIR)/result.txt 2>&1; \
-	  status=$$?; tail -n 4 $(GATE_BAD_FETCH_DIR)/result.txt; test $$status -ne 0
-	grep -q "Assertion failed in .*u_fetch\.closed_gate_holds" $(GATE_BAD_FETCH_DIR)/result.txt
-	! grep -q "^BENCH PASS" $(GATE_BAD_FETCH_DIR)/result.txt
-
-# UNIT CLOCK GATE ASSERTION, QUEUE
-# The queue's enable loses the readout's spike push in a copy of rtl/. The first push after a sweep then
-# finds the queue's gate closed while its write register must load, and closed_gate_holds must stop the
-# bench's latency run.
-GATE_BAD_QUEUE_DIR = $(SIM_DIR)/bad/gate_assert_queue
-
-.PHONY: gate-assert-bad-queue
+	$(call gate_assert_bad,gate_assert_fetch,gate_assert_bad_fetch.patch,spi,u_fetch)
 
 gate-assert-bad-queue:
-	rm -rf $(GATE_BAD_QUEUE_DIR)
-	mkdir -p $(GATE_BAD_QUEUE_DIR)
-	cp -r rtl $(GATE_BAD_QUEUE_DIR)/
-	patch -d $(GATE_BAD_QUEUE_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
-	  < tests/cases/gate_assert_bad_queue.patch
-	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	  -j 4 --Mdir $(GATE_BAD_QUEUE_DIR)/obj --top-module hearthstone_tb -o bench -Itb \
-	  $(CELL_MODELS) $(SRAM_MODELS) $(GATE_BAD_QUEUE_DIR)/rtl/*.sv tb/hs_reference_model.sv tb/hearthstone_tb.sv \
-	  > $(GATE_BAD_QUEUE_DIR)/build.log 2>&1
-	$(GATE_BAD_QUEUE_DIR)/obj/bench +test=latency +verilator+seed+1 +period_ns=8.333 > $(GATE_BAD_QUEUE_DIR)/result.txt 2>&1; \
-	  status=$$?; tail -n 4 $(GATE_BAD_QUEUE_DIR)/result.txt; test $$status -ne 0
-	grep -q "Assertion failed in .*u_queue\.closed_gate_holds" $(GATE_BAD_QUEUE_DIR)/result.txt
-	! grep -q "^BENCH PASS" $(GATE_BAD_QUEUE_DIR)/result.txt
+	$(call gate_assert_bad,gate_assert_queue,gate_assert_bad_queue.patch,latency,u_queue)
