@@ -13,8 +13,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
 # RESET
-# rst_n asserts asynchronously everywhere and is released through a synchronizer in each clocked domain
-# (straight from the pad in test mode), so its paths get a bound instead of a clock.
+# rst_n reaches the reset synchronizers' first stages, the irq flop's synchronizer and the SPI flops
+# asynchronously (every flop straight from the pad in test mode), so its paths get a bound instead of a clock.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

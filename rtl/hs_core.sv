@@ -39,6 +39,8 @@ module hs_core #(
   /* verilator lint_off SYNCASYNCNET */
   logic        rst_n_clk;
   /* verilator lint_on SYNCASYNCNET */
+  logic        rst_n_irq;
+  logic        sram_access_enable;
   logic        rst_n_evt;
 
   // EVENTS AND QUEUE
@@ -233,19 +235,34 @@ module hs_core #(
   );
 
   // RESET SYNCHRONIZERS
-  hs_reset_sync u_reset_sync_clk (
+  // The clk domain drives the SRAM pins, so its reset asserts at a clock edge, two or three cycles after
+  // rst_n falls. The evt_clk domain's does the same, two or three of its slower cycles later, so the FIFO's
+  // read side is already in reset when the write side clears. Only the irq flop takes the asynchronous
+  // assertion, so that the pad drops at once.
+  hs_reset_sync_edge u_reset_sync_clk (
+    .clk           (clk_group0),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .rst_n_sync    (rst_n_clk),
+    .access_enable (sram_access_enable)
+  );
+
+  hs_reset_sync u_reset_sync_irq (
     .clk        (clk_group0),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (rst_n_clk)
+    .rst_n_sync (rst_n_irq)
   );
 
-  hs_reset_sync u_reset_sync_evt (
-    .clk        (evt_clock),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (rst_n_evt)
+  /* verilator lint_off PINCONNECTEMPTY */
+  hs_reset_sync_edge u_reset_sync_evt (
+    .clk           (evt_clock),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .rst_n_sync    (rst_n_evt),
+    .access_enable ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // TEST CLOCKS
   hs_test_clocks u_test_clocks (
@@ -334,29 +351,31 @@ module hs_core #(
   assign event_pop = fetch_event_pop | sequencer_event_pop;
 
   hs_sram_2p_512x16 u_queue_ram (
-    .clk          (clk_group0),
-    .scan_en      (scan_en),
-    .a_cs         (queue_a_cs),
-    .a_we         (queue_a_we),
-    .a_address    (queue_a_address),
-    .a_wdata      (queue_a_wdata),
-    .a_rdata      (queue_a_rdata),
-    .b_cs         (queue_b_cs),
-    .b_we         (queue_b_we),
-    .b_address    (queue_b_address),
-    .b_wdata      (queue_b_wdata),
-    .b_rdata      (queue_b_rdata),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[0]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group0),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (queue_a_cs),
+    .a_we          (queue_a_we),
+    .a_address     (queue_a_address),
+    .a_wdata       (queue_a_wdata),
+    .a_rdata       (queue_a_rdata),
+    .b_cs          (queue_b_cs),
+    .b_we          (queue_b_we),
+    .b_address     (queue_b_address),
+    .b_wdata       (queue_b_wdata),
+    .b_rdata       (queue_b_rdata),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[0]),
+    .rst_n         (rst_n_clk)
   );
 
   // GROUP 3: FETCH
@@ -404,24 +423,26 @@ module hs_core #(
   // The pointer RAM and the sequencer sit in the north-west but take the clocks of groups 3 and 2,
   // so that the four scan groups hold within 10% of the same flop count.
   hs_sram_1p_512x32 u_pointer_ram (
-    .clk          (clk_group3),
-    .scan_en      (scan_en),
-    .a_cs         (pointer_cs),
-    .a_we         (pointer_we),
-    .a_address    (pointer_address),
-    .a_wdata      (pointer_wdata),
-    .a_rdata      (pointer_rdata),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[1]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group3),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (pointer_cs),
+    .a_we          (pointer_we),
+    .a_address     (pointer_address),
+    .a_wdata       (pointer_wdata),
+    .a_rdata       (pointer_rdata),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[1]),
+    .rst_n         (rst_n_clk)
   );
 
   // GROUP 2: SEQUENCER
@@ -525,6 +546,7 @@ module hs_core #(
     .bist_busy            (bist_busy),
     .bist_done            (bist_done),
     .bist_fail            (bist_fail),
+    .irq_rst_n            (rst_n_irq),
     .irq                  (irq)
   );
 
@@ -551,87 +573,95 @@ module hs_core #(
 
   // GROUP 1: WEIGHT RAMS
   hs_sram_1p_512x64 u_weight_ram_0 (
-    .clk          (clk_group1),
-    .scan_en      (scan_en),
-    .a_cs         (weight_cs[0]),
-    .a_we         (weight_we),
-    .a_address    (weight_address),
-    .a_wdata      (weight_wdata),
-    .a_rdata      (weight_rdata[0]),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[2]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group1),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (weight_cs[0]),
+    .a_we          (weight_we),
+    .a_address     (weight_address),
+    .a_wdata       (weight_wdata),
+    .a_rdata       (weight_rdata[0]),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[2]),
+    .rst_n         (rst_n_clk)
   );
 
   hs_sram_1p_512x64 u_weight_ram_1 (
-    .clk          (clk_group1),
-    .scan_en      (scan_en),
-    .a_cs         (weight_cs[1]),
-    .a_we         (weight_we),
-    .a_address    (weight_address),
-    .a_wdata      (weight_wdata),
-    .a_rdata      (weight_rdata[1]),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[3]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group1),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (weight_cs[1]),
+    .a_we          (weight_we),
+    .a_address     (weight_address),
+    .a_wdata       (weight_wdata),
+    .a_rdata       (weight_rdata[1]),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[3]),
+    .rst_n         (rst_n_clk)
   );
 
   hs_sram_1p_512x64 u_weight_ram_2 (
-    .clk          (clk_group1),
-    .scan_en      (scan_en),
-    .a_cs         (weight_cs[2]),
-    .a_we         (weight_we),
-    .a_address    (weight_address),
-    .a_wdata      (weight_wdata),
-    .a_rdata      (weight_rdata[2]),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[4]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group1),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (weight_cs[2]),
+    .a_we          (weight_we),
+    .a_address     (weight_address),
+    .a_wdata       (weight_wdata),
+    .a_rdata       (weight_rdata[2]),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[4]),
+    .rst_n         (rst_n_clk)
   );
 
   hs_sram_1p_512x64 u_weight_ram_3 (
-    .clk          (clk_group1),
-    .scan_en      (scan_en),
-    .a_cs         (weight_cs[3]),
-    .a_we         (weight_we),
-    .a_address    (weight_address),
-    .a_wdata      (weight_wdata),
-    .a_rdata      (weight_rdata[3]),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[5]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group1),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (weight_cs[3]),
+    .a_we          (weight_we),
+    .a_address     (weight_address),
+    .a_wdata       (weight_wdata),
+    .a_rdata       (weight_rdata[3]),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[5]),
+    .rst_n         (rst_n_clk)
   );
 
   // GROUP 1: CROSSBAR
@@ -702,29 +732,31 @@ module hs_core #(
   );
 
   hs_sram_2p_256x32 u_bank_ram_0 (
-    .clk          (clk_group2),
-    .scan_en      (scan_en),
-    .a_cs         (bank_a_cs[0]),
-    .a_we         (bank_a_we[0]),
-    .a_address    (bank_a_address[0]),
-    .a_wdata      (bank_a_wdata[0]),
-    .a_rdata      (bank_state[0]),
-    .b_cs         (bank_b_cs[0]),
-    .b_we         (bank_b_we[0]),
-    .b_address    (bank_b_address[0]),
-    .b_wdata      (bank_b_wdata[0]),
-    .b_rdata      (bank_parameters[0]),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[6]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group2),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (bank_a_cs[0]),
+    .a_we          (bank_a_we[0]),
+    .a_address     (bank_a_address[0]),
+    .a_wdata       (bank_a_wdata[0]),
+    .a_rdata       (bank_state[0]),
+    .b_cs          (bank_b_cs[0]),
+    .b_we          (bank_b_we[0]),
+    .b_address     (bank_b_address[0]),
+    .b_wdata       (bank_b_wdata[0]),
+    .b_rdata       (bank_parameters[0]),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[6]),
+    .rst_n         (rst_n_clk)
   );
 
   hs_bank u_bank_1 (
@@ -759,29 +791,31 @@ module hs_core #(
   );
 
   hs_sram_2p_256x32 u_bank_ram_1 (
-    .clk          (clk_group2),
-    .scan_en      (scan_en),
-    .a_cs         (bank_a_cs[1]),
-    .a_we         (bank_a_we[1]),
-    .a_address    (bank_a_address[1]),
-    .a_wdata      (bank_a_wdata[1]),
-    .a_rdata      (bank_state[1]),
-    .b_cs         (bank_b_cs[1]),
-    .b_we         (bank_b_we[1]),
-    .b_address    (bank_b_address[1]),
-    .b_wdata      (bank_b_wdata[1]),
-    .b_rdata      (bank_parameters[1]),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[7]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group2),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (bank_a_cs[1]),
+    .a_we          (bank_a_we[1]),
+    .a_address     (bank_a_address[1]),
+    .a_wdata       (bank_a_wdata[1]),
+    .a_rdata       (bank_state[1]),
+    .b_cs          (bank_b_cs[1]),
+    .b_we          (bank_b_we[1]),
+    .b_address     (bank_b_address[1]),
+    .b_wdata       (bank_b_wdata[1]),
+    .b_rdata       (bank_parameters[1]),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[7]),
+    .rst_n         (rst_n_clk)
   );
 
   // GROUP 3: BANKS 2 AND 3
@@ -817,29 +851,31 @@ module hs_core #(
   );
 
   hs_sram_2p_256x32 u_bank_ram_2 (
-    .clk          (clk_group3),
-    .scan_en      (scan_en),
-    .a_cs         (bank_a_cs[2]),
-    .a_we         (bank_a_we[2]),
-    .a_address    (bank_a_address[2]),
-    .a_wdata      (bank_a_wdata[2]),
-    .a_rdata      (bank_state[2]),
-    .b_cs         (bank_b_cs[2]),
-    .b_we         (bank_b_we[2]),
-    .b_address    (bank_b_address[2]),
-    .b_wdata      (bank_b_wdata[2]),
-    .b_rdata      (bank_parameters[2]),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[8]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group3),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (bank_a_cs[2]),
+    .a_we          (bank_a_we[2]),
+    .a_address     (bank_a_address[2]),
+    .a_wdata       (bank_a_wdata[2]),
+    .a_rdata       (bank_state[2]),
+    .b_cs          (bank_b_cs[2]),
+    .b_we          (bank_b_we[2]),
+    .b_address     (bank_b_address[2]),
+    .b_wdata       (bank_b_wdata[2]),
+    .b_rdata       (bank_parameters[2]),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[8]),
+    .rst_n         (rst_n_clk)
   );
 
   hs_bank u_bank_3 (
@@ -874,29 +910,31 @@ module hs_core #(
   );
 
   hs_sram_2p_256x32 u_bank_ram_3 (
-    .clk          (clk_group3),
-    .scan_en      (scan_en),
-    .a_cs         (bank_a_cs[3]),
-    .a_we         (bank_a_we[3]),
-    .a_address    (bank_a_address[3]),
-    .a_wdata      (bank_a_wdata[3]),
-    .a_rdata      (bank_state[3]),
-    .b_cs         (bank_b_cs[3]),
-    .b_we         (bank_b_we[3]),
-    .b_address    (bank_b_address[3]),
-    .b_wdata      (bank_b_wdata[3]),
-    .b_rdata      (bank_parameters[3]),
-    .bist_enable  (bist_enable),
-    .bist_port_b  (bist_port_b),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_address (bist_address),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
-    .bist_fail    (macro_fail[9]),
-    .rst_n        (rst_n_clk)
+    .clk           (clk_group3),
+    .access_enable (sram_access_enable),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .a_cs          (bank_a_cs[3]),
+    .a_we          (bank_a_we[3]),
+    .a_address     (bank_a_address[3]),
+    .a_wdata       (bank_a_wdata[3]),
+    .a_rdata       (bank_state[3]),
+    .b_cs          (bank_b_cs[3]),
+    .b_we          (bank_b_we[3]),
+    .b_address     (bank_b_address[3]),
+    .b_wdata       (bank_b_wdata[3]),
+    .b_rdata       (bank_parameters[3]),
+    .bist_enable   (bist_enable),
+    .bist_port_b   (bist_port_b),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_address  (bist_address),
+    .bist_data     (bist_data),
+    .bist_compare  (bist_compare),
+    .bist_expect   (bist_expect),
+    .bist_clear    (bist_clear),
+    .bist_fail     (macro_fail[9]),
+    .rst_n         (rst_n_clk)
   );
 
   // LANES

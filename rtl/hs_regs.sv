@@ -59,6 +59,7 @@ module hs_regs (
   input  logic        bist_done,
   input  logic [9:0]  bist_fail,
 
+  input  logic        irq_rst_n,         // asserts at once, unlike rst_n
   output logic        irq
 );
 
@@ -415,8 +416,8 @@ module hs_regs (
 
   assign irq_pending = |(irq_status_q & irq_enable_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge irq_rst_n) begin
+    if (!irq_rst_n) begin
       irq_q      <= 1'b0;
       irq_hold_q <= 7'd0;
     end else if (!irq_q) begin

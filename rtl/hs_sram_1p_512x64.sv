@@ -2,6 +2,8 @@
 module hs_sram_1p_512x64 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        access_enable,
 
   input  logic        a_cs,
   input  logic        a_we,
@@ -29,6 +31,8 @@ module hs_sram_1p_512x64 (
   localparam int ADDRESS_WIDTH = 9;
 
   logic                     a_bist_men;
+  logic                     a_macro_men;
+  logic                     a_macro_bist_men;
   logic                     a_bist_wen;
   logic                     a_bist_ren;
   logic [ADDRESS_WIDTH-1:0] a_bist_address;
@@ -39,10 +43,16 @@ module hs_sram_1p_512x64 (
   logic                     a_capture_clk;
   logic [DATA_WIDTH-1:0]    a_rdata_q;
 
+  // ENABLES
+  // Both enables drop at the edge at which the clk domain enters reset, ahead of the asynchronous clear of the
+  // address and data flops.
+  assign a_macro_men      = a_cs & access_enable;
+  assign a_macro_bist_men = a_bist_men & access_enable;
+
   // MACRO
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_cs),
+    .A_MEN       (a_macro_men),
     .A_WEN       (a_we),
     .A_REN       (~a_we),
     .A_ADDR      (a_address),
@@ -52,7 +62,7 @@ module hs_sram_1p_512x64 (
     .A_BM        ({DATA_WIDTH{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (a_bist_men),
+    .A_BIST_MEN  (a_macro_bist_men),
     .A_BIST_WEN  (a_bist_wen),
     .A_BIST_REN  (a_bist_ren),
     .A_BIST_ADDR (a_bist_address),
@@ -108,5 +118,27 @@ module hs_sram_1p_512x64 (
     .read          (a_bist_read),
     .fail          (bist_fail)
   );
+
+  // PIN CHECK
+  // The macro samples its pins only at its clock edges. Away from an edge a pin may change only while both
+  // enables of its port are low, in the func and bist modes.
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  logic a_enabled_last;
+
+  always @(a_macro_men or a_macro_bist_men or a_we or a_address or a_wdata or bist_enable or
+           a_bist_wen or a_bist_ren or a_bist_address or a_bist_din) begin
+    if (!test_mode) begin
+      a_pins_change_at_edge: assert ($realtime == edge_time
+                                    || !(a_enabled_last || a_macro_men || a_macro_bist_men));
+    end
+    a_enabled_last = a_macro_men | a_macro_bist_men;
+  end
+`endif
 
 endmodule

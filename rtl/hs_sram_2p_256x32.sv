@@ -2,6 +2,8 @@
 module hs_sram_2p_256x32 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        access_enable,
 
   input  logic        a_cs,
   input  logic        a_we,
@@ -33,6 +35,8 @@ module hs_sram_2p_256x32 (
   localparam int ADDRESS_WIDTH = 8;
 
   logic                     a_bist_men;
+  logic                     a_macro_men;
+  logic                     a_macro_bist_men;
   logic                     a_bist_wen;
   logic                     a_bist_ren;
   logic [ADDRESS_WIDTH-1:0] a_bist_address;
@@ -45,6 +49,8 @@ module hs_sram_2p_256x32 (
   logic [DATA_WIDTH-1:0]    a_rdata_q;
 
   logic                     b_bist_men;
+  logic                     b_macro_men;
+  logic                     b_macro_bist_men;
   logic                     b_bist_wen;
   logic                     b_bist_ren;
   logic [ADDRESS_WIDTH-1:0] b_bist_address;
@@ -56,10 +62,18 @@ module hs_sram_2p_256x32 (
   logic                     b_capture_clk;
   logic [DATA_WIDTH-1:0]    b_rdata_q;
 
+  // ENABLES
+  // Both enables drop at the edge at which the clk domain enters reset, ahead of the asynchronous clear of the
+  // address and data flops.
+  assign a_macro_men      = a_cs & access_enable;
+  assign a_macro_bist_men = a_bist_men & access_enable;
+  assign b_macro_men      = b_cs & access_enable;
+  assign b_macro_bist_men = b_bist_men & access_enable;
+
   // MACRO
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_cs),
+    .A_MEN       (a_macro_men),
     .A_WEN       (a_we),
     .A_REN       (~a_we),
     .A_ADDR      (a_address),
@@ -69,14 +83,14 @@ module hs_sram_2p_256x32 (
     .A_BM        ({DATA_WIDTH{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (a_bist_men),
+    .A_BIST_MEN  (a_macro_bist_men),
     .A_BIST_WEN  (a_bist_wen),
     .A_BIST_REN  (a_bist_ren),
     .A_BIST_ADDR (a_bist_address),
     .A_BIST_DIN  (a_bist_din),
     .A_BIST_BM   ({DATA_WIDTH{1'b1}}),
     .B_CLK       (clk),
-    .B_MEN       (b_cs),
+    .B_MEN       (b_macro_men),
     .B_WEN       (b_we),
     .B_REN       (~b_we),
     .B_ADDR      (b_address),
@@ -86,7 +100,7 @@ module hs_sram_2p_256x32 (
     .B_BM        ({DATA_WIDTH{1'b1}}),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_enable),
-    .B_BIST_MEN  (b_bist_men),
+    .B_BIST_MEN  (b_macro_bist_men),
     .B_BIST_WEN  (b_bist_wen),
     .B_BIST_REN  (b_bist_ren),
     .B_BIST_ADDR (b_bist_address),
@@ -192,5 +206,38 @@ module hs_sram_2p_256x32 (
   );
 
   assign bist_fail = a_bist_fail | b_bist_fail;
+
+  // PIN CHECK
+  // The macro samples its pins only at its clock edges. Away from an edge a pin may change only while both
+  // enables of its port are low, in the func and bist modes.
+`ifndef SYNTHESIS
+  realtime edge_time;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  logic a_enabled_last;
+
+  always @(a_macro_men or a_macro_bist_men or a_we or a_address or a_wdata or bist_enable or
+           a_bist_wen or a_bist_ren or a_bist_address or a_bist_din) begin
+    if (!test_mode) begin
+      a_pins_change_at_edge: assert ($realtime == edge_time
+                                    || !(a_enabled_last || a_macro_men || a_macro_bist_men));
+    end
+    a_enabled_last = a_macro_men | a_macro_bist_men;
+  end
+
+  logic b_enabled_last;
+
+  always @(b_macro_men or b_macro_bist_men or b_we or b_address or b_wdata or bist_enable or
+           b_bist_wen or b_bist_ren or b_bist_address or b_bist_din) begin
+    if (!test_mode) begin
+      b_pins_change_at_edge: assert ($realtime == edge_time
+                                    || !(b_enabled_last || b_macro_men || b_macro_bist_men));
+    end
+    b_enabled_last = b_macro_men | b_macro_bist_men;
+  end
+`endif
 
 endmodule

@@ -117,7 +117,7 @@ reason = "the SPI flops are cleared straight from rst_n, which rises only while 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "the pad reset asserts asynchronously and is released through hs_reset_sync in each clocked domain"
+reason = "the pad reset reaches the first stage of each clocked domain's reset synchronizer asynchronously, and the irq flop through hs_reset_sync; each domain enters and leaves reset from its synchronizer's flops"
 
 [[crossing]]
 scheme = "other"

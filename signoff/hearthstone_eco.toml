@@ -59,6 +59,10 @@ module = "hs_reset_sync"
 reason = "released unit, unchanged by the class-change patch"
 
 [[mutants.keep]]
+module = "hs_reset_sync_edge"
+reason = "released unit, unchanged by the class-change patch"
+
+[[mutants.keep]]
 module = "hs_sequencer"
 reason = "released unit, unchanged by the class-change patch"
 
@@ -206,7 +210,7 @@ reason = "the SPI flops are cleared straight from rst_n, which rises only while 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "the pad reset asserts asynchronously and is released through hs_reset_sync in each clocked domain"
+reason = "the pad reset reaches the first stage of each clocked domain's reset synchronizer asynchronously, and the irq flop through hs_reset_sync; each domain enters and leaves reset from its synchronizer's flops"
 
 [[crossing]]
 scheme = "other"
