@@ -5,7 +5,6 @@
     "rtl/hs_clock_mux.sv",
     "rtl/hs_sync.sv",
     "rtl/hs_reset_sync.sv",
-    "rtl/hs_reset_sync_edge.sv",
     "rtl/hs_bist_adapter.sv",
     "rtl/hs_sram_2p_512x16.sv",
     "rtl/hs_sram_1p_512x32.sv",

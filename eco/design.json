@@ -5,7 +5,6 @@
     "build/eco/src/rtl/hs_clock_mux.sv",
     "build/eco/src/rtl/hs_sync.sv",
     "build/eco/src/rtl/hs_reset_sync.sv",
-    "build/eco/src/rtl/hs_reset_sync_edge.sv",
     "build/eco/src/rtl/hs_bist_adapter.sv",
     "build/eco/src/rtl/hs_sram_2p_512x16.sv",
     "build/eco/src/rtl/hs_sram_1p_512x32.sv",

@@ -39,7 +39,7 @@ module hs_core #(
   /* verilator lint_off SYNCASYNCNET */
   logic        rst_n_clk;
   /* verilator lint_on SYNCASYNCNET */
-  logic        rst_n_irq;
+  logic        rst_n_clk_async;
   logic        sram_access_enable;
   logic        rst_n_evt;
 
@@ -235,31 +235,27 @@ module hs_core #(
   );
 
   // RESET SYNCHRONIZERS
-  // The clk domain drives the SRAM pins, so its reset asserts at a clock edge, two or three cycles after
-  // rst_n falls. The evt_clk domain's does the same, two or three of its slower cycles later, so the FIFO's
-  // read side is already in reset when the write side clears. Only the irq flop takes the asynchronous
-  // assertion, so that the pad drops at once.
-  hs_reset_sync_edge u_reset_sync_clk (
+  // The clk domain drives the SRAM pins, so its reset asserts at a clock edge, the third after rst_n falls
+  // (the fourth on a setup miss). The evt_clk domain's does the same on its slower edges, so the FIFO's
+  // read side is already in reset when the write side clears. The irq flop and the SPI handshake's
+  // acknowledges take a copy that asserts at once, so that the pad drops at once and the acknowledges
+  // clear with the SPI side's flags.
+  hs_reset_sync u_reset_sync_clk (
     .clk           (clk_group0),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .rst_n_sync    (rst_n_clk),
+    .rst_n_async   (rst_n_clk_async),
     .access_enable (sram_access_enable)
   );
 
-  hs_reset_sync u_reset_sync_irq (
-    .clk        (clk_group0),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (rst_n_irq)
-  );
-
   /* verilator lint_off PINCONNECTEMPTY */
-  hs_reset_sync_edge u_reset_sync_evt (
+  hs_reset_sync u_reset_sync_evt (
     .clk           (evt_clock),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .rst_n_sync    (rst_n_evt),
+    .rst_n_async   (),
     .access_enable ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -546,7 +542,7 @@ module hs_core #(
     .bist_busy            (bist_busy),
     .bist_done            (bist_done),
     .bist_fail            (bist_fail),
-    .irq_rst_n            (rst_n_irq),
+    .async_rst_n          (rst_n_clk_async),
     .irq                  (irq)
   );
 

@@ -59,7 +59,7 @@ module hs_regs (
   input  logic        bist_done,
   input  logic [9:0]  bist_fail,
 
-  input  logic        irq_rst_n,         // asserts at once, unlike rst_n
+  input  logic        async_rst_n,       // asserts at once, unlike rst_n
   output logic        irq
 );
 
@@ -119,10 +119,18 @@ module hs_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen_q <= 1'b0;
-      error_seen_q   <= 1'b0;
     end else begin
       request_seen_q <= request_clk;
-      error_seen_q   <= error_clk;
+    end
+  end
+
+  // The acknowledges clear with the SPI side's request and error flags, which rst_n clears at once, so
+  // that the first frame after a reset finds the handshake closed even when clk was stopped.
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      error_seen_q <= 1'b0;
+    end else begin
+      error_seen_q <= error_clk;
     end
   end
 
@@ -139,8 +147,8 @@ module hs_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
       reg_ack <= 1'b0;
     end else if (stage_q[5]) begin
       reg_ack <= ~reg_ack;
@@ -416,8 +424,8 @@ module hs_regs (
 
   assign irq_pending = |(irq_status_q & irq_enable_q);
 
-  always_ff @(posedge clk or negedge irq_rst_n) begin
-    if (!irq_rst_n) begin
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
       irq_q      <= 1'b0;
       irq_hold_q <= 7'd0;
     end else if (!irq_q) begin

@@ -59,10 +59,6 @@ module = "hs_reset_sync"
 reason = "released unit, unchanged by the class-change patch"
 
 [[mutants.keep]]
-module = "hs_reset_sync_edge"
-reason = "released unit, unchanged by the class-change patch"
-
-[[mutants.keep]]
 module = "hs_sequencer"
 reason = "released unit, unchanged by the class-change patch"
 
