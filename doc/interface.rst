@@ -101,9 +101,10 @@ after each rising edge at the pin, as a 50 MHz SDR bus. Each cycle with ``evt_va
      - reserved
      - dropped, counted in ``BAD_CODE``
 
-The bus has no flow control. Input codes beyond the stated rate are dropped and counted in ``FIFO_LOSS``
-or ``RING_LOSS``, and set the event-loss interrupt. The sustainable rate is 380 codes (inputs and
-end-of-step codes together) in any 20 us window (the specification, section Sustainable event rate).
+The bus has no flow control. Input codes beyond the sustainable rate are dropped and counted in
+``FIFO_LOSS`` or ``RING_LOSS``, and set the event-loss interrupt. That rate depends on the network's
+recurrent load. The specification gives it as a rule on step intervals and on the codes in a window
+(section Sustainable event rate).
 
 During the event reset, codes are ignored. While BIST runs, input and end-of-step codes are discarded
 without counting, and reserved codes are still counted in ``BAD_CODE``. After BIST, input codes are
@@ -130,12 +131,12 @@ falling while SCLK is low, and ends with ``spi_cs_n`` rising while SCLK is low.
 
 Command bits 6 to 0 are ignored. The address is a 32-bit word address. During a read, MISO drives read
 data bit 31 after the falling edge that follows rising edge 32, and the host samples it on rising edge
-33. MISO is driven low from the first falling SCLK edge of a frame until the read data. A frame that ends before its last edge has no
-effect. Timing at the pins:
+33. MISO is driven low from the first falling SCLK edge of a frame until the read data. A write frame that
+ends before rising edge 56 makes no access. A read makes its access at rising edge 24, so a read frame cut
+after that edge still sets ``spi_error`` when the access is refused or unmapped. Timing at the pins:
 
 - MOSI and CS_n change at most 32 ns (40% of the period) after a falling SCLK edge.
-- MISO is valid at most 62 ns after the falling edge that launches it (18 ns before the next rising edge
-  at 80 ns).
+- MISO is valid at most 22 ns after the falling edge that launches it, 18 ns before the next rising edge.
 - ``spi_cs_n`` is high for at least 50 ns between frames.
 - The first rising SCLK edge comes at least 40 ns after ``spi_cs_n`` falls, which times the release of the
   frame clear.
@@ -261,7 +262,8 @@ Engine control
 - ``stopped`` is 1 when the engine is between steps with ``run`` clear, ``engine_reset`` is clear and BIST is
   not busy. Memory access and BIST start need ``stopped``.
 - ``engine_reset`` holds the engine in reset while it is 1. The engine leaves reset with empty rings, and
-  starts at once if ``run`` is 1, else it is stopped.
+  starts at once if ``run`` is 1, else it is stopped. Both rings start at their first address, the spike
+  ring at queue address 0 and the event ring at 128, after ``rst_n``, an engine reset and BIST.
 
 Memory map
 ----------
@@ -311,6 +313,12 @@ Outcomes when requests meet
      - ignored, ``spi_error`` with cause 2
    * - ``BIST_CONTROL.start`` while BIST is busy
      - ignored (``stopped`` is 0), ``spi_error`` with cause 2
+   * - ``run`` or ``engine_reset`` written while BIST is busy
+     - BIST runs to its end, and the engine then acts on ``CONTROL`` as it stands, so a step starts at once
+       if ``run`` is 1
+   * - host write, while the engine is stopped, to a queue word that holds an entry still to be propagated
+     - the first four such entries of each ring are already in its head buffer and propagate as they were,
+       and later entries propagate as written
    * - an ``IRQ_STATUS`` event in the same cycle as a write of 1 to its bit
      - the event wins and the bit stays set
    * - ``class_change`` set in the same cycle as a write of 1 to bit 4

@@ -247,8 +247,15 @@ Sweep
 A lane reads the state word on port A and the parameter word on port B in one cycle and writes the state
 word on port A in the other, one neuron every two cycles. The four lanes work in lock step on the same
 group, so the four neurons ``4*group`` to ``4*group+3`` finish together and give one spike entry. A
-group with no firing neuron writes no entry. The sweep takes 256 cycles with four lanes (512 with two),
-plus the pipeline depth.
+group with no firing neuron writes no entry. The lanes take the groups in increasing order, 0 to 127, so
+spike entries enter the ring in group order.
+
+The sweep takes 256 cycles with four lanes (512 with two), plus a pipeline depth of 9 cycles: one for the
+sweep start, five from the last read to its write, and three until the readout has taken the class and
+ends the sweep. The sequencer therefore spends 265 cycles in the sweep with four lanes (521 with two). A
+step with nothing to propagate (an empty spike ring and its end-of-step code already in the event ring)
+adds one cycle each for the spike phase, the event phase, the drain and the report, so such steps follow
+each other every 269 cycles with four lanes (525 with two), and ``PROP_CYCLES`` counts 3 of them.
 
 Queue
 ~~~~~
@@ -288,20 +295,42 @@ Sustainable event rate
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The event ring is not read while spikes propagate or while the lanes sweep, so the rate at which codes
-can arrive without loss depends on the recurrent load. An entry waits at most for one full spike
-propagation, the drain and the sweep. With all 2,048 weight words in use and no bank conflict, that is
-about 2,048 + 300 cycles (19.6 us). The ring and the FIFO hold 400 codes.
+can arrive without loss depends on the recurrent load. We state it in terms of a step's work, the
+``clk`` cycles that the engine needs for the step once its codes are in the ring:
 
-- A transceiver that sends at most 380 codes (inputs and end-of-step codes together) in any window of
-  20 us loses no event, across step boundaries too. The limit counts codes of consecutive steps alike, so
-  steps may follow each other with no gap.
-- Bank conflicts stretch propagation. A network whose rows put all four synapses of a word into one bank
-  propagates at one synapse a cycle, and the window then grows to about 70 us.
-- A step interval shorter than the time needed to propagate and sweep a step makes the engine fall behind,
-  and events then wait in the ring until it is full.
+- Streaming. One cycle for each weight word that the step's spike entries and input codes stream, and one
+  for each source with an empty row. A bank takes one synapse a cycle, so where words put more than one
+  synapse into a bank, streaming takes up to one cycle for each synapse (four a word).
+- Start and drain. 9 cycles, 2 from the first pop to the first weight read and 7 from the last weight
+  read until the banks are empty (Accumulate pipeline).
+- Sweep and report. 266 cycles with four lanes and 522 with two (Sweep).
 
-The testbench runs a dense step at this rate with no loss, and an overload run in which every end-of-step
-code survives and the loss counts are exact.
+Besides streaming, a step therefore costs 275 cycles with four lanes and 531 with two. A step whose 496
+firing neurons stream 1,984 words and whose 379 input codes stream one word each takes 2,638 cycles
+(22.0 us) with four lanes and 2,894 cycles (24.1 us) with two.
+
+No code is lost while both of these hold:
+
+- Every step interval, from one end-of-step code to the next, is at least that step's work. The engine
+  then keeps up with the bus and pops each end-of-step code soon after it arrives. When intervals are
+  shorter, the engine falls further behind at every step, codes wait in the ring until it is full, and
+  input codes are then dropped whatever their rate in any window.
+- No window as long as the wait of an input code holds more than 380 codes, inputs and end-of-step codes
+  together. A code waits for the drain and sweep of the previous step and the spike propagation of its
+  own. With every weight word in spike rows and no bank conflict that is 2,048 + 275 cycles (19.4 us)
+  with four lanes, so a window of 20 us, and 2,048 + 531 cycles (21.5 us) with two, about 22 us. Spike
+  rows that put all four synapses of every word into one bank stretch the window to about 71 us (73 us
+  with two lanes).
+
+The ring and the FIFO hold 400 codes. Both rules are needed. Steps like the one above, each of 380 codes
+sent in a burst every 20.1 us, keep to the second rule, but every interval is shorter than the step's
+work, so the ring fills and input codes are lost at every step from then on.
+
+The testbench's dense run (``test=dense``) sends five steps of 474 input codes and one end-of-step code,
+380 codes in every 20 us and so one step every 25 us, while neurons 0 to 495 fire with rows of four words.
+Each step's work is at most 1,984 + 474 + 275 cycles (22.8 us), inside both rules, and the run checks that
+no code is lost. An overload run (``test=loss``) checks that every end-of-step code survives and that the
+loss counts are exact.
 
 Clocks
 ------
@@ -404,7 +433,11 @@ Resets
    * - event reset (``CONTROL.event_reset``)
      - the event receiver: capture flops, FIFO, pending count and its loss and bad-code counters, in both
        clock domains
-     - 8 ``evt_clk`` cycles (160 ns), which the two SPI frames that set and clear the bit always exceed
+     - 8 ``evt_clk`` cycles (160 ns), which the two SPI frames that set and clear the bit always exceed.
+       Codes captured from the second rising ``evt_clk`` edge after ``CONTROL.event_reset`` changes (the
+       third when its synchronizer meets the setup window) are ignored while it is 1 and taken once it is
+       0. The bit changes at the fifth ``clk`` edge after SCLK edge 56 of the write (the sixth when the
+       request synchronizer meets the setup window).
    * - SPI frame clear (``spi_cs_n`` high)
      - the SPI shift and frame logic (not the handshake)
      - ``spi_cs_n`` high for at least 50 ns
@@ -415,6 +448,10 @@ their own two-flop synchronizers, so each domain leaves reset at the second risi
 earlier. The 100 ns minimum covers the asynchronous assertion in every domain with margin and lets
 every synchronizer see the reset. The host must raise ``rst_n`` while ``spi_cs_n`` is high, so no SPI
 frame starts mid-reset, and must not start a frame until 100 ns after ``rst_n`` rises.
+
+The first edge at which a domain takes input is the third (the fourth when ``rst_n`` rises within the
+recovery time of the first), so the first event code taken is the one sampled at the third rising
+``evt_clk`` edge.
 
 The SPI frame logic is cleared asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and is
 released by the falling edge of ``spi_cs_n`` while SCLK is low. That release is timed as a recovery check
