@@ -23,7 +23,7 @@ Ports
    * - ``rst_n``
      - in
      - west
-     - chip reset, active low, asynchronous assertion
+     - chip reset, active low, asynchronous input (specification, Resets)
    * - ``evt_clk``
      - in
      - west

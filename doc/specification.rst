@@ -442,12 +442,24 @@ Resets
      - the SPI shift and frame logic (not the handshake)
      - ``spi_cs_n`` high for at least 50 ns
 
-``rst_n`` asserts asynchronously in every domain. ``clk``, ``evt_clk`` and ``test_clk`` release it through
-their own two-flop synchronizers, so each domain leaves reset at the second rising edge of its clock after
-``rst_n`` rises, or at the third when ``rst_n`` rises within the recovery time of the first, and never
-earlier. The 100 ns minimum covers the asynchronous assertion in every domain with margin and lets
-every synchronizer see the reset. The host must raise ``rst_n`` while ``spi_cs_n`` is high, so no SPI
-frame starts mid-reset, and must not start a frame until 100 ns after ``rst_n`` rises.
+``rst_n`` clears the SPI flops and the test clock divider at once. The ``clk`` and ``evt_clk`` domains
+take it through their own synchronizers (``hs_reset_sync``), which enter reset at a clock edge: a first
+stage clears at once, and the domain's reset asserts from a flop two stages on, at the third rising edge
+of its clock after ``rst_n`` falls (the fourth when ``rst_n`` falls within the setup time of the first).
+That is within 34 ns for ``clk`` and no earlier than 40 ns for ``evt_clk``, so the event FIFO's read side
+is in reset before its write side clears. The same ``clk`` edge drops the enables of every port of the ten
+SRAM macros through a flop of their own, before the reset tree clears any address or data flop, so the
+assertion of ``rst_n`` reaches the macro pins only at a ``clk`` edge and an access in flight either
+completes or does not start. The ``irq`` flop and the SPI handshake's acknowledges take a copy of the
+``clk`` domain's reset that asserts at once and is released with the domain. Each domain leaves reset at
+the second rising edge of its clock after ``rst_n`` rises, or at the third when ``rst_n`` rises within the
+recovery time of the first, and never earlier. The 100 ns minimum covers the assertion in every domain
+with margin and lets every synchronizer see the reset. The host must raise ``rst_n`` while ``spi_cs_n``
+is high, so no SPI frame starts mid-reset, and must not start a frame until 100 ns after ``rst_n`` rises.
+
+``clk`` and ``evt_clk`` are free-running. If ``clk`` is stopped from before ``rst_n`` falls until after it
+rises, the ``clk`` domain runs two more cycles when the clock returns, enters reset at the third rising
+edge and leaves it at the fifth. ``evt_clk`` behaves the same on its own edges.
 
 The first edge at which a domain takes input is the third (the fourth when ``rst_n`` rises within the
 recovery time of the first), so the first event code taken is the one sampled at the third rising
