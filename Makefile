@@ -47,7 +47,7 @@ signoff:
 	-signoff run $(SIGNOFF_CONFIG) -D variant=$(RELEASE_VARIANT) --out build/signoff/hearthstone; \
 	  echo $$? > build/signoff/status
 	-$(MAKE) -k sim-checks four-state-netlist four-state-netlist-bad checks checks-bad pinout-bad spare-groups-bad \
-	  scan-order-bad test-figures test-figures-bad gate-assert-bad \
+	  scan-order-bad test-figures test-figures-bad gate-assert-bad cut-writes-sim cut-writes-sim-bad \
 	  FLOW_VARIANT=$(RELEASE_VARIANT); \
 	  echo $$? > build/signoff/checks_status
 	-$(MAKE) pinout scan-order spare-groups handoff FLOW_VARIANT=$(RELEASE_VARIANT); \
@@ -60,7 +60,7 @@ signoff:
 	test "$$(cat build/signoff/class_change_status)" = 0
 
 # CI
-test: signoff-ci signoff-ci-eco place-ci early
+test: signoff-ci signoff-ci-eco place-ci early cut-writes-sim cut-writes-sim-bad
 
 clean:
 	rm -rf build/*

@@ -237,13 +237,15 @@ module hs_core #(
   // RESET SYNCHRONIZERS
   // The clk domain drives the SRAM pins, so its reset asserts at a clock edge, the third after rst_n falls
   // (the fourth on a setup miss). The evt_clk domain's does the same on its slower edges, so the FIFO's
-  // read side is already in reset when the write side clears. The irq flop and the SPI handshake's
+  // read side is already in reset when the write side clears. The evt_clk domain's reset also clears the
+  // clk synchronizer, which puts the clk domain in reset when clk is stopped. The irq flop and the SPI handshake's
   // acknowledges take a copy that asserts at once, so that the pad drops at once and the acknowledges
   // clear with the SPI side's flags.
   hs_reset_sync u_reset_sync_clk (
     .clk           (clk_group0),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
+    .late_rst_n    (rst_n_evt),
     .rst_n_sync    (rst_n_clk),
     .rst_n_async   (rst_n_clk_async),
     .access_enable (sram_access_enable)
@@ -254,6 +256,7 @@ module hs_core #(
     .clk           (evt_clock),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
+    .late_rst_n    (1'b1),
     .rst_n_sync    (rst_n_evt),
     .rst_n_async   (),
     .access_enable ()

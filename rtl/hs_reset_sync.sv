@@ -3,6 +3,7 @@ module hs_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic late_rst_n,      // another domain's reset, which rst_n reaches later than this one's
   output logic rst_n_sync,
   output logic rst_n_async,
   output logic access_enable
@@ -26,14 +27,16 @@ module hs_reset_sync (
   end
 
   // ASSERTION AND RELEASE
-  // These flops take no asynchronous clear in the func and bist modes. In test mode rst_n clears them, so that
-  // the domain is still in reset when test_mode falls while rst_n is low.
-  logic test_clear_n;
+  // These flops take an asynchronous clear only while rst_n is low, in test mode or once late_rst_n has
+  // asserted too. With the clock running they already hold 0 by then, so the clear changes nothing. With
+  // the clock stopped it puts the domain in reset before the clock returns, and the domain then leaves it at
+  // the second edge as usual. The clear is released by rst_n rising, while stage1_q is still low.
+  logic clear_n;
 
-  assign test_clear_n = rst_n | ~test_mode;
+  assign clear_n = rst_n | (~test_mode & late_rst_n);
 
-  always_ff @(posedge clk or negedge test_clear_n) begin
-    if (!test_clear_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage2_q        <= 1'b0;
       stage3_q        <= 1'b0;
       assert_q        <= 1'b0;

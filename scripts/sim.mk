@@ -179,3 +179,41 @@ gate-assert-bad-fetch:
 
 gate-assert-bad-queue:
 	$(call gate_assert_bad,gate_assert_queue,gate_assert_bad_queue.patch,latency,u_queue)
+
+# WRITES CUT BY RST_N
+# The sign-off bench is locked, so the cut-write cases and the check of every other word of bank RAM 1 are a
+# patch on a copy of it. test=spi runs with the patch and must pass. The bad case makes the clk domain's
+# reset assert at once again, with the SRAM enables never gated, and runs the locked bench's test=spi, which
+# must stop on the bank RAM's pin check.
+SRAM_RESET_BUILD = verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-SPECIFYIGN -j 4 --top-module hearthstone_tb -o bench
+
+.PHONY: cut-writes-sim cut-writes-sim-bad
+
+cut-writes-sim:
+	rm -rf $(SIM_DIR)/cut_writes
+	mkdir -p $(SIM_DIR)/cut_writes
+	cp -r tb $(SIM_DIR)/cut_writes/
+	patch -d $(SIM_DIR)/cut_writes -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- \
+	  < tests/cases/bench_cut_writes.patch
+	$(SRAM_RESET_BUILD) --Mdir $(SIM_DIR)/cut_writes/obj -I$(SIM_DIR)/cut_writes/tb \
+	  $(CELL_MODELS) $(SRAM_MODELS) rtl/*.sv $(SIM_DIR)/cut_writes/tb/hs_reference_model.sv \
+	  $(SIM_DIR)/cut_writes/tb/hearthstone_tb.sv > $(SIM_DIR)/cut_writes/build.log 2>&1
+	$(SIM_DIR)/cut_writes/obj/bench +test=spi +verilator+seed+1 +period_ns=8.333 > $(SIM_DIR)/cut_writes/result.txt 2>&1; \
+	  status=$$?; grep -e " ERROR " -e "bank RAM 1" -e "new word" -e "^BENCH" $(SIM_DIR)/cut_writes/result.txt; test $$status -eq 0
+	grep -q "^BENCH PASS" $(SIM_DIR)/cut_writes/result.txt
+
+cut-writes-sim-bad:
+	rm -rf $(SIM_DIR)/bad/reset_asserts_at_once
+	mkdir -p $(SIM_DIR)/bad/reset_asserts_at_once
+	cp -r rtl $(SIM_DIR)/bad/reset_asserts_at_once/
+	patch -d $(SIM_DIR)/bad/reset_asserts_at_once -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch \
+	  --reject-file=- < tests/cases/reset_asserts_at_once.patch
+	$(SRAM_RESET_BUILD) --Mdir $(SIM_DIR)/bad/reset_asserts_at_once/obj -Itb \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(SIM_DIR)/bad/reset_asserts_at_once/rtl/*.sv tb/hs_reference_model.sv \
+	  tb/hearthstone_tb.sv > $(SIM_DIR)/bad/reset_asserts_at_once/build.log 2>&1
+	$(SIM_DIR)/bad/reset_asserts_at_once/obj/bench +test=spi +verilator+seed+1 +period_ns=8.333 \
+	  > $(SIM_DIR)/bad/reset_asserts_at_once/result.txt 2>&1; \
+	  status=$$?; tail -n 4 $(SIM_DIR)/bad/reset_asserts_at_once/result.txt; test $$status -ne 0
+	grep -q "Assertion failed in .*u_bank_ram_[0-3]\.[ab]_pins_change_at_edge" $(SIM_DIR)/bad/reset_asserts_at_once/result.txt
+	! grep -q "^BENCH PASS" $(SIM_DIR)/bad/reset_asserts_at_once/result.txt
