@@ -457,9 +457,12 @@ recovery time of the first, and never earlier. The 100 ns minimum covers the ass
 with margin and lets every synchronizer see the reset. The host must raise ``rst_n`` while ``spi_cs_n``
 is high, so no SPI frame starts mid-reset, and must not start a frame until 100 ns after ``rst_n`` rises.
 
-``clk`` and ``evt_clk`` are free-running. If ``clk`` is stopped from before ``rst_n`` falls until after it
-rises, the ``clk`` domain runs two more cycles when the clock returns, enters reset at the third rising
-edge and leaves it at the fifth. ``evt_clk`` behaves the same on its own edges.
+``clk`` and ``evt_clk`` are free-running. While ``rst_n`` is low, the ``evt_clk`` domain's reset also
+clears the ``clk`` synchronizer's later stages. With ``clk`` running this changes nothing, since the ``clk``
+domain is already in reset. With ``clk`` stopped it puts the domain in reset before ``clk`` returns, and
+the domain leaves reset at the second edge after ``clk`` returns. With ``evt_clk`` stopped as well, the
+first stage stays low until the domain has been in reset, so each domain enters reset at the third edge
+after its clock returns and leaves it at the fifth.
 
 The first edge at which a domain takes input is the third (the fourth when ``rst_n`` rises within the
 recovery time of the first), so the first event code taken is the one sampled at the third rising
