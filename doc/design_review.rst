@@ -468,3 +468,66 @@ for every row.
 The reviewer also recomputed the power goal from release 1.2's sign-off figures, in which the clock network
 and the flops make 29.45 of 30.95 mW, and found it within reach of unit gating alone. Lowering the tree's
 target latency would remove only about 40 of its 394 delay cells.
+
+Reset at a clock edge
+---------------------
+
+The reset change that keeps SRAM contents through ``rst_n`` in mid-traffic (the ``clk`` and ``evt_clk``
+domains enter reset at a clock edge, and the SRAM enables drop at that edge) was given, with the
+requirements, the specification's Resets section, the RTL of the synchronizers, the register file, the
+SPI port, the event receiver and an SRAM wrapper, and the constraints, to a reviewer who had no part in it.
+The reviewer worked each case edge by edge, read the timer's settings and ran no simulation. RS1 was
+mended in the RTL, RS2 and RS3 by rules in the specification, and RS4 and RS5 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RS1
+     - high
+     - A host write frame whose request reaches ``clk`` as ``rst_n`` falls. ``rst_n`` cleared the SPI
+       side's address, write flag and write data at once, so a ``clk`` edge that took them inside the
+       clear took a mix of the frame's bits and zeros, and the weight or bank RAM wrote that address one
+       edge before the enables dropped.
+     - The SPI side's command has no reset. It is taken only with a new request, so it holds the frame's
+       value until the ``clk`` side has taken it.
+     - sign-off's crossing check, which qualifies the command by the synchronized request; the cut-write
+       cases (``make cut-writes-sim``) cannot show it, since the RTL simulation clears every flop at the
+       same instant
+   * - RS2
+     - high
+     - ``clk`` and ``evt_clk`` both stopped across ``rst_n``. Each domain enters reset only when its clock
+       returns, so the event FIFO's read side sees the write side's old pointer, pushes stale codes into
+       the event ring, and later sees the pointer jump back to 0.
+     - ``evt_clk`` must run while ``rst_n`` is low (specification, Resets). It is free-running in the
+       system.
+     - no bench case: the locked bench keeps ``evt_clk`` running
+   * - RS3
+     - medium
+     - ``clk`` stopped when ``rst_n`` falls and restarted before ``rst_n`` rises. The ``evt_clk`` domain's
+       reset clears the ``clk`` synchronizer between two ``clk`` edges, and the reset tree then clears
+       address flops next to a macro edge while the enable may still be high.
+     - A ``clk`` stopped when ``rst_n`` falls stays stopped until ``rst_n`` rises (specification, Resets).
+     - no bench case
+   * - RS4
+     - low
+     - The ``clk`` domain must be in reset before the ``evt_clk`` domain's reset clears its synchronizer:
+       at most about 25 ns against at least 40 ns, so the arrival of ``rst_n`` at the two first stages may
+       differ by at most about 14 ns. The constraints bound every ``rst_n`` path to 20 ns but not that
+       difference.
+     - Open. Both synchronizers sit in the north-west region near the west pads, so the difference is
+       expected to be a few nanoseconds.
+     - not measured
+   * - RS5
+     - low
+     - The paths from the synchronizer's flop through the reset tree and the flops' clear-to-output arcs to
+       the SRAM address, data and write-enable pins must come after the macros' hold time at the edge at
+       which the enables drop. The timer leaves clear-to-output arcs out by default, so nothing times them.
+     - Open. The path holds at least the reset tree's buffers and a clear-to-output arc, and the macro
+       clocks are tapped at least 0.4 ns early at the fast corner.
+     - not timed

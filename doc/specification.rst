@@ -423,8 +423,9 @@ Resets
      - scope
      - minimum length
    * - ``rst_n`` (pad)
-     - everything: every flop in every domain, including the SPI handshake, registers and counters. SRAM
-       contents are kept.
+     - everything: every flop in every domain, including the SPI handshake, registers and counters, except
+       the SPI side's command (address, write flag and write data), which keeps the last frame's and is
+       taken only with a new request. SRAM contents are kept.
      - 100 ns, and ``spi_cs_n`` high throughout
    * - engine reset (``CONTROL.engine_reset``)
      - queue rings and heads, fetch, crossbar, banks' pipelines, lanes, readout, sequencer, performance
@@ -457,12 +458,12 @@ recovery time of the first, and never earlier. The 100 ns minimum covers the ass
 with margin and lets every synchronizer see the reset. The host must raise ``rst_n`` while ``spi_cs_n``
 is high, so no SPI frame starts mid-reset, and must not start a frame until 100 ns after ``rst_n`` rises.
 
-``clk`` and ``evt_clk`` are free-running. While ``rst_n`` is low, the ``evt_clk`` domain's reset also
-clears the ``clk`` synchronizer's later stages. With ``clk`` running this changes nothing, since the ``clk``
-domain is already in reset. With ``clk`` stopped it puts the domain in reset before ``clk`` returns, and
-the domain leaves reset at the second edge after ``clk`` returns. With ``evt_clk`` stopped as well, the
-first stage stays low until the domain has been in reset, so each domain enters reset at the third edge
-after its clock returns and leaves it at the fifth.
+``clk`` and ``evt_clk`` are free-running, and ``evt_clk`` must run while ``rst_n`` is low. While
+``rst_n`` is low, the ``evt_clk`` domain's reset also clears the ``clk`` synchronizer's later stages. With
+``clk`` running this changes nothing, since the ``clk`` domain is already in reset. With ``clk`` stopped it
+puts the domain in reset before ``clk`` returns, and the domain leaves reset at the second edge after
+``clk`` returns. A ``clk`` that is stopped when ``rst_n`` falls must stay stopped until ``rst_n`` rises,
+since a clear from the ``evt_clk`` side between two ``clk`` edges would reach the SRAM pins mid-cycle.
 
 The first edge at which a domain takes input is the third (the fourth when ``rst_n`` rises within the
 recovery time of the first), so the first event code taken is the one sampled at the third rising

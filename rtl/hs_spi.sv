@@ -132,26 +132,30 @@ module hs_spi (
   always_ff @(posedge spi_sclk or negedge rst_n) begin
     if (!rst_n) begin
       spi_request <= 1'b0;
-      spi_write   <= 1'b0;
-      spi_address <= 16'd0;
-      spi_wdata   <= 32'd0;
       spi_error   <= 1'b0;
     end else begin
-      if (at_address_end && !ignored_q) begin
-        spi_address <= {shift_q[14:0], spi_mosi};
-      end
-      if (raise_read) begin
-        spi_write   <= 1'b0;
-        spi_request <= ~spi_request;
-      end
-      if (raise_write) begin
-        spi_write   <= 1'b1;
-        spi_wdata   <= {shift_q, spi_mosi};
+      if (raise_read || raise_write) begin
         spi_request <= ~spi_request;
       end
       if (error_raise) begin
         spi_error <= ~spi_error;
       end
+    end
+  end
+
+  // COMMAND
+  // No reset: the clk side takes these only after a new request, and a clear by rst_n while it samples them
+  // could hand it a mix of the frame's address and zeros.
+  always_ff @(posedge spi_sclk) begin
+    if (at_address_end && !ignored_q) begin
+      spi_address <= {shift_q[14:0], spi_mosi};
+    end
+    if (raise_read) begin
+      spi_write <= 1'b0;
+    end
+    if (raise_write) begin
+      spi_write <= 1'b1;
+      spi_wdata <= {shift_q, spi_mosi};
     end
   end
 
