@@ -443,11 +443,11 @@ Resets
      - the SPI shift and frame logic (not the handshake)
      - ``spi_cs_n`` high for at least 50 ns
 
-``rst_n`` clears the SPI flops and the test clock divider at once. The ``clk`` and ``evt_clk`` domains
+``rst_n`` clears the SPI frame and handshake flops and the test clock divider at once. The ``clk`` and ``evt_clk`` domains
 take it through their own synchronizers (``hs_reset_sync``), which enter reset at a clock edge: a first
 stage clears at once, and the domain's reset asserts from a flop two stages on, at the third rising edge
 of its clock after ``rst_n`` falls (the fourth when ``rst_n`` falls within the setup time of the first).
-That is within 34 ns for ``clk`` and no earlier than 40 ns for ``evt_clk``, so the event FIFO's read side
+That is within 26 ns for ``clk`` and no earlier than 40 ns for ``evt_clk``, so the event FIFO's read side
 is in reset before its write side clears. The same ``clk`` edge drops the enables of every port of the ten
 SRAM macros through a flop of their own, before the reset tree clears any address or data flop, so the
 assertion of ``rst_n`` reaches the macro pins only at a ``clk`` edge and an access in flight either
@@ -458,16 +458,16 @@ recovery time of the first, and never earlier. The 100 ns minimum covers the ass
 with margin and lets every synchronizer see the reset. The host must raise ``rst_n`` while ``spi_cs_n``
 is high, so no SPI frame starts mid-reset, and must not start a frame until 100 ns after ``rst_n`` rises.
 
+The first edge at which a domain takes input is the third (the fourth when ``rst_n`` rises within the
+recovery time of the first), so the first event code taken is the one sampled at the third rising
+``evt_clk`` edge.
+
 ``clk`` and ``evt_clk`` are free-running, and ``evt_clk`` must run while ``rst_n`` is low. While
 ``rst_n`` is low, the ``evt_clk`` domain's reset also clears the ``clk`` synchronizer's later stages. With
 ``clk`` running this changes nothing, since the ``clk`` domain is already in reset. With ``clk`` stopped it
 puts the domain in reset before ``clk`` returns, and the domain leaves reset at the second edge after
 ``clk`` returns. A ``clk`` that is stopped when ``rst_n`` falls must stay stopped until ``rst_n`` rises,
 since a clear from the ``evt_clk`` side between two ``clk`` edges would reach the SRAM pins mid-cycle.
-
-The first edge at which a domain takes input is the third (the fourth when ``rst_n`` rises within the
-recovery time of the first), so the first event code taken is the one sampled at the third rising
-``evt_clk`` edge.
 
 The SPI frame logic is cleared asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and is
 released by the falling edge of ``spi_cs_n`` while SCLK is low. That release is timed as a recovery check
