@@ -15,12 +15,19 @@ module hs_test_clocks (
   // RESET
   // The divider runs in test mode, so its release stays synchronized there. A low rst_n in test
   // mode therefore stops all four shift clocks low, and they restart with shift_clk0.
+  // late_rst_n held low lets rst_n clear the later stages at once, so the divider's reset asserts at once
+  // and is released at the second edge.
+  /* verilator lint_off PINCONNECTEMPTY */
   hs_reset_sync u_reset_sync (
-    .clk        (test_clk),
-    .rst_n      (rst_n),
-    .test_mode  (1'b0),
-    .rst_n_sync (rst_n_sync)
+    .clk           (test_clk),
+    .rst_n         (rst_n),
+    .test_mode     (1'b0),
+    .late_rst_n    (1'b0),
+    .rst_n_sync    (rst_n_sync),
+    .rst_n_async   (),
+    .access_enable ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // PHASE RING
   // Bits 0 and 1 form a two-bit Johnson counter, which leaves no unused state to lock up in.
