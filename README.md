@@ -36,24 +36,24 @@ same GDS on every layer and the same sign-off figures, and its `make signoff` ga
 Releases 1.2 and 1.3 are rebuilt by `make signoff FLOW_CORES=8` on a clean checkout of 74124bb, and release
 1.4 on a clean checkout of c98e495 or a later commit of main.
 
-Main now builds release 1.5: release 1.4 with unit clock gates (specification, Power), released the same
-way, the base with spare cells and the class change by metal only on it. Release 1.5 does not exist yet.
-Its first run, `release16` (`make signoff FLOW_CORES=8` on a clean checkout of 45b9dad), met the power
-goal at both levels: sign-off's `power_mw` is 10.22 mW on the whole dense run against the goal of at most
-18.4 mW and release 1.4's 30.66 mW, and the own script gives 67.9 mW for the dense burst (84% of release
-1.4's, limit 90%) and 11.3 mW for standby (35%, limit 40%). The change by metal only was clean (0 cells
-added, removed, moved or resized, 118 nets rerouted). Setup (+0.049 ns), hold, clocks, taps, IR drop, DRC,
-LVS, the gate-level bench and the netlist simulations passed. Four failures keep it from being the
-release: sign-off's antenna item at both levels, on one input pad net with a hold buffer (ratio 410
-against 200); the four-state RTL check, which Icarus could not compile with the closed-gate assertions; the
-change level's chains at 444 to 446 flops; and the change's report check, which could not parse a new
-line. All four are fixed on main (input pad diodes, assertions left out of that check, left-over flops on
-the chains that the change never takes, the report line) and wait for the next run (run records, First
-release 1.5 run).
+Main now builds release 1.5: release 1.4 with unit clock gates (specification, Power) and with a reset that
+keeps the SRAM contents through `rst_n` in mid-traffic (specification, Resets: the `clk` and `evt_clk`
+domains enter reset at a clock edge, and every SRAM enable drops at that edge), released the way release
+1.4 is, the base with spare cells and the class change by metal only on it. Release 1.5 does not exist
+yet. Its latest run, `release17` (`make signoff FLOW_CORES=8` on a clean checkout of 5d24923), met the
+power goal (sign-off's `power_mw` 10.20 mW against at most 18.4 mW and release 1.4's 30.66 mW), hold, DRC,
+antennas, IR drop and equivalence, and failed four sign-off items: an undriven pin left by the reset
+change (fixed on main at ed089aa), two reset crossings that are neither mended nor listed, setup at
+-0.170 ns on two crossbar clock gate enables after the ECO stage's touch-up rounds, and record, as
+expected before `--record`. Its netlist four-state check and the scan simulation of chain 4 failed and are
+not yet diagnosed. The session ended before the change by metal only ran (run records, Release 1.5 run
+with the reset change). The first release 1.5 run, `release16` (45b9dad, before the reset change), is in
+the run records too (First release 1.5 run).
 
-No release is **signed off**, for one reason alone: the die-area goal, and with it the 52% utilization and
-the die aspect, is a target that three different attempts have missed (below), and each change keeps its
-base's outline. Every timing, electrical, clock, layout and verification check passes at both levels. The release
+No release is **signed off**. For releases 1.2 to 1.4 the one reason is the die-area goal, and with it the
+52% utilization and the die aspect, a target that three different attempts have missed (below), since each
+change keeps its base's outline; every other check passes at both levels of those releases. Main's release
+1.5 also has the open items listed below. The release
 notes (doc/release.rst) list what each release holds, what changed and the known limits.
 
 | target | specification | release 1.2 (release13) | release 1.3 (release14) | release 1.4 (release15): base `hearthstone`; with the change `hearthstone_eco` |
@@ -163,13 +163,20 @@ Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
   levels: the change keeps its base's outline, which is release 1.2's, so `hearthstone_eco` has its own row
   for the goal.
-- Mutants on main's unit-gated RTL: 25 of 30 caught in the draw over all modules, against 26 (release16
-  and CI). Two of the survivors change no output, and the check's proof, which replaced them in release
-  1.4's draw, stops undecided on the gated RTL (run records, Unit clock gate trials).
 
-Open, not in signoff/pending because main holds the fix: sign-off's antenna item failed at both levels of
-release16 on one input pad net (ratio 410 against 200), and the flow now puts a diode on every input pad's
-core net, which no routed run has tried yet.
+Open, not in signoff/pending, from run release17 (run records, Release 1.5 run with the reset change):
+- Sign-off's crossings item: the `evt_clk` synchronizer's flops reach the `clk` synchronizer's clear, and
+  the flop that gates the SRAM enables is taken as a first synchronizer stage. Not yet mended or listed.
+- Setup at -0.170 ns (func and bist, slow) on two crossbar clock gate enables after the ECO stage.
+- The netlist four-state check (`u_event_rx.write_binary_q` unknown after reset) and the scan simulation
+  of chain 4 (443 flops shifting against 446 expected).
+- The change by metal only and its level have not run on a layout with the reset change.
+- Design review rows RS4 (skew of `rst_n` at the two synchronizers' first stages, not constrained) and RS5
+  (the clear-to-output paths to the SRAM pins, not timed).
+
+Mutants: the draw catches 26 of 30 and 17 of 20 (CI on e810884), at the bar. The survivors (13, 17, 25, 27
+and 98, 111, 112) are listed in the run records (Reset at a clock edge); the bench is locked, so they have
+no better test yet.
 
 The clock nets' wider spacing rules stay off after the tree: with them, global routing dropped them one
 net at a time in the crowded weight channel mouths and took 25 minutes against 4 to 6 (run records,
@@ -188,7 +195,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 
 | command | what it does |
 |---|---|---|
-| `make test` | CI: sign-off of lock, design, bench, coverage and mutants, the same lock, design and bench items of `hearthstone_eco` on the patched sources, the flow through detailed placement with its checks, and the early sign-off check |
+| `make test` | CI: sign-off of lock, design, bench, coverage and mutants, the same lock, design and bench items of `hearthstone_eco` on the patched sources, the flow through detailed placement with its checks, the early sign-off check, and the cut-write simulation with its must-fail case |
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the Murphi protocol models, outside CI (about six minutes) |
 | `make place` | synthesis, floorplan and placement (ORFS, results in build/flow/) |
@@ -203,6 +210,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | `make check-power check-power-bad` | the own power limits on the final database with its extraction (dense burst and standby against release 1.4's figures), and the case with every unit gate held open |
 | `make power-breakdown` | the power tables by group, unit and clock-tree level for the three workloads, with sign-off's own per-instance table |
 | `make gate-timing` | each unit clock gate's enable as a clock gating check in the four modes at both corners (a report) |
+| `make cut-writes-sim cut-writes-sim-bad` | the host writes cut by `rst_n` and the check of every other word of bank RAM 1, as a patch on a copy of the locked bench, and the SRAM pin check seen to fail with the reset asserting at once |
 | `make gate-assert-bad` | the closed-gate assertions seen to fail on three patched copies of the RTL (lane, fetch, queue) |
 | `make checks checks-bad` | own physical checks (clock tap, clock paths round the macros, hold buffers, utilization, TopMetal2 spacing, IR drop in both workloads, signal layers) and their must-fail cases |
 | `make class-change` | the class-change interrupt alone, from the base's final database in build/flow: the patched sources and their synthesis, the change by metal only of the base's spare cells (`flow/class_change.tcl`), the sign-off of `hearthstone_eco`, the own checks, simulations and GDS layer comparison on its result and its hand-off views in build/handoff_eco/ |
