@@ -164,7 +164,7 @@ Open (in signoff/pending with its figure and cause):
   levels: the change keeps its base's outline, which is release 1.2's, so `hearthstone_eco` has its own row
   for the goal.
 
-Open, not in signoff/pending, from run release17 (run records, Release 1.5 run with the reset change):
+Open from run release17, in signoff/pending with figure and cause except the last two items (run records, Release 1.5 run with the reset change):
 - Sign-off's crossings item: the `evt_clk` synchronizer's flops reach the `clk` synchronizer's clear, and
   the flop that gates the SRAM enables is taken as a first synchronizer stage. Not yet mended or listed.
 - Setup at -0.170 ns (func and bist, slow) on two crossbar clock gate enables after the ECO stage.
