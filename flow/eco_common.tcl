@@ -440,6 +440,8 @@ proc buffer_nets_at_drivers { net_names limit } {
 # of taps outside the windows before any change.
 set ::tap_slow_window { 0.85 1.1 }
 set ::tap_fast_low 0.4
+# Delay of one chain cell (slow, fast), for a chain that has none left to time.
+set ::tap_cell_delay { 0.12 0.05 }
 set ::tap_rerouted_nets {}
 
 proc tap_margin { slow fast } {
@@ -534,14 +536,18 @@ proc tune_macro_taps { slew_limit apply } {
     lassign $entry inst_name pin_name iterm
     set registers [clock_tap::launching_registers $inst_name $pin_name]
     set chain [tap_chain $iterm]
-    if { [llength $registers] == 0 || [llength $chain] == 0 } {
-      utl::error FLW 952 "$inst_name/$pin_name has [llength $registers] launching registers and [llength $chain] delay cells"
+    if { [llength $registers] == 0 } {
+      utl::error FLW 952 "$inst_name/$pin_name has no launching registers"
     }
     set pin [get_pins $inst_name/$pin_name]
     lassign [measure_tap $pin $registers] slow fast
-    set chain_input [get_pins [[lindex $chain 0] getName]/A]
-    set cell_slow [expr { ([get_property $pin arrival_max_rise] - [get_property $chain_input arrival_max_rise]) / [llength $chain] }]
-    set cell_fast [expr { ([get_property $pin arrival_min_rise] - [get_property $chain_input arrival_min_rise]) / [llength $chain] }]
+    if { [llength $chain] } {
+      set chain_input [get_pins [[lindex $chain 0] getName]/A]
+      set cell_slow [expr { ([get_property $pin arrival_max_rise] - [get_property $chain_input arrival_max_rise]) / [llength $chain] }]
+      set cell_fast [expr { ([get_property $pin arrival_min_rise] - [get_property $chain_input arrival_min_rise]) / [llength $chain] }]
+    } else {
+      lassign $::tap_cell_delay cell_slow cell_fast
+    }
     set slew [get_property $pin slew_max]
     if { [tap_margin $slow $fast] < 0.0 } {
       incr outside
@@ -555,7 +561,7 @@ proc tune_macro_taps { slew_limit apply } {
     set best [list 0 "" 0]
     set best_margin $current
     if { $slew > $slew_limit } {
-      set best strengthen
+      set best [expr { [llength $chain] ? "strengthen" : [list 1 "" 0] }]
     } else {
       set trials [list [list "" 0 $slow $fast]]
 
@@ -565,7 +571,7 @@ proc tune_macro_taps { slew_limit apply } {
       # alone and with whole cells more or fewer. Only masters change in the
       # trial, so the extraction still holds and it is timed exactly.
       set whole_margin $current
-      for { set count [expr { 1 - [llength $chain] }] } { $count <= 3 } { incr count } {
+      for { set count [expr { -[llength $chain] }] } { $count <= 3 } { incr count } {
         set whole_margin [expr { max($whole_margin, [tap_margin [expr { $slow - $count * $cell_slow }] \
           [expr { $fast - $count * $cell_fast }]]) }]
       }
@@ -589,10 +595,15 @@ proc tune_macro_taps { slew_limit apply } {
         }
       }
 
-      # Cells are taken out at the leaf end, so the resized ones stay.
+      # Cells are taken out at the leaf end, so the resized ones stay. A chain
+      # without resized cells may lose its last cell too, since the leaf
+      # buffer's own delay can still leave the tap under 0.4 ns at fast with
+      # one cell (bank RAMs 0 and 1's BIST clocks in release17, 0.364 to
+      # 0.370 ns, which a cell less puts at about 0.42 ns).
       foreach trial $trials {
         lassign $trial master_name swapped trial_slow trial_fast
-        for { set count [expr { 1 + $swapped - [llength $chain] }] } { $count <= 3 } { incr count } {
+        set fewest [expr { $swapped ? 1 + $swapped - [llength $chain] : -[llength $chain] }]
+        for { set count $fewest } { $count <= 3 } { incr count } {
           set margin [tap_margin [expr { $trial_slow - $count * $cell_slow }] \
             [expr { $trial_fast - $count * $cell_fast }]]
           if { $margin > $best_margin + $gain } {
@@ -606,14 +617,14 @@ proc tune_macro_taps { slew_limit apply } {
     puts [format "SRAM tap %s/%s: slow %.3f ns, fast %.3f ns, slew %.3f ns, %d cells of %.3f / %.3f ns, change %s" \
       $inst_name $pin_name $slow $fast $slew [llength $chain] $cell_slow $cell_fast [expr { $unchanged ? "none" : $best }]]
     if { $apply && !$unchanged } {
-      lappend moves [list $chain $best]
+      lappend moves [list $chain $best $iterm]
     }
   }
 
   # change the chains
   set strong [[ord::get_db] findMaster $::env(ECO_MACRO_BUFFER)]
   foreach move $moves {
-    lassign $move chain change
+    lassign $move chain change iterm
     if { $change eq "strengthen" } {
       [lindex $chain end] swapMaster $strong
       continue
@@ -628,6 +639,9 @@ proc tune_macro_taps { slew_limit apply } {
       foreach inst [lrange $chain 0 [expr { -$count - 1 }]] {
         remove_tap_cell $inst
       }
+    } elseif { $count > 0 && [llength $chain] == 0 } {
+      lassign [clock_tap::center $iterm] x y
+      set input $iterm
     } elseif { $count > 0 } {
       set first [lindex $chain 0]
       lassign [clock_tap::center $first] x y
