@@ -114,10 +114,18 @@ modes = ["func", "bist"]
 reason = "the SPI flops are cleared straight from rst_n, which rises only while spi_cs_n is high and SCLK is stopped"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n"]
+scheme = "other"
+from = ["u_core.u_reset_sync_evt.stage2_q", "u_core.u_reset_sync_evt.assert_q"]
+to = ["u_core.u_reset_sync_clk.*"]
 modes = ["func", "bist"]
-reason = "the pad reset reaches the first stage of each clocked domain's reset synchronizer asynchronously, and the irq flop through hs_reset_sync; each domain enters and leaves reset from its synchronizer's flops"
+reason = "the evt_clk domain's reset clears the clk synchronizer's later stages only while rst_n is low. With clk running they hold 0 by then, since clk enters reset at its third edge after rst_n falls (under 25 ns) and evt_clk at its third (at least 40 ns), so the clear changes no flop; with clk stopped it puts the domain in reset before clk returns. rst_n rising releases the clear while every D input behind it is 0"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_reset_sync_clk.*", "u_core.u_reset_sync_evt.stage1_q"]
+modes = ["func", "bist"]
+reason = "the pad reset reaches each clocked domain's reset synchronizer asynchronously, and each domain enters and leaves reset from the synchronizer's flops at a clock edge. stage1_q also holds itself low until the domain has entered reset, and its D input is 1 whenever its clear can release near an edge while the domain is in reset, or equals its low output otherwise; the clk copy also clears irq and the SPI acknowledges at once, through an AND with stage2_q | assert_q that keeps it low until a synchronized stage rises. The clk synchronizer's later stages and access_enable_q are cleared from rst_n only through the clear above, together with the evt_clk domain's reset, and each D input behind that clear is 0 whenever it asserts with clk running or releases"
 
 [[crossing]]
 scheme = "other"
