@@ -24,13 +24,13 @@ endef
 .PHONY: checks checks-bad check-clock-tap check-clock-tap-bad check-hold-buffers check-hold-buffers-bad \
         check-utilization check-utilization-bad check-tm2-spacing check-tm2-spacing-bad check-ir-drop check-ir-drop-bad \
         check-signal-layers check-signal-layers-bad check-gds-layers check-gds-layers-bad \
-        check-clock-paths check-clock-paths-bad
+        check-clock-paths check-clock-paths-bad check-reset-clear check-reset-clear-bad
 
 checks: check-clock-tap check-clock-paths check-hold-buffers check-utilization check-tm2-spacing check-ir-drop \
-  check-signal-layers check-power
+  check-signal-layers check-power check-reset-clear
 
 checks-bad: check-clock-tap-bad check-clock-paths-bad check-hold-buffers-bad check-utilization-bad check-tm2-spacing-bad \
-  check-ir-drop-bad check-signal-layers-bad activ-fill-bad check-power-bad
+  check-ir-drop-bad check-signal-layers-bad activ-fill-bad check-power-bad check-reset-clear-bad
 
 # SRAM CLOCK TAP
 # One session for each corner, so that no arrival mixes the two.
@@ -48,6 +48,26 @@ check-clock-tap-bad:
 	! $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/check_clock_tap.tcl) RUN_LOG_NAME_STEM=clock_tap_bad \
 	  CHECK_STAGE=$(CHECK_STAGE) CORNERS=slow CHECK_EXTRA_SDC=$(abspath tests/cases/clock_tap_late_macro.sdc)
 	grep -q "^FAIL: .*/u_macro/A_CLK tap .* limit" $(CHECKS_DIR)/clock_tap_bad.log
+
+# RESET CLEAR PATHS
+# The hold checks at the SRAM pins, taken over the clear-to-Q arcs of the flops that the clk domain's reset
+# tree clears at the edge at which the macro enables drop. One session for each corner.
+check-reset-clear:
+	$(require_stage)
+	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/check_reset_clear.tcl) RUN_LOG_NAME_STEM=reset_clear_slow \
+	  CHECK_STAGE=$(CHECK_STAGE) CORNERS=slow; slow=$$?; \
+	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/check_reset_clear.tcl) RUN_LOG_NAME_STEM=reset_clear_fast \
+	  CHECK_STAGE=$(CHECK_STAGE) CORNERS=fast; fast=$$?; \
+	test $$slow -eq 0 -a $$fast -eq 0
+
+# The SRAM clock pins take 10 ns of hold uncertainty, so every clear path must miss.
+check-reset-clear-bad:
+	$(require_stage)
+	! $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/check_reset_clear.tcl) RUN_LOG_NAME_STEM=reset_clear_bad \
+	  CHECK_STAGE=$(CHECK_STAGE) CORNERS=fast CHECK_EXTRA_SDC=$(abspath tests/cases/reset_clear_hold_margin.sdc)
+	grep -q "^FAIL: u_core/u_weight_ram_0/u_macro A_ADDR at fast: 9 of 9 clear paths miss hold" \
+	  $(CHECKS_DIR)/reset_clear_bad.log
+	grep -q "^Reset clear summary at fast: \([0-9]*\) clear paths timed .*, \1 negative," $(CHECKS_DIR)/reset_clear_bad.log
 
 # CLOCK PATHS
 check-clock-paths:
