@@ -45,10 +45,10 @@ for every row.
        cycles and overflows a 256-entry ring above 29% bus load. A dropped end-of-step code merges two
        steps.
      - Spike ring 128 entries, event ring 384. End-of-step codes are never dropped (pending count and
-       reserved ring entry). The sustainable rate is specified as a rule (specification, Sustainable
-       event rate): every step interval is at least that step's work, and no window of 20 us (about 22 us
-       with two lanes) holds more than 380 codes.
-     - bench runs ``test=dense`` (no loss within that rule) and ``test=loss`` (overload)
+       reserved ring entry). The sustainable rate is specified as two rules (specification, Sustainable
+       event rate), one on the step interval and one on the codes in a window as long as the wait of an
+       input code.
+     - bench runs ``test=dense`` (no loss within those rules) and ``test=loss`` (overload)
    * - DR5
      - high
      - The bank tower did not fit its region, the die left too little room for the pad ring, and the
@@ -109,9 +109,8 @@ for every row.
      - medium
      - Two steps of 380 events each, sent back to back while a long spike propagation holds the ring,
        overflow the ring although each step is within a per-step limit.
-     - The window of the sustainable rate rule (380 codes in any 20 us, about 22 us with two lanes, and
-       longer for conflicting networks) counts codes across step boundaries, and every step interval must
-       also be at least that step's work.
+     - The window of the sustainable rate rule (specification, Sustainable event rate) counts codes
+       across step boundaries, and every step interval must also be at least that step's work.
      - bench run ``test=dense``: 380 codes in every 20 us, with steps back to back 25 us apart, above their
        work of at most 22.8 us
    * - S1

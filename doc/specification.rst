@@ -316,21 +316,51 @@ No code is lost while both of these hold:
   shorter, the engine falls further behind at every step, codes wait in the ring until it is full, and
   input codes are then dropped whatever their rate in any window.
 - No window as long as the wait of an input code holds more than 380 codes, inputs and end-of-step codes
-  together. A code waits for the drain and sweep of the previous step and the spike propagation of its
-  own. With every weight word in spike rows and no bank conflict that is 2,048 + 275 cycles (19.4 us)
-  with four lanes, so a window of 20 us, and 2,048 + 531 cycles (21.5 us) with two, about 22 us. Spike
-  rows that put all four synapses of every word into one bank stretch the window to about 71 us (73 us
-  with two lanes).
+  together. A code waits for the drain and sweep of the previous step, the spike propagation of its own,
+  and the streaming of the input codes ahead of it in the ring.
 
-The ring and the FIFO hold 400 codes. Both rules are needed. Steps like the one above, each of 380 codes
-sent in a burst every 20.1 us, keep to the second rule, but every interval is shorter than the step's
-work, so the ring fills and input codes are lost at every step from then on.
+Where the second rule holds, at most 379 codes are ahead of any code. No wait is then longer than 275
+cycles (531 with two lanes), plus the streaming of the step's spike rows, plus 379 times the streaming of
+the longest input row (one cycle for an empty row). The bus can deliver a code every 2.4 cycles. Input
+rows longer than two words, and rows whose words put more than one synapse into a bank, are taken more
+slowly than that, and the codes ahead then make up most of the wait. The longest wait for some networks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - four lanes
+     - two lanes
+   * - spike rows of 2,048 words, empty input rows
+     - 2,048 + 379 + 275 = 2,702 cycles (22.5 us)
+     - 2,958 cycles (24.7 us)
+   * - as above, all four synapses of every spike-row word in one bank
+     - 4 x 2,048 + 379 + 275 = 8,846 cycles (73.7 us)
+     - 9,102 cycles (75.9 us)
+   * - no spikes, input rows of 16 words
+     - 379 x 16 + 275 = 6,339 cycles (52.8 us)
+     - 6,595 cycles (55.0 us)
+   * - input rows of 31 words, spike rows of the other 2,017 words
+     - 2,017 + 379 x 31 + 275 = 14,041 cycles (117.0 us)
+     - 14,297 cycles (119.1 us)
+   * - as above, all four synapses of every word in one bank
+     - 4 x (2,017 + 379 x 31) + 275 = 55,339 cycles (461.2 us)
+     - 55,595 cycles (463.3 us)
+
+The ring and the FIFO hold 400 codes. Both rules are needed. Take steps with the dense run's spike rows
+(1,984 words, see below), 100 input codes of one-word rows and an end-of-step code, each step's 101 codes
+sent in a burst every 10 us. They keep to the second rule, since a window of their longest wait (1,984 +
+379 + 275 cycles, 22.0 us) holds at most 303 codes. Every interval is shorter than the step's work of
+2,359 cycles (19.7 us), though, so the ring fills and input codes are lost at every step from then on.
 
 The testbench's dense run (``test=dense``) sends five steps of 474 input codes and one end-of-step code,
-380 codes in every 20 us and so one step every 25 us, while neurons 0 to 495 fire with rows of four words.
-Each step's work is at most 1,984 + 474 + 275 cycles (22.8 us), inside both rules, and the run checks that
-no code is lost. An overload run (``test=loss``) checks that every end-of-step code survives and that the
-loss counts are exact.
+380 codes in every 20 us and so one step every 25 us, while neurons 0 to 495 fire with rows of four words
+and the input rows are one word long. Each step's work is at most 1,984 + 474 + 275 cycles (22.8 us),
+inside the first rule. The engine takes one-word rows faster than the bus sends codes, so no input code is
+left in the ring when an end-of-step code is popped. The longest wait is then that of a code arriving just
+after it, 1,984 + 275 cycles (18.8 us), and no window of 18.8 us holds more than 358 codes, so the run is
+inside the second rule too. The run checks that no code is lost. An overload run (``test=loss``) checks
+that every end-of-step code survives and that the loss counts are exact.
 
 Clocks
 ------
@@ -438,7 +468,12 @@ Resets
        Codes captured from the second rising ``evt_clk`` edge after ``CONTROL.event_reset`` changes (the
        third when its synchronizer meets the setup window) are ignored while it is 1 and taken once it is
        0. The bit changes at the fifth ``clk`` edge after SCLK edge 56 of the write (the sixth when the
-       request synchronizer meets the setup window).
+       request synchronizer meets the setup window). Codes captured before that ``clk`` edge that are
+       still in the FIFO when the bit changes to 1 are discarded with it, and so are codes captured after
+       it and before the ``evt_clk`` edge above. While the queue takes every code as soon as it reaches
+       the head of the FIFO, the former are those captured in the last 2.25 ``evt_clk`` cycles (45 ns)
+       before the change, one ``evt_clk`` cycle from capture to the FIFO write and three ``clk`` cycles
+       from the write pointer's first synchronizer stage to the queue.
    * - SPI frame clear (``spi_cs_n`` high)
      - the SPI shift and frame logic (not the handshake)
      - ``spi_cs_n`` high for at least 50 ns
@@ -468,6 +503,11 @@ recovery time of the first), so the first event code taken is the one sampled at
 puts the domain in reset before ``clk`` returns, and the domain leaves reset at the second edge after
 ``clk`` returns. A ``clk`` that is stopped when ``rst_n`` falls must stay stopped until ``rst_n`` rises,
 since a clear from the ``evt_clk`` side between two ``clk`` edges would reach the SRAM pins mid-cycle.
+Both rules apply to a reset during which ``test_mode`` stays 0. While ``test_mode`` is 1 and ``rst_n`` is
+low, the synchronizers pass ``rst_n`` straight through and every stage is cleared, so ``clk`` and
+``evt_clk`` may be held low while test mode is entered or left (test procedures, Entering test mode). When
+``test_mode`` is back at 0 before ``rst_n`` rises, each domain leaves reset at the second edge of its
+clock, as above.
 
 The SPI frame logic is cleared asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and is
 released by the falling edge of ``spi_cs_n`` while SCLK is low. That release is timed as a recovery check

@@ -80,6 +80,12 @@ held high through shift and capture. A low pulse clears every flop at once and s
 low, and they restart with ``shift_clk0`` in the same way (``hs_test_clocks`` and ``hs_reset_sync``,
 checked in an RTL simulation of the test clocks).
 
+To leave test mode, drive ``rst_n`` low, lower ``test_mode`` and ``scan_en`` while it is low, start ``clk``
+and ``evt_clk``, then raise ``rst_n`` at least 100 ns after it fell, with ``spi_cs_n`` high. The low
+``rst_n`` in test mode has cleared every stage of both reset synchronizers, so each domain stays in reset
+as its clock starts and leaves it at the second rising edge of its clock after ``rst_n`` rises (the
+specification, Resets).
+
 Finding the cycle
 ~~~~~~~~~~~~~~~~~
 
