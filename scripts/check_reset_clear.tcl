@@ -28,8 +28,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 source [file join [file dirname [info script]] load_parasitics.tcl]
-if { [info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne "" } {
-  read_sdc $::env(CHECK_EXTRA_SDC)
+if { [info exists ::env(CHECK_EXTRA_SDC)] } {
+  foreach extra_sdc $::env(CHECK_EXTRA_SDC) {
+    read_sdc $extra_sdc
+  }
 }
 
 # CLEAR ARCS
@@ -218,5 +220,92 @@ foreach key [lsort -dictionary [dict keys $groups]] {
         $timing_corner $group_negative $group_timed $group_worst $group_endpoint]
     }
   }
+}
+
+# RESET ORDER BETWEEN THE SYNCHRONIZERS
+# The clk synchronizer's later stages take the evt_clk domain's reset as a clear, so they must have fallen
+# at their own third clk edge before it reaches them. That edge comes at most three clk periods after
+# stage1_q's low output meets stage2_q's setup. The evt_clk domain's reset falls at its third edge, at least
+# two evt_clk periods after rst_n clears its stage1_q, since the first edge may come at once. Latest figures
+# are max paths and earliest figures min paths of this corner, measured from the rst_n port, which has no
+# input delay. The clear path is taken from the evt synchronizer's outputs, which leaves out its clock-to-Q.
+proc path_span { min_max args } {
+  set spans {}
+  foreach path [find_timing_paths -path_delay $min_max -unconstrained -group_path_count 100 \
+    -endpoint_path_count 8 {*}$args] {
+    set points [get_property $path points]
+    set first [get_property [lindex $points 0] arrival]
+    set last [get_property [lindex $points end] arrival]
+    if { ![string is double -strict $first] || ![string is double -strict $last] } {
+      return ""
+    }
+    lappend spans [expr { $last - $first }]
+  }
+  if { [llength $spans] == 0 } {
+    return ""
+  }
+  return [tcl::mathfunc::$min_max {*}$spans]
+}
+
+set clk_first [get_pins -quiet u_core/u_reset_sync_clk/stage1_q*/RESET_B]
+set clk_second [get_pins -quiet u_core/u_reset_sync_clk/stage2_q*/D]
+set clk_clears [get_pins -quiet -of_objects [get_cells -quiet {u_core/u_reset_sync_clk/stage2_q*
+  u_core/u_reset_sync_clk/stage3_q* u_core/u_reset_sync_clk/assert_q* u_core/u_reset_sync_clk/access_enable*}] \
+  -filter "lib_pin_name == RESET_B"]
+set evt_first [get_pins -quiet u_core/u_reset_sync_evt/stage1_q*/RESET_B]
+set evt_outputs [get_cells -quiet {u_core/u_reset_sync_evt/stage2_q* u_core/u_reset_sync_evt/assert_q*}]
+set order_objects [list "clk stage1_q clear" $clk_first 1 "clk stage2_q data" $clk_second 1 \
+  "clk synchronizer clears" $clk_clears 4 "evt stage1_q clear" $evt_first 1 "evt stage2_q and assert_q" $evt_outputs 2]
+set failures_before $failures
+foreach { description objects expected } $order_objects {
+  if { [llength $objects] != $expected } {
+    fail "[llength $objects] $description found, $expected expected"
+  }
+}
+if { $failures > $failures_before } {
+  finish
+}
+
+set clk_period [get_property [get_clocks clk] period]
+set evt_period [get_property [get_clocks evt_clk] period]
+set clk_first_latest [path_span max -from [get_ports rst_n] -fall_to $clk_first]
+set clk_second_latest [path_span max -from [get_ports rst_n] -through $clk_first -fall_to $clk_second]
+set clk_setup ""
+foreach edge [get_timing_edges -from [get_pins -of_objects [get_cells -of_objects $clk_second] \
+  -filter "lib_pin_name == CLK"] -to $clk_second] {
+  if { [$edge role] eq "setup" } {
+    set clk_setup [get_property $edge delay_max_fall]
+  }
+}
+set clear_earliest [path_span min -from $evt_outputs -fall_to $clk_clears]
+
+# The hold false path on rst_n removes its min paths, so it is lifted for the earliest arrival.
+unset_path_exceptions -hold -from [get_ports rst_n]
+set evt_first_earliest [path_span min -from [get_ports rst_n] -fall_to $evt_first]
+
+set order_figures [list "clk period" $clk_period "evt_clk period" $evt_period \
+  "latest rst_n fall at the clk stage1_q clear" $clk_first_latest \
+  "latest rst_n fall at the clk stage2_q data" $clk_second_latest "clk stage2_q setup" $clk_setup \
+  "earliest rst_n fall at the evt stage1_q clear" $evt_first_earliest \
+  "earliest evt reset fall at the clk synchronizer clears" $clear_earliest]
+foreach { description value } $order_figures {
+  if { ![string is double -strict $value] } {
+    fail "$description at $timing_corner cannot be read ('$value')"
+  }
+}
+if { $failures > $failures_before } {
+  finish
+}
+
+set clk_in_reset [expr { $clk_second_latest + $clk_setup + 3 * $clk_period }]
+set evt_clear [expr { $evt_first_earliest + 2 * $evt_period + $clear_earliest }]
+set order_margin [expr { $evt_clear - $clk_in_reset }]
+puts [format "Reset order at %s: clk domain in reset by %.3f ns (stage1_q clear %.3f, stage2_q data %.3f + setup\
+  %.3f + 3 x %.3f), evt_clk reset clears it from %.3f ns (stage1_q clear %.3f + 2 x %.3f + clear path %.3f),\
+  margin %.3f ns" $timing_corner $clk_in_reset $clk_first_latest $clk_second_latest $clk_setup $clk_period \
+  $evt_clear $evt_first_earliest $evt_period $clear_earliest $order_margin]
+if { $order_margin < 0 } {
+  fail [format "reset order at %s: the evt_clk reset clears the clk synchronizer %.3f ns before the clk domain\
+    is in reset" $timing_corner [expr { -$order_margin }]]
 }
 finish

@@ -51,7 +51,8 @@ check-clock-tap-bad:
 
 # RESET CLEAR PATHS
 # The hold checks at the SRAM pins, taken over the clear-to-Q arcs of the flops that the clk domain's reset
-# tree clears at the edge at which the macro enables drop. One session for each corner.
+# tree clears at the edge at which the macro enables drop, and the order in which the clk domain's reset and
+# the evt_clk domain's reset reach the clk synchronizer. One session for each corner.
 check-reset-clear:
 	$(require_stage)
 	$(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/check_reset_clear.tcl) RUN_LOG_NAME_STEM=reset_clear_slow \
@@ -60,14 +61,17 @@ check-reset-clear:
 	  CHECK_STAGE=$(CHECK_STAGE) CORNERS=fast; fast=$$?; \
 	test $$slow -eq 0 -a $$fast -eq 0
 
-# The SRAM clock pins take 10 ns of hold uncertainty, so every clear path must miss.
+# The SRAM clock pins take 10 ns of hold uncertainty, so every clear path must miss, and the clk
+# synchronizer's first stage is slowed down, so the evt_clk reset must come first.
 check-reset-clear-bad:
 	$(require_stage)
 	! $(CHECKS_RUN) RUN_SCRIPT=$(abspath scripts/check_reset_clear.tcl) RUN_LOG_NAME_STEM=reset_clear_bad \
-	  CHECK_STAGE=$(CHECK_STAGE) CORNERS=fast CHECK_EXTRA_SDC=$(abspath tests/cases/reset_clear_hold_margin.sdc)
+	  CHECK_STAGE=$(CHECK_STAGE) CORNERS=fast CHECK_EXTRA_SDC="$(abspath tests/cases/reset_clear_hold_margin.sdc \
+	  tests/cases/reset_order_late_clk_stage.sdc)"
 	grep -q "^FAIL: u_core/u_weight_ram_0/u_macro A_ADDR at fast: 9 of 9 clear paths miss hold" \
 	  $(CHECKS_DIR)/reset_clear_bad.log
 	grep -q "^Reset clear summary at fast: \([0-9]*\) clear paths timed .*, \1 negative," $(CHECKS_DIR)/reset_clear_bad.log
+	grep -q "^FAIL: reset order at fast: the evt_clk reset clears the clk synchronizer" $(CHECKS_DIR)/reset_clear_bad.log
 
 # CLOCK PATHS
 check-clock-paths:
