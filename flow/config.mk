@@ -155,6 +155,10 @@ export ECO_SETUP_MARGIN       = 0.5
 # come out longer than estimated: with 0.1 ns, 0.11 ns before routing became
 # -0.45 ns after it in a trial on release3.
 export ECO_TOUCHUP_SETUP_MARGIN = 0.3
+# A buffer ahead of a clock gate's clock pin gains about 0.1 ns at slow, less
+# once its wire is routed, so a gate whose enable misses setup takes enough
+# for its miss and one more.
+export ECO_TOUCHUP_GATE_MARGIN = 0.1
 # Clock pins over 190 ps at slow were over the 150 ps limit at typical on
 # release3 (one pin, 223 and 166 ps), and the rest stayed under 140 ps.
 export ECO_CLOCK_SLEW_LIMIT     = 0.19

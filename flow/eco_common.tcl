@@ -714,3 +714,74 @@ proc write_round_status { path } {
   }
   close $status
 }
+
+# CLOCK GATE ENABLES
+# A clock gate's enable is timed at its clock pin, which stands ahead of its
+# registers by the gate's own delay and more where the tree put the gate
+# early: in release17 the crossbar entries' gates stood 1.36 ns ahead of the
+# unit-gated registers that drive their enables, whose paths ended at
+# -0.17 ns after the touch-up's sizing, and the entries' own registers took
+# the same logic. Where an enable or a register behind the gate misses setup,
+# buffers go ahead of the gate's clock pin, as many as cover the miss with a
+# margin, provided every path that its registers launch keeps that much setup
+# slack.
+# The hold that the later clock takes from paths into them and into the gate
+# is repaired with the rest of the round's hold.
+# Returns the number of buffers added.
+set ::gate_cell_delay { 0.10 0.14 }
+proc delay_gate_clocks { margin } {
+  lassign $::gate_cell_delay gain_slow cost_slow
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^sg13g2_s?lgcp_\d+$} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set enable_slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+    if { ![string is double -strict $enable_slack] } {
+      continue
+    }
+    set worst $enable_slack
+    set launched 1e9
+    set hold [get_property [get_pins [$inst getName]/GATE] slack_min]
+    foreach pin [clock_tap::register_pins [[$inst findITerm GCLK] getNet]] {
+      set register [get_cells -of_objects $pin]
+      foreach output [get_pins -of_objects $register -filter "direction == output"] {
+        set slack [get_property $output slack_max]
+        if { [string is double -strict $slack] } {
+          set launched [expr { min($launched, $slack) }]
+        }
+      }
+      foreach input [get_pins -of_objects $register -filter "direction == input"] {
+        if { [get_property $input lib_pin_name] eq "CLK" } {
+          continue
+        }
+        set slack [get_property $input slack_max]
+        if { [string is double -strict $slack] } {
+          set worst [expr { min($worst, $slack) }]
+        }
+        set slack [get_property $input slack_min]
+        if { [string is double -strict $slack] } {
+          set hold [expr { min($hold, $slack) }]
+        }
+      }
+    }
+    if { $worst >= 0.0 } {
+      continue
+    }
+    set steps [expr { int(ceil((-$worst + $margin) / $gain_slow)) }]
+    set room [expr { min(int(($launched - $margin) / $cost_slow), 4) }]
+    puts [format "ECO touch-up: clock gate %s enable %.3f ns, worst capture %.3f ns, launched setup %.3f ns, hold %.3f ns, %d buffers needed, room for %d" \
+      [$inst getName] $enable_slack $worst $launched $hold $steps $room]
+    set steps [expr { min($steps, $room) }]
+    set input [$inst findITerm CLK]
+    lassign [clock_tap::center $inst] x y
+    for { set step 0 } { $step < $steps } { incr step } {
+      set buffer [clock_tap::insert_buffer [$input getNet] [list $input] sg13g2_buf_4 \
+        [unused_inst_name clock_gate_delay_eco] $x $y]
+      set input [$buffer findITerm A]
+      incr added
+    }
+  }
+  puts "ECO touch-up: $added buffers ahead of clock gates whose enables or registers miss setup"
+  return $added
+}

@@ -44,6 +44,8 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 buffer_slow_macro_pins $::env(ECO_MACRO_SLEW_LIMIT)
 buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
 
+delay_gate_clocks $::env(ECO_TOUCHUP_GATE_MARGIN)
+
 # Buffering scan_en speeds it into the clock gates' test pins, where capture
 # mode checks hold (-0.08 ns at fast after the first trial), so test-mode
 # hold is repaired again before the functional repairs.
