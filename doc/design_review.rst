@@ -476,7 +476,8 @@ domains enter reset at a clock edge, and the SRAM enables drop at that edge) was
 requirements, the specification's Resets section, the RTL of the synchronizers, the register file, the
 SPI port, the event receiver and an SRAM wrapper, and the constraints, to a reviewer who had no part in it.
 The reviewer worked each case edge by edge, read the timer's settings and ran no simulation. RS1 was
-mended in the RTL, RS2 and RS3 by rules in the specification, and RS4 and RS5 stay open.
+mended in the RTL, RS2 and RS3 by rules in the specification, and RS4 and RS5 are timed on the layout by
+the project's own check.
 
 .. list-table::
    :header-rows: 1
@@ -519,14 +520,15 @@ mended in the RTL, RS2 and RS3 by rules in the specification, and RS4 and RS5 st
        at most about 25 ns against at least 40 ns, so the arrival of ``rst_n`` at the two first stages may
        differ by at most about 14 ns. The constraints bound every ``rst_n`` path to 20 ns but not that
        difference.
-     - Open. Both synchronizers sit in the north-west region near the west pads, so the difference is
-       expected to be a few nanoseconds.
-     - not measured
+     - No change. Both synchronizers sit near the west pads, so the arrivals differ by a few hundred
+       picoseconds.
+     - ``make check-reset-clear`` times the order at slow and fast on the final layout and fails on a
+       negative margin (release17: 15.05 ns and 14.94 ns)
    * - RS5
      - low
      - The paths from the synchronizer's flop through the reset tree and the flops' clear-to-output arcs to
        the SRAM address, data and write-enable pins must come after the macros' hold time at the edge at
        which the enables drop. The timer leaves clear-to-output arcs out by default, so nothing times them.
-     - Open. The path holds at least the reset tree's buffers and a clear-to-output arc, and the macro
-       clocks are tapped at least 0.4 ns early at the fast corner.
-     - not timed
+     - No change. The path holds the reset tree's buffers and a clear-to-output arc.
+     - ``make check-reset-clear`` turns the clear arcs on and times the hold at every SRAM input pin over
+       them, at slow and fast on the final layout (release17: worst +2.237 ns and +0.899 ns)
