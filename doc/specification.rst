@@ -443,6 +443,14 @@ clock path check (``make check-clock-paths``) holds the result on every database
 fails on any clock load over 50 um from its driver whose way through the open area is over 250 um and
 over 1.2 times the straight distance.
 
+Other clock gates stay plain sinks of their region's tree, so their registers run up to about a nanosecond
+ahead of their group and each gate's enable is timed at a clock pin that early. The crossbar entries'
+gates take their enables from logic that starts at unit-gated registers a subtree later. Where such an
+enable or a register behind the gate still misses setup in an ECO touch-up round, the round puts
+``sg13g2_buf_4`` cells ahead of the gate's clock pin, about 0.1 ns each, as many as cover the miss with
+0.1 ns to spare, provided the paths that its registers launch keep that much setup slack. The round's hold
+repair then covers the paths into them.
+
 Resets
 ------
 
@@ -836,7 +844,8 @@ alone asks for about 0.95 to 1.0 ns at slow. The weight RAMs, at the low end of 
 about 0.05 to 0.1 ns of slow window left, less than a cell. Where whole cells leave a pin within 0.03 ns
 of an edge, the round also tries one to three cells ahead of the last one as ``sg13g2_buf_1`` or
 ``sg13g2_buf_4`` (each such cell moves the tap by about 0.005 to 0.025 ns), alone and together with
-whole cells added or removed, and keeps the combination with the most margin.
+whole cells added or removed, and keeps the combination with the most margin. A chain may lose every cell,
+since the leaf buffer's own delay can leave a tap under the fast limit with one cell left.
 
 Every SRAM output is registered beside the macro, and every long wire (weight channels to crossbar,
 crossbar to banks) starts at a flop.
