@@ -212,7 +212,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | `make gate-timing` | each unit clock gate's enable as a clock gating check in the four modes at both corners (a report) |
 | `make cut-writes-sim cut-writes-sim-bad` | the host writes cut by `rst_n` and the check of every other word of bank RAM 1, as a patch on a copy of the locked bench, and the SRAM pin check seen to fail with the reset asserting at once |
 | `make gate-assert-bad` | the closed-gate assertions seen to fail on three patched copies of the RTL (lane, fetch, queue) |
-| `make checks checks-bad` | own physical checks (clock tap, clock paths round the macros, hold buffers, utilization, TopMetal2 spacing, IR drop in both workloads, signal layers) and their must-fail cases |
+| `make checks checks-bad` | own physical checks (clock tap, clock paths round the macros, hold buffers, utilization, TopMetal2 spacing, IR drop in both workloads, signal layers, and the reset's clear paths to the SRAM pins and its order at the `clk` synchronizer, timed at slow and fast) and their must-fail cases |
 | `make class-change` | the class-change interrupt alone, from the base's final database in build/flow: the patched sources and their synthesis, the change by metal only of the base's spare cells (`flow/class_change.tcl`), the sign-off of `hearthstone_eco`, the own checks, simulations and GDS layer comparison on its result and its hand-off views in build/handoff_eco/ |
 
 `build/` is the only output folder.
