@@ -523,7 +523,7 @@ the project's own check.
      - No change. Both synchronizers sit near the west pads, so the arrivals differ by a few hundred
        picoseconds.
      - ``make check-reset-clear`` times the order at slow and fast on the final layout and fails on a
-       negative margin (release17: 15.05 ns and 14.94 ns)
+       negative margin (release18, release 1.5: 14.24 ns and 14.68 ns)
    * - RS5
      - low
      - The paths from the synchronizer's flop through the reset tree and the flops' clear-to-output arcs to
@@ -531,4 +531,4 @@ the project's own check.
        which the enables drop. The timer leaves clear-to-output arcs out by default, so nothing times them.
      - No change. The path holds the reset tree's buffers and a clear-to-output arc.
      - ``make check-reset-clear`` turns the clear arcs on and times the hold at every SRAM input pin over
-       them, at slow and fast on the final layout (release17: worst +2.237 ns and +0.899 ns)
+       them, at slow and fast on the final layout (release18, release 1.5: worst +2.104 ns and +0.926 ns)

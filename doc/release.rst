@@ -1,6 +1,176 @@
 Hearthstone-SNE releases
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with two changes to the RTL, laid out again and released the same way, as a
+base with 47 groups of spare cells and the class-change interrupt made of those spares by metal only.
+
+- Unit clock gates (specification, Power). Each unit's clock closes while the unit has no work. Sign-off's
+  power on its whole dense run fell from 30.66 mW to 10.65 mW, against the goal of at most 18.4 mW.
+- A reset that keeps the SRAM contents through ``rst_n`` (specification, Resets). The ``clk`` and
+  ``evt_clk`` domains enter reset at a clock edge, the third after ``rst_n`` falls, and one flop drops
+  every SRAM enable at that same edge. In releases 1.2 to 1.4 the ``clk`` domain's reset asserted at
+  once, between clock edges, so a reset during an SRAM access could leave a partly cleared address at a
+  macro with its enable still high, and a word that no access targeted could be overwritten. ``irq`` and
+  the SPI acknowledges still take a copy of the reset that asserts at once.
+
+Function, registers, interface timing, test procedures, floorplan and outline are release 1.4's. Two
+clock rules are new for functional mode: ``evt_clk`` must run while ``rst_n`` is low, and a ``clk`` that
+is stopped when ``rst_n`` falls must stay stopped until ``rst_n`` rises (specification, Resets). Neither
+applies while ``test_mode`` is 1.
+
+Its run of record is release18 in the run records: ``make signoff FLOW_CORES=6`` on a clean checkout of
+commit de29b07 with an empty build folder. The run stopped during the change's own checks, which then ran
+with the change's hand-off views on the same build from commit 38bb86e (documents and pending list only).
+``--record`` on the build wrote runs/signoff.csv, and the sign-off of record of each level, run after it,
+gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hearthstone (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN hearthstone_eco (not signed off): 29 passed; open: goals
+
+Neither level is **signed off**, for the reason of every release since 1.2: the die-area goal is open,
+with the 52% utilization and the die aspect.
+
+What the change by metal only did
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target (specification, The change by metal only)
+     - release 1.5
+     - release 1.4
+   * - cells added, removed, moved, resized
+     - 0 each
+     - 0 each
+     - 0 each
+   * - nets rerouted
+     - at most 250 in sign-off's count
+     - 122 (104 by the stage)
+     - 107
+   * - spares used
+     - from the base's free spares
+     - 45, one of them a diode, three base signals through a spare buffer
+     - 39
+   * - longest new wire
+     - reported
+     - 367.2 um, slew 0.588 ns, delay 0.029 ns at the slow corner
+     - 270.5 um
+   * - equivalence with the patched RTL's synthesis
+     - proved
+     - 6 of 6 items
+     - 6 of 6
+   * - frozen against the base
+     - no change
+     - 11 of 11 items
+     - 11 of 11
+   * - GDS against the base, layer by layer
+     - front-end layers and their fill identical
+     - 13 metal layers changed, 0 front-end layers
+     - the same
+   * - scan chains
+     - within one flop
+     - 446, 446 and 445 x 6
+     - 445, 445 and 444 x 6
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (``hearthstone``)
+     - with the change (``hearthstone_eco``)
+     - release 1.4 base
+   * - setup, slow corner with OCV
+     - +0.248 ns in func and bist, +0.410 ns in shift and capture
+     - +0.228 ns in func and bist, +0.410 ns in shift and capture
+     - +0.263 ns
+   * - setup, worst at any corner
+     - +0.051 ns (shift and capture, fast)
+     - +0.051 ns
+     - +0.263 ns (slow)
+   * - hold, all modes and corners
+     - +0.054 ns worst (shift and capture, fast)
+     - +0.051 ns
+     - +0.051 ns
+   * - clock-pin slew at typical, port skew
+     - 93 ps, 1.08 ns against 150 ps and 1.2 ns
+     - 93 ps, 1.08 ns
+     - 70 ps, 0.78 ns
+   * - SRAM clock taps (slow 0.85 to 1.1 ns, fast at least 0.4 ns)
+     - all 30 inside: 0.942 to 1.071 ns slow, 0.420 to 0.461 ns fast
+     - 0.944 to 1.073 ns, 0.421 to 0.462 ns
+     - 0.976 to 1.070 ns, 0.419 to 0.468 ns
+   * - reset clear at the SRAM pins (hold over the clear arcs, 1,446 paths)
+     - +2.104 ns worst at slow, +0.926 ns at fast
+     - the same
+     - not met (reset asserted at once)
+   * - power, sign-off's whole dense run (goal at most 18.4 mW)
+     - 10.65 mW
+     - 10.65 mW
+     - 30.66 mW
+   * - own power, dense burst and standby (at most 90% and 40% of release 1.4's)
+     - 69.08 mW and 11.76 mW
+     - 69.08 mW and 11.76 mW
+     - 80.41 mW and 31.88 mW
+   * - hold buffers
+     - 2.78% of cell area (limit 8%)
+     - the base's
+     - 3.55%
+   * - slew / capacitance / fanout pins over
+     - none at any corner
+     - none at any corner
+     - none
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+     - clean
+   * - bench, gate-level bench, coverage, mutants
+     - 18 of 18, 24 of 24, 100% lines and 99.2% branches, 26 of 30 and 17 of 20
+     - 18 of 18 (patched bench), 24 of 24, 100% and 99.2%, 27 of 30 and 20 of 20
+     - 18 of 18, 24 of 24, 100% and 99.4%, 27 of 30 and 17 of 20
+   * - netlist simulations
+     - scan shift with 32 capture patterns, BIST and inverted BIST, four-state (462 flops): pass
+     - scan, BIST, four-state (465 flops): pass
+     - pass
+   * - static IR drop (project's check at 1.25 x power; sign-off)
+     - burst 0.48% / 0.59%, shift 0.17% / 0.20% (VDD / VSS); 0.20%
+     - 0.20% in sign-off
+     - burst 0.56% / 0.58%, shift 0.18% / 0.19%; 0.26%
+   * - cells, area
+     - 34,013 placed, 534,199 um2 (47 spare groups)
+     - the same cells
+     - 31,072, 524,320 um2
+   * - utilization, die, aspect
+     - 47.1%, 5,011,097 um2, 1.230
+     - the same
+     - 46.2%, 5,011,097 um2, 1.230
+
+Known limits of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The die-area goal, and with it the 52% utilization and the die aspect, as in release 1.2.
+- The reset crossings (``rst_n`` into both reset synchronizers, and the ``evt_clk`` synchronizer into the
+  ``clk`` synchronizer's clear) are listed in the sign-off configuration with their reasons and are not
+  verified by sign-off. The own check ``make check-reset-clear`` times the reset order and the clear paths
+  at the SRAM pins.
+- The two functional clock rules of the specification's Resets section are the integrator's to keep.
+  With ``clk`` stopped across a reset, a ``clk`` that restarts while ``rst_n`` is low breaks the rule.
+- Some SRAM capture registers stand away from their pins, and the ECO stage routes every signal wire
+  again, as in release 1.4. In release18 the reroute took setup from +0.068 ns to -2.116 ns, and four
+  touch-up rounds brought it to +0.248 ns.
+- Mutants that survive the locked bench: 13, 17, 25, 27, 98, 111 and 112 of the base's draw, and 4, 25
+  and 30 of the change's (run records, Release 1.5 run).
+- The change uses 45 of the 1,128 spare cells. The next change by metal only finds the others in the
+  spare-group table of the integration notes.
+
 Release 1.4
 -----------
 
@@ -27,7 +197,8 @@ sign-off of record of each level, run after it on the same build, gave:
    SIGNOFF OPEN hearthstone_eco (not signed off): 29 passed; open: goals
 
 Neither level is **signed off**, for the reason of every release since 1.2: the die-area goal is open,
-and the change keeps the base's outline. Releases 1.2 and 1.3 are rebuilt from commit 74124bb.
+and the change keeps the base's outline. Releases 1.2 and 1.3 are rebuilt from commit 74124bb, and release
+1.4 from commit c98e495.
 
 What the change by metal only did
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,6 +296,9 @@ Figures of release 1.4
 Known limits of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- ``rst_n`` asserts the ``clk`` domain's reset at once, between clock edges. A reset during an SRAM
+  access can leave a partly cleared address at a macro whose enable is still high, and so overwrite a word
+  that no access targeted. Releases 1.2 and 1.3 share this. Release 1.5 mends it.
 - The die-area goal, and with it the 52% utilization and the die aspect, as in release 1.2.
 - Some SRAM capture registers stand away from their pins: the queue RAM's read registers up to 280 um east
   of them, and some port B read registers of bank RAMs 0 and 3 on the far side of their macro. Every SRAM
@@ -133,8 +307,7 @@ Known limits of release 1.4
 - The ECO stage routes every signal wire again, and the new global route takes longer ways than the first
   one on about a hundred nets (run records, Release 1.4 run). Two touch-up rounds took the loss back in
   release15; the flow repairs such nets only after the reroute has made them.
-- The change uses 39 of the 1,128 spare cells. The next change by metal only finds the other 1,089 in the
-  spare-group table of the integration notes.
+- The change uses 39 of the 1,128 spare cells, eight groups in the strip and the north-east band.
 - Release 1.3's limits that concern the function and the bench stand (below); the bench of release 1.4
   adds the same-cycle clear of bit 3.
 

@@ -1333,16 +1333,20 @@ Power targets
    * - figure
      - release 1.4 (run release15)
      - target
+     - release 1.5 (run release18)
      - measured by
    * - sign-off's ``power_mw`` (the whole dense run, func, typical)
      - 30.66 mW
      - at most 18.4 mW
+     - 10.65 mW at both levels
      - sign-off's power item, at both levels
    * - dense recurrent burst (steps 2 to 5 of ``test=dense``, SCLK 80 ns, typical)
      - 80.41 mW
      - at most 90% of release 1.4's
+     - 69.08 mW
      - ``make check-power``
    * - standby (engine running and waiting, no events, no host access, 10,000 ``clk`` cycles)
      - 31.88 mW
      - at most 40% of release 1.4's
+     - 11.76 mW
      - ``make check-power``

@@ -2,7 +2,8 @@ Hearthstone-SNE test procedures
 ===============================
 
 Hearthstone-SNE is tested in two ways. Full scan covers the 3,551 flops of the release3, release9 and
-release13 layouts and release 1.4's base (3,554 in release 1.3 and with release 1.4's change) in eight chains, shifted by four staggered clocks that the chip divides from
+release13 layouts and release 1.4's base (3,554 in release 1.3 and with release 1.4's change, 3,559 in release
+1.5's base and 3,562 with its change) in eight chains, shifted by four staggered clocks that the chip divides from
 ``test_clk``. Memory BIST covers the ten SRAM macros and is started over SPI. The ports, registers and
 rules that a tester program relies on are stated in the interface description (Hearthstone-SNE
 interface). This note adds what the program needs beyond them: the times at the pins, the reset sequence
@@ -470,6 +471,126 @@ those windows, and the capture pause of at least 10 ns after ``scan_en`` settles
 arrival. The ``scan_out`` margins were not measured again on release 1.4; its sign-off passed hold and
 setup in shift and capture at every corner (+0.051 ns and +0.330 ns worst).
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is a new layout again (run release18, commit de29b07). It has 3,559 chained flops against
+release 1.4's 3,551, and its 94 spare flops are in no chain, as in release 1.4. The table is
+``build/handoff/scan_chains_table.rst`` of that run, which ``make scan-order FLOW_VARIANT=base_eco`` wrote
+from its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - group
+     - flops
+     - head
+     - head phase
+     - tail
+     - tail clock
+     - latency
+   * - 0
+     - 0
+     - 445
+     - ``u_core/u_spi/spi_miso$_DFF_NN0_``
+     - 20 ns
+     - ``u_core/u_regs/staging_q\[0\]$_DFF_PN0_``
+     - ``shift_clk0`` (0 ns)
+     - 445
+   * - 1
+     - 0
+     - 445
+     - ``u_core/u_spi/transmit_q\[22\]$_DFF_PN0_``
+     - 0 ns
+     - ``u_core/u_event_rx/loss_binary_q\[14\]$_DFFE_PN0P_``
+     - ``shift_clk0`` (0 ns)
+     - 446
+   * - 2
+     - 1
+     - 445
+     - ``u_core/u_weight_ram_0/a_rdata\[7\]$_DFF_P_``
+     - 10 ns
+     - ``u_core/u_weight_ram_3/a_rdata\[0\]$_DFF_P_``
+     - ``shift_clk1`` (10 ns)
+     - 446
+   * - 3
+     - 1
+     - 445
+     - ``u_core/u_xbar/g_bank\[0\].head_entry_q\[2\]$_DFFE_PN0P_``
+     - 10 ns
+     - ``u_core/u_weight_ram_0/u_bist_adapter_a/fail$_DFFE_PN0P_``
+     - ``shift_clk1`` (10 ns)
+     - 446
+   * - 4
+     - 2
+     - 445
+     - ``u_core/u_bank_0/older_data_q\[12\]$_DFFE_PN0P_``
+     - 20 ns
+     - ``u_core/u_regs/reg_rdata\[26\]$_DFF_PN0_``
+     - ``shift_clk0`` (0 ns)
+     - 446
+   * - 5
+     - 2
+     - 445
+     - ``u_core/u_bank_ram_2/b_rdata\[9\]$_DFF_P_``
+     - 30 ns
+     - ``u_core/u_bist/bist_fail\[4\]$_DFFE_PN0P_``
+     - ``shift_clk0`` (0 ns)
+     - 445
+   * - 6
+     - 3
+     - 445
+     - ``u_core/u_bank_2/read_weight_q\[4\]$_DFFE_PN0P_``
+     - 30 ns
+     - ``u_core/u_fetch/expand_group\[3\]$_DFFE_PN0P_``
+     - ``shift_clk3`` (30 ns)
+     - 446
+   * - 7
+     - 3
+     - 444
+     - ``u_core/u_bank_ram_2/a_rdata\[11\]$_DFF_P_``
+     - 30 ns
+     - ``u_core/g_lanes_2_3.u_lane_3/write_group_q\[4\]$_DFFE_PN0P_``
+     - ``shift_clk3`` (30 ns)
+     - 445
+
+The change by metal only puts its three new flops on spare flops in chains 1, 5 and 7, which then hold
+446, 446 and 445 flops, with latencies of 447, 446 and 446 cycles. Heads, tails and tail clocks are as in
+the table above. ``make class-change`` writes that table as
+``build/handoff_eco/scan_chains_table.rst``, and the run's netlist scan simulations passed on both layouts
+(15,231 and 15,264 shift cycles with 32 capture patterns, no mismatch).
+
+``make test-figures`` on release 1.5's final database, with sign-off's extraction (the same figures with
+the change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ``test_clk`` rising edge
+     - slow corner
+     - fast corner
+   * - shift clocks at the divider output
+     - 1.73 to 2.06 ns
+     - 0.73 to 0.87 ns
+   * - ``shift_clk0`` at the ``spi_miso`` pin
+     - 6.20 to 6.93 ns
+     - 2.60 to 2.91 ns
+   * - ``scan_in`` may change at its pad, after its group's edge
+     - 1.42 to 12.62 ns
+     - 0.63 to 10.98 ns
+   * - latest ``scan_en`` arrival at a scan-enable pin
+     - 10.61 ns
+     - 3.69 ns
+
+Driving ``scan_in`` 5 ns after the group's ``test_clk`` edge leaves more than 3.5 ns either way inside
+those windows. The latest ``scan_en`` arrival at the slow corner, 10.61 ns, is later than the 10 ns pause
+before ``test_clk`` resumes. The capture edge reaches a flop no sooner than the divider lag after the
+``test_clk`` edge (1.73 ns at slow), so ``scan_en`` still settles at least 1.1 ns, less the flop's setup
+time, before it. This bound is derived here from the two figures, since sign-off holds ``scan_en`` by case
+analysis in capture mode and does not time it. The ``scan_out`` margins were not measured again; sign-off
+passed hold and setup in shift and capture at every corner (+0.054 ns and +0.051 ns worst, both at fast).
+
 Loading and unloading
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -482,7 +603,8 @@ latency ``L``:
   tail's bit is driven in cycle ``S - L``, and the head's in cycle ``S - L + n - 1``.
 
 All chains shift together, so ``S`` is the largest latency, 445 cycles on release13 and release 1.4's base
-(17.8 us) and 446 on release 1.3 and with release 1.4's change (17.84 us). A chain
+(17.8 us), 446 on release 1.3, with release 1.4's change and on release 1.5's base (17.84 us), and 447 with
+release 1.5's change (17.88 us). A chain
 with a smaller latency takes don't-care bits before its own, and a chain whose latency exceeds its length
 takes one after its head's bit, in cycle ``S - 1``, which no flop keeps.
 
