@@ -168,6 +168,9 @@ Known limits of release 1.5
   touch-up rounds brought it to +0.248 ns.
 - Mutants that survive the locked bench: 13, 17, 25, 27, 98, 111 and 112 of the base's draw, and 4, 25
   and 30 of the change's (run records, Release 1.5 run).
+- The latest ``scan_en`` arrival at the slow corner, 10.61 ns, is later than the 10 ns capture pause. The
+  test procedures (Release 1.5) bound the margin at the capture edge from the divider lag. Nothing times
+  it.
 - The change uses 45 of the 1,128 spare cells. The next change by metal only finds the others in the
   spare-group table of the integration notes.
 

@@ -158,6 +158,11 @@ What stays open, beyond the die-area goal:
   which the touch-up rounds then repair (run records, Release 1.4 run and Release 1.5 run). In release18
   the routed database read -0.469 ns before the stage, -2.116 ns after its reroute and +0.248 ns (func,
   slow) after four touch-up rounds.
+- The latest `scan_en` arrival at a scan-enable pin is 10.61 ns at the slow corner, later than the 10 ns
+  pause before `test_clk` resumes for capture. The capture edge reaches a flop at least the divider lag
+  (1.73 ns) after `test_clk`, so `scan_en` settles at least 1.1 ns, less the flop's setup time, before it.
+  That bound is derived in the test procedures (Release 1.5) from `make test-figures`; neither sign-off,
+  which holds `scan_en` by case analysis in capture, nor an own check times it.
 
 Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
