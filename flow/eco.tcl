@@ -20,6 +20,7 @@ redrive_macro_clock_detours
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 20 -cap_margin 20
 repair_all_modes
+reattach_macro_diodes
 report_timing_state "before routing"
 legalize_changed $before
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] clock_tap.tcl]
 source [file join [file dirname [info script]] clock_paths.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 proc report_timing_state { label } {
   puts [format "ECO %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label \

@@ -56,11 +56,12 @@ uplevel #0 [list source [file join $::flow_dir shift_hold.tcl]]
 repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_SETUP_MARGIN) -repair_tns 100 \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set diode_nets [reattach_macro_diodes]
 report_timing_state "touch-up before routing"
 legalize_changed $before
 
 # INCREMENTAL ROUTING
-set nets [concat [changed_nets $before] $::tap_rerouted_nets]
+set nets [concat [changed_nets $before] $::tap_rerouted_nets $diode_nets]
 set nets [lsort -unique [concat $nets [macro_neighbour_nets $nets 150]]]
 foreach net $nets {
   if { [$net getWire] ne "NULL" } {

@@ -43,6 +43,8 @@ foreach inst [$block getInsts] {
   [$diode findITerm A] connect [$pin getNet]
   incr pad_diodes
 }
+source [file join [file dirname [info script]] macro_diodes.tcl]
+place_macro_diodes
 global_connect
 detailed_placement
 puts "Pad input diodes: $pad_diodes placed"
