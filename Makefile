@@ -60,7 +60,7 @@ signoff:
 	test "$$(cat build/signoff/class_change_status)" = 0
 
 # CI
-test: signoff-ci signoff-ci-eco place-ci early cut-writes-sim cut-writes-sim-bad
+test: signoff-ci signoff-ci-eco place-ci early cut-writes-sim cut-writes-sim-bad check-antenna-strict-bad
 
 clean:
 	rm -rf build/*

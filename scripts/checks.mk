@@ -24,13 +24,14 @@ endef
 .PHONY: checks checks-bad check-clock-tap check-clock-tap-bad check-hold-buffers check-hold-buffers-bad \
         check-utilization check-utilization-bad check-tm2-spacing check-tm2-spacing-bad check-ir-drop check-ir-drop-bad \
         check-signal-layers check-signal-layers-bad check-gds-layers check-gds-layers-bad \
-        check-clock-paths check-clock-paths-bad check-reset-clear check-reset-clear-bad
+        check-clock-paths check-clock-paths-bad check-reset-clear check-reset-clear-bad \
+        check-antenna-strict check-antenna-strict-bad
 
 checks: check-clock-tap check-clock-paths check-hold-buffers check-utilization check-tm2-spacing check-ir-drop \
-  check-signal-layers check-power check-reset-clear
+  check-signal-layers check-power check-reset-clear check-antenna-strict
 
 checks-bad: check-clock-tap-bad check-clock-paths-bad check-hold-buffers-bad check-utilization-bad check-tm2-spacing-bad \
-  check-ir-drop-bad check-signal-layers-bad activ-fill-bad check-power-bad check-reset-clear-bad
+  check-ir-drop-bad check-signal-layers-bad activ-fill-bad check-power-bad check-reset-clear-bad check-antenna-strict-bad
 
 # SRAM CLOCK TAP
 # One session for each corner, so that no arrival mixes the two.
@@ -152,6 +153,27 @@ check-tm2-spacing-bad:
 	set -o pipefail; ! $(PYTHON_EXE) scripts/check_tm2_spacing.py tests/cases/tm2_close_straps.txt --out $(CHECKS_DIR) \
 	  | tee $(CHECKS_DIR)/tm2_spacing_bad.log
 	grep -q "^TM2.bR violations: 1$$" $(CHECKS_DIR)/tm2_spacing_bad.log
+
+# ANTENNAS IN THE GDS
+# The kit's antenna deck, with a diode counted only from the metal that joins it, on the sealed GDS with
+# the SRAMs' own wires and gates, which the flow's antenna check reads only from their LEF. It takes
+# over half an hour.
+ANTENNA_THREADS ?= 4
+
+check-antenna-strict:
+	@mkdir -p $(CHECKS_DIR)/antenna
+	set -o pipefail; $(PYTHON_EXE) scripts/check_antenna_strict.py $(FINAL_GDS) --top hearthstone \
+	  --odb $(FLOW_RESULTS)/6_final.odb --out $(CHECKS_DIR)/antenna --threads $(ANTENNA_THREADS) \
+	  | tee $(CHECKS_DIR)/antenna_strict.log
+
+# A gate under a 20 x 20 um Metal1 plate with no diode, beside one with a diode.
+check-antenna-strict-bad:
+	@mkdir -p $(CHECKS_DIR)/antenna_bad
+	$(PYTHON_EXE) tests/cases/antenna_long_gate_wire.py $(CHECKS_DIR)/antenna_bad/case.gds
+	set -o pipefail; ! $(PYTHON_EXE) scripts/check_antenna_strict.py $(CHECKS_DIR)/antenna_bad/case.gds \
+	  --top antenna_case --out $(CHECKS_DIR)/antenna_bad --threads 1 | tee $(CHECKS_DIR)/antenna_strict_bad.log
+	grep -q "^Gates over the ratio limit of 200: 1, over 220: 1$$" $(CHECKS_DIR)/antenna_strict_bad.log
+	grep -q "^  ratio 3076.9 on Metal1 at (0.43, 0.00) um" $(CHECKS_DIR)/antenna_strict_bad.log
 
 # GDS LAYERS OF THE LATE CHANGE
 # The change is made by metal only, so every front-end layer of its GDS, fill included, must equal the
