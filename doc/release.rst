@@ -173,6 +173,12 @@ Known limits of release 1.5
   it.
 - The change uses 45 of the 1,128 spare cells. The next change by metal only finds the others in the
   spare-group table of the integration notes.
+- The GDS breaks the kit's antenna rule on one net at both levels. The queue RAM's ``B_BIST_ADDR[6]``,
+  driven by a touch-up buffer at the pin (net ``u_core/u_queue_ram/eco_macro_net_2512892``), reaches a
+  cumulative ratio of 251 on Metal3 against 200 when the macro's own wire is counted and a diode counts
+  only from the metal that joins it (the deck of ``make check-antenna-strict``, on a clean build of
+  d95357b). Sign-off's antenna item passes it, since it reads the SRAM through its LEF only. The flow
+  places a diode at every SRAM pin from commit 53ddd2a on, in a layout that is not yet released.
 
 Release 1.4
 -----------

@@ -873,6 +873,13 @@ Ports
   unprotected in the antenna rule. Each input pad's core net has an ``sg13g2_antennanp`` diode at the core
   edge in front of the pad, placed before global routing, which also covers hold buffers that repair puts
   on the net later.
+- Every SRAM input pin, and every cell input that an SRAM output drives, has an ``sg13g2_antennanp``
+  diode of its own, placed at the pin before global routing and legalized into the nearest free site. The SRAM LEF gives each pin's gate area but
+  not the macro's own wire behind the pin, which in the GDS takes up to about 40% of the ratio limit, so
+  the flow's antenna check cannot see a net that breaks the rule there. Each diode records the pin that
+  it guards, and a repair that puts a buffer in front of that pin moves the diode onto the pin's new net.
+  The own check ``make check-antenna-strict`` reads the ratio on the sealed GDS, with the macros' wires
+  and gates, and counts a diode only from the metal at which it joins the gate.
 
 Throughput
 ~~~~~~~~~~

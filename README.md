@@ -25,6 +25,16 @@ release17 removed). After `--record` on that build, the sign-off of record of ea
 the change's layout with the spare groups marked (cyan outlines), filled red where the change uses their
 cells.
 
+Release 1.5's GDS breaks the kit's antenna rule on one net at both levels, which its sign-off does not
+show. On the queue RAM's `B_BIST_ADDR[6]` (net `u_core/u_queue_ram/eco_macro_net_2512892`, from a
+touch-up buffer to the pin) the cumulative ratio is 251 on Metal3 against 200, read on a clean build of
+d95357b by the kit's antenna deck with a diode counted only from the metal that joins it. Sign-off's
+antenna item reads an SRAM only through its LEF, which leaves out the macro's own wire behind each pin.
+From commit 53ddd2a the flow places an antenna diode beside every SRAM input and every gate that an SRAM
+output drives (specification, Ports), and `make check-antenna-strict`, part of `make checks` and so of
+`make signoff` at both levels, runs that deck on each level's sealed GDS and fails above a ratio of 220.
+No release has been laid out with the diodes yet (run records, SRAM pin diodes).
+
 Release 1.4 is the base layers of a new layout of release 1.2's design with 47 groups of spare cells, and
 the metal layers with release 1.3's class-change interrupt made of those spares by metal only. Its run of
 record is `release15`: `make signoff FLOW_CORES=8` on a clean checkout of commit c98e495 (2 hours 30
@@ -78,6 +88,7 @@ limits.
 | SRAM clock tap | 0.85 to 1.1 ns at slow, at least 0.4 ns at fast | all 30 pins inside: 0.956 to 1.081 ns at slow, 0.426 to 0.492 ns at fast | all 30 inside: 0.957 to 1.085 ns at slow, 0.427 to 0.493 ns at fast | all 30 inside: 0.976 to 1.070 ns at slow, 0.419 to 0.468 ns at fast | all 30 inside: 0.942 to 1.071 ns at slow, 0.420 to 0.461 ns at fast; the change: 0.944 to 1.073 and 0.421 to 0.462 ns |
 | reset clear at the SRAM pins (specification, Resets; design review RS5) | the clear reaches every SRAM input after the macro's hold time at the edge where the enables drop | not met: the reset cleared the SRAM pins between `clk` edges (mended in release 1.5) | the same | the same | hold met on all 1,446 clear paths: +2.104 ns worst at slow, +0.926 ns at fast, on both levels; reset order margin 14.24 ns at slow and 14.68 ns at fast (`make check-reset-clear`) |
 | DRC, LVS | clean | clean (the kit's decks, with Activ and GatPoly fill and density); LVS clean | clean | clean at both levels | clean at both levels |
+| antennas in the GDS (own check, `make check-antenna-strict`) | every gate at most 200 (up to 220 accepted), with the SRAMs' own wires and a diode counted only from the metal that joins it | not run | not run | not run | not met: 251 on Metal3 on one net at both levels (clean build of d95357b) |
 | sign-off | SIGNOFF PASS in four modes, two corners | not signed off: only the die-area goal open (see below) | not signed off: only the die-area goal open | not signed off: only the die-area goal open at both levels | not signed off: only the die-area goal open at both levels |
 
 Static IR drop, the project's check on release 1.5's final layout at the slow corner, with the kit's sheet
@@ -167,6 +178,8 @@ What stays open, beyond the die-area goal:
 Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
   levels: the change keeps its base's outline, so `hearthstone_eco` has its own row for the goal.
+- Antennas in the GDS (row `antenna_gds`): release 1.5's 251 on Metal3 on one net (above). The flow's
+  SRAM pin diodes have not yet reached a finished layout.
 
 Mutants: the draw catches 26 of 30 and 17 of 20 at the base level and 27 of 30 and 20 of 20 at the change's
 level (release18's sign-off), at the bar. The base's survivors (13, 17, 25, 27 and 98, 111, 112) and the
@@ -190,7 +203,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 
 | command | what it does |
 |---|---|---|
-| `make test` | CI: sign-off of lock, design, bench, coverage and mutants, the same lock, design and bench items of `hearthstone_eco` on the patched sources, the flow through detailed placement with its checks, the early sign-off check, and the cut-write simulation with its must-fail case |
+| `make test` | CI: sign-off of lock, design, bench, coverage and mutants, the same lock, design and bench items of `hearthstone_eco` on the patched sources, the flow through detailed placement with its checks, the early sign-off check, the cut-write simulation with its must-fail case, and the strict antenna check's must-fail case |
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the Murphi protocol models, outside CI (about six minutes) |
 | `make place` | synthesis, floorplan and placement (ORFS, results in build/flow/) |
@@ -207,7 +220,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | `make gate-timing` | each unit clock gate's enable as a clock gating check in the four modes at both corners (a report) |
 | `make cut-writes-sim cut-writes-sim-bad` | the host writes cut by `rst_n` and the check of every other word of bank RAM 1, as a patch on a copy of the locked bench, and the SRAM pin check seen to fail with the reset asserting at once |
 | `make gate-assert-bad` | the closed-gate assertions seen to fail on three patched copies of the RTL (lane, fetch, queue) |
-| `make checks checks-bad` | own physical checks (clock tap, clock paths round the macros, hold buffers, utilization, TopMetal2 spacing, IR drop in both workloads, signal layers, and the reset's clear paths to the SRAM pins and its order at the `clk` synchronizer, timed at slow and fast) and their must-fail cases |
+| `make checks checks-bad` | own physical checks (clock tap, clock paths round the macros, hold buffers, utilization, TopMetal2 spacing, IR drop in both workloads, signal layers, the reset's clear paths to the SRAM pins and its order at the `clk` synchronizer, timed at slow and fast, and antennas on the sealed GDS with the kit's deck counting a diode only from the metal that joins it, over half an hour) and their must-fail cases |
 | `make class-change` | the class-change interrupt alone, from the base's final database in build/flow: the patched sources and their synthesis, the change by metal only of the base's spare cells (`flow/class_change.tcl`), the sign-off of `hearthstone_eco`, the own checks, simulations and GDS layer comparison on its result and its hand-off views in build/handoff_eco/ |
 
 `build/` is the only output folder.
