@@ -61,7 +61,10 @@ proc place_macro_diodes { } {
 
 # Moves each SRAM pin diode onto the net of the pin that it guards, and
 # returns the nets that lost or gained a diode. A diode whose pin's cell was
-# removed stays where it is.
+# removed stays where it is. repair_design counts diodes as loads and can put
+# a fanout buffer in front of diodes alone, which then drives nothing once
+# they move, and the detailed router stops on its output (DRT-0222). Such
+# buffers are removed, down every chain that drove only them.
 proc reattach_macro_diodes { } {
   set block [ord::get_db_block]
   set changed {}
@@ -90,12 +93,60 @@ proc reattach_macro_diodes { } {
     }
     if { $net ne "NULL" } {
       $iterm disconnect
-      lappend changed $net
+      lappend changed [$net getName]
     }
     $iterm connect $target
-    lappend changed $target
+    lappend changed [$target getName]
     incr moved
   }
-  puts "SRAM pin diodes: $moved moved to their pins' nets, $orphans left without their pin"
-  return [lsort -unique $changed]
+
+  # BUFFERS LEFT WITHOUT LOADS
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [$inst findITerm X]
+      set input [$inst findITerm A]
+      set net [$output getNet]
+      if { $net eq "NULL" || [llength [$net getBTerms]] } {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads } {
+        continue
+      }
+      set input_net [$input getNet]
+      if { $input_net ne "NULL" } {
+        lappend changed [$input_net getName]
+      }
+      $input disconnect
+      $output disconnect
+      odb::dbInst_destroy $inst
+      if { [llength [$net getITerms]] == 0 } {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "SRAM pin diodes: $moved moved to their pins' nets, $orphans left without their pin,\
+    $removed buffers that drove only diodes removed"
+
+  set nets {}
+  foreach name [lsort -unique $changed] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
