@@ -877,7 +877,8 @@ Ports
   diode of its own, placed at the pin before global routing and legalized into the nearest free site. The SRAM LEF gives each pin's gate area but
   not the macro's own wire behind the pin, which in the GDS takes up to about 40% of the ratio limit, so
   the flow's antenna check cannot see a net that breaks the rule there. Each diode records the pin that
-  it guards, and a repair that puts a buffer in front of that pin moves the diode onto the pin's new net.
+  it guards. After each repair of the ECO stage and its touch-up rounds the diode moves onto its pin's
+  net again, and a buffer that the repair put in front of diodes alone, left driving nothing, is removed.
   The own check ``make check-antenna-strict`` reads the ratio on the sealed GDS, with the macros' wires
   and gates, and counts a diode only from the metal at which it joins the gate.
 
