@@ -68,6 +68,7 @@ proc place_macro_diodes { } {
 proc reattach_macro_diodes { } {
   set block [ord::get_db_block]
   set changed {}
+  set lost {}
   set moved 0
   set orphans 0
   foreach diode [$block getInsts] {
@@ -94,6 +95,7 @@ proc reattach_macro_diodes { } {
     if { $net ne "NULL" } {
       $iterm disconnect
       lappend changed [$net getName]
+      lappend lost [$net getName]
     }
     $iterm connect $target
     lappend changed [$target getName]
@@ -101,41 +103,40 @@ proc reattach_macro_diodes { } {
   }
 
   # BUFFERS LEFT WITHOUT LOADS
+  # Only the nets that lost a diode are looked at, and then the input net of
+  # each buffer removed.
   set removed 0
-  set found 1
-  while { $found } {
-    set found 0
-    foreach inst [$block getInsts] {
-      if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-        continue
+  set queue [lsort -unique $lost]
+  while { [llength $queue] } {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [llength [$net getBTerms]] } {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } elseif { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
       }
-      set output [$inst findITerm X]
-      set input [$inst findITerm A]
-      set net [$output getNet]
-      if { $net eq "NULL" || [llength [$net getBTerms]] } {
-        continue
-      }
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-          incr loads
-        }
-      }
-      if { $loads } {
-        continue
-      }
-      set input_net [$input getNet]
-      if { $input_net ne "NULL" } {
-        lappend changed [$input_net getName]
-      }
-      $input disconnect
-      $output disconnect
-      odb::dbInst_destroy $inst
-      if { [llength [$net getITerms]] == 0 } {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-      set found 1
+    }
+    if { $loads || $driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set input [$driver findITerm A]
+    set input_net [$input getNet]
+    $input disconnect
+    [$driver findITerm X] disconnect
+    odb::dbInst_destroy $driver
+    if { [llength [$net getITerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    if { $input_net ne "NULL" } {
+      lappend changed [$input_net getName]
+      lappend queue [$input_net getName]
     }
   }
   puts "SRAM pin diodes: $moved moved to their pins' nets, $orphans left without their pin,\
