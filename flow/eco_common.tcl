@@ -62,21 +62,96 @@ proc repair_all_modes { } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
-# Legalizes new and resized cells only: every other cell is locked meanwhile.
+# Legalizes new and resized cells, with every other cell locked. Where the
+# locked cells leave no gap for a cell within the legalizer's reach, the cells
+# within 30 um of it are unlocked and the legalization runs again.
+# Returns the unchanged cells that it moved, whose nets the caller routes again.
 proc legalize_changed { before } {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/eco_legalize.json
+  set where [dict create]
   set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set name [$inst getName]
+    dict set where $name [$inst getLocation]
     if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
          && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
+  file delete -force $report
+  if { [catch { detailed_placement -report_file_name $report } message] } {
+    set failed [legalize_failures $report]
+    puts "ECO legalization: no room for [llength $failed] cells with the others locked: [join $failed {, }]"
+    set reach [expr { 30.0 * [$block getDbUnitsPerMicron] }]
+    set freed 0
+    foreach name $failed {
+      set box [[$block findInst $name] getBBox]
+      foreach inst $locked {
+        set other [$inst getBBox]
+        if { [$other xMax] > [$box xMin] - $reach && [$other xMin] < [$box xMax] + $reach
+             && [$other yMax] > [$box yMin] - $reach && [$other yMin] < [$box yMax] + $reach
+             && [$inst getPlacementStatus] eq "LOCKED" } {
+          $inst setPlacementStatus PLACED
+          incr freed
+        }
+      }
+    }
+    puts "ECO legalization: $freed cells within 30 um of them unlocked"
+    if { [catch { detailed_placement -report_file_name $report } message] } {
+      foreach inst $locked { $inst setPlacementStatus PLACED }
+      utl::error FLW 991 "legalization failed with the neighbours unlocked: [legalize_failures $report]"
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set moved {}
+  foreach inst $locked {
+    if { [$inst getLocation] ne [dict get $where [$inst getName]] } {
+      lappend moved $inst
+    }
+  }
+  puts "ECO legalization: [llength $moved] unchanged cells moved"
+  return $moved
+}
+
+# Names of the cells that the legalizer's report lists as not placed. A report
+# that is missing or lists none fails, since the caller has a failure to explain.
+proc legalize_failures { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 992 "legalization failed and wrote no report ($report)"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set names {}
+  foreach { match name } [regexp -all -inline {"type": "inst",\s*"name": "((?:[^"\\]|\\.)*)"} $text] {
+    set name [string map [list {\/} / {\\} \\ {\"} \"] $name]
+    if { [[ord::get_db_block] findInst $name] eq "NULL" } {
+      utl::error FLW 993 "legalization report names no cell of the block: $name"
+    }
+    lappend names $name
+  }
+  if { ![llength $names] } {
+    utl::error FLW 994 "legalization failed and its report lists no cell ($report)"
+  }
+  return $names
+}
+
+# Nets of the given cells' pins, supply nets left out.
+proc cell_nets { insts } {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 # Master of every cell, to find what a repair added or resized.
@@ -154,20 +229,14 @@ proc macro_neighbour_nets { nets distance } {
 # cell (pin swaps, gate cloning, buffer removal) are left out of the rounds
 # that use this.
 proc changed_nets { before } {
-  set nets {}
+  set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        lappend nets $net
-      }
+    if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
     }
   }
-  return [lsort -unique $nets]
+  return [cell_nets $changed]
 }
 
 # A macro clock net routed at over 1.5 times its Manhattan length went round a

@@ -58,10 +58,10 @@ repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_SETUP_MARGIN) -repair_tns 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set diode_nets [reattach_macro_diodes]
 report_timing_state "touch-up before routing"
-legalize_changed $before
+set moved [legalize_changed $before]
 
 # INCREMENTAL ROUTING
-set nets [concat [changed_nets $before] $::tap_rerouted_nets $diode_nets]
+set nets [concat [changed_nets $before] [cell_nets $moved] $::tap_rerouted_nets $diode_nets]
 set nets [lsort -unique [concat $nets [macro_neighbour_nets $nets 150]]]
 foreach net $nets {
   if { [$net getWire] ne "NULL" } {
