@@ -73,11 +73,11 @@ proc legalize_changed { before } {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    dict set where $name [$inst getLocation]
     if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
          && [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+      dict set where $name [$inst getLocation]
     }
   }
   file delete -force $report
