@@ -37,9 +37,10 @@ No release has been laid out with the diodes yet. Runs release21 and release22 t
 base (a clean checkout of 53ddd2a, with the diodes) through the ECO stage at 18728da and d1b8b4c. They are
 not runs of record, and they show a new miss: after the ECO stage's reroute of every signal wire, setup
 came to -1.877 ns, and the touch-up rounds left it at -1.510 ns, on paths from the event receiver
-through the queue over nets that the reroute made long; the cause was not traced. On that GDS the strict antenna deck read a worst gate of 220.4 on Metal3, the queue RAM's
-`B_ADDR[0]` behind a touch-up buffer, above the 220 that the check accepts, and seven more gates between 200
-and 220 (run records, SRAM pin diodes).
+through the queue over nets that the reroute made long; the cause was not traced. On that GDS the strict
+antenna deck read a worst gate of 220.4 on Metal3, the queue RAM's `B_ADDR[0]` behind a touch-up buffer,
+above the 220 that the check accepts, and seven more gates between 200 and 220 (run records, SRAM pin
+diodes).
 
 Release 1.4 is the base layers of a new layout of release 1.2's design with 47 groups of spare cells, and
 the metal layers with release 1.3's class-change interrupt made of those spares by metal only. Its run of
@@ -184,9 +185,10 @@ What stays open, beyond the die-area goal:
 Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
   levels: the change keeps its base's outline, so `hearthstone_eco` has its own row for the goal.
-- Antennas in the GDS (row `antenna_gds`): release 1.5's 251 on Metal3 on one net (above). With the SRAM pin diodes
-  (run release22, not a run of record) the worst is 220.4 on Metal3 on the queue RAM's `B_ADDR[0]`.
-- Setup with the SRAM pin diodes: -1.510 ns after the ECO stage and its touch-up rounds on release19's base
+- Antennas in the GDS (row `antenna_gds`): release 1.5's 251 on Metal3 on one net (above). With the SRAM
+  pin diodes (run release22, not a run of record) the worst is 220.4 on Metal3 on the queue RAM's
+  `B_ADDR[0]`.
+- Setup with the SRAM pin diodes (row `setup_diodes`): -1.510 ns after the ECO stage and its touch-up rounds on release19's base
   (runs release21 and release22, not runs of record), against +0.248 ns in release 1.5's sign-off. The
   reroute's global route overflowed 363 gcells along macro edges; why the event receiver's nets came out
   long was not traced.
