@@ -874,11 +874,16 @@ Ports
   edge in front of the pad, placed before global routing, which also covers hold buffers that repair puts
   on the net later.
 - Every SRAM input pin, and every cell input that an SRAM output drives, has an ``sg13g2_antennanp``
-  diode of its own, placed at the pin before global routing and legalized into the nearest free site. The SRAM LEF gives each pin's gate area but
-  not the macro's own wire behind the pin, which in the GDS takes up to about 40% of the ratio limit, so
-  the flow's antenna check cannot see a net that breaks the rule there. Each diode records the pin that
-  it guards. After each repair of the ECO stage and its touch-up rounds the diode moves onto its pin's
-  net again, and a buffer that the repair put in front of diodes alone, left driving nothing, is removed.
+  diode of its own. The SRAM LEF gives each pin's gate area but not the macro's own wire behind the pin,
+  which in the GDS takes up to about 40% of the ratio limit, so the flow's antenna check cannot see a net
+  that breaks the rule there. A diode protects a gate only from the metal layer that joins them, so the
+  diodes of the SRAM inputs are placed at the tap step, after the spare groups and before placement, in the free place
+  nearest each pin in the rows beyond the macro's 20 um halo, and stay fixed there (about 25 um from the
+  pin, 40 um at most). The diodes of the cells that SRAM outputs drive are placed beside them before
+  global routing. Each diode records the pin that it guards. Before global routing and after each repair
+  of the ECO stage's touch-up rounds the diode moves onto its pin's net again, so a buffer that a repair
+  puts in front of an SRAM input leaves the pin protected, and a buffer that the repair put in front of
+  diodes alone, left driving nothing, is removed.
   The own check ``make check-antenna-strict`` reads the ratio on the sealed GDS, with the macros' wires
   and gates, and counts a diode only from the metal at which it joins the gate.
 

@@ -795,6 +795,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
 }
 set rerouted [lsort -unique $::touched_nets]
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+set ::antenna_violations $antenna_count
 
 set open_nets {}
 foreach net $rerouted {

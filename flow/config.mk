@@ -126,6 +126,14 @@ export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer weights the nets of the worst paths again at these overflows (in
+# percent), up to four times (default 1.9). With its default two overflows,
+# the last at 0.19, it read +0.6 ns as its worst slack while the placement
+# that it ended with had -1.21 ns, and the event receiver's head loop through
+# the queue, whose routed setup missed in run release23, came out at -1.18 ns
+# with its FIFO read mux spread over 500 um. With these settings the worst
+# slack at placement read +0.38 ns, on the same loop, at the same congestion.
+export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_reweight_overflow {64 40 25 15 12} -timing_driven_net_weight_max 4
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/connect_supplies.tcl
 
@@ -156,6 +164,11 @@ export ECO_TOUCHUP_SETUP_MARGIN = 0.3
 # once its wire is routed, so a gate whose enable misses setup takes enough
 # for its miss and one more.
 export ECO_TOUCHUP_GATE_MARGIN = 0.1
+# A net on a path within this setup margin (ns) gets a buffer at its driver
+# where a load's slew at slow is over the limit (ns); the cells' own limit is
+# 2.51 ns.
+export ECO_SETUP_BUFFER_MARGIN = 0.05
+export ECO_SETUP_SLEW_LIMIT    = 0.6
 # Clock pins over 190 ps at slow were over the 150 ps limit at typical on
 # release3 (one pin, 223 and 166 ps), and the rest stayed under 140 ps.
 export ECO_CLOCK_SLEW_LIMIT     = 0.19

@@ -151,14 +151,22 @@ proc cell_masters { } {
 }
 
 # Antenna repair reroutes its nets globally, and without its own congestion
-# flag the detailed router then refused those guides (DRT-0352).
+# flag the detailed router then refused those guides (DRT-0352). Where diodes
+# leave a violation, the wire is broken by jumpers to a higher layer: in run
+# release23 a Metal2 wire in the event receiver kept a ratio of 211.65 through
+# five diode rounds in each of six touch-up rounds, since each new diode
+# was legalized away from its gate.
 proc route_and_repair_antennas { } {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   for { set round 1 } { $round <= 5 && [check_antennas] } { incr round } {
     repair_antennas -allow_congestion
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
+    repair_antennas -jumper_only -allow_congestion
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  set ::antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 
   # A net changed before global_route -start_incremental gets no guides, and
   # the detailed router then leaves it open without an error.
@@ -403,7 +411,47 @@ proc slow_nets { limit } {
   return [dict keys $nets]
 }
 
-proc buffer_nets_at_drivers { net_names limit } {
+# Nets on the paths that miss setup by more than the margin, where a
+# standard cell drives a long wire: a load pin's slew over the limit at slow.
+# Sizing alone cannot mend these where the driver has no larger size (in run
+# release23 an xnor2_1 drove 0.109 pF at 1.05 ns and an o21ai_1 0.088 pF at
+# 1.33 ns on the event receiver's head loop, and six sizing rounds ended at
+# -0.135 ns), so buffer_nets_at_drivers gives each a buffer beside its
+# driver, and the next round judges it on its routed wire. Clock nets, ports
+# and nets that a macro drives are left out.
+proc setup_slow_nets { margin slew_limit } {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "input" || [get_property $pin is_clock] } {
+        continue
+      }
+      if { [get_property $pin slew_max] <= $slew_limit } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" || [llength [get_ports -quiet -of_objects $net]] } {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if { [llength $driver] != 1 || [get_property $driver is_clock] } {
+        continue
+      }
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster]
+      if { [$master getType] eq "BLOCK" || [$master isPad] } {
+        continue
+      }
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  puts "ECO touch-up: [dict size $nets] nets over [expr { $slew_limit * 1e3 }] ps at a load on paths under\
+    [format %.3f $margin] ns of setup slack"
+  return [dict keys $nets]
+}
+
+proc buffer_nets_at_drivers { net_names limit {reason "at a cell input or over a driver's capacitance limit"} } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set index 0
@@ -480,8 +528,7 @@ proc buffer_nets_at_drivers { net_names limit } {
       $iterm connect $target
     }
   }
-  puts "ECO touch-up: [llength $net_names] nets over [expr { $limit * 1e3 }] ps at a cell input or over a driver's\
-    capacitance limit, $index buffers at their drivers"
+  puts "ECO touch-up: [llength $net_names] nets over [expr { $limit * 1e3 }] ps $reason, $index buffers at their drivers"
 }
 
 # SRAM CLOCK TAPS
@@ -763,11 +810,12 @@ proc write_round_status { path } {
   uplevel #0 [list source [file join $::flow_dir shift_hold.tcl]]
   set test_hold [expr { min($::test_hold_slack(shift), $::test_hold_slack(capture)) }]
   set status [open $path w]
-  if { $setup >= 0.0 && $hold >= 0.0 && $test_hold >= 0.0 && $electrical == 0 && $taps == 0 } {
+  set antennas $::antenna_violations
+  if { $setup >= 0.0 && $hold >= 0.0 && $test_hold >= 0.0 && $electrical == 0 && $taps == 0 && $antennas == 0 } {
     puts $status clean
   } else {
-    puts $status [format "open: setup %.3f ns, hold %.3f ns, test-mode hold %.3f ns, %d pins over a limit, %d SRAM taps outside" \
-      $setup $hold $test_hold $electrical $taps]
+    puts $status [format "open: setup %.3f ns, hold %.3f ns, test-mode hold %.3f ns, %d pins over a limit, %d SRAM taps outside, %d antenna nets" \
+      $setup $hold $test_hold $electrical $taps $antennas]
   }
   close $status
 }

@@ -45,13 +45,19 @@ buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT)
 
 delay_gate_clocks $::env(ECO_TOUCHUP_GATE_MARGIN)
 
+# Long wires behind weak drivers on the paths that miss setup get a buffer at
+# the driver, judged on its routed wire in the next round.
+buffer_nets_at_drivers [setup_slow_nets $::env(ECO_SETUP_BUFFER_MARGIN) $::env(ECO_SETUP_SLEW_LIMIT)] \
+  $::env(ECO_SETUP_SLEW_LIMIT) "at a load on a path under the setup margin"
+
 # Buffering scan_en speeds it into the clock gates' test pins, where capture
 # mode checks hold (-0.08 ns at fast after the first trial), so test-mode
 # hold is repaired again before the functional repairs.
 set ::test_hold_modes { shift capture }
 set ::shift_hold_estimate 0
 uplevel #0 [list source [file join $::flow_dir shift_hold.tcl]]
-# Setup is repaired by sizing only, since a new buffer would be judged without its wire.
+# Setup is otherwise repaired by sizing only, since a new buffer that the
+# repair places would be judged without its wire.
 repair_timing -setup -setup_margin $::env(ECO_TOUCHUP_SETUP_MARGIN) -repair_tns 100 \
   -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
