@@ -126,14 +126,6 @@ export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# The placer weights the nets of the worst paths again at these overflows (in
-# percent), up to four times (default 1.9). With its default two overflows,
-# the last at 0.19, it read +0.6 ns as its worst slack while the placement
-# that it ended with had -1.21 ns, and the event receiver's head loop through
-# the queue, whose routed setup missed in run release23, came out at -1.18 ns
-# with its FIFO read mux spread over 500 um. With these settings the worst
-# slack at placement read +0.38 ns, on the same loop, at the same congestion.
-export GLOBAL_PLACEMENT_ARGS  = -timing_driven_net_reweight_overflow {64 40 25 15 12} -timing_driven_net_weight_max 4
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/connect_supplies.tcl
 
