@@ -1,3 +1,7 @@
+# RETIRED: the ECO stage's repair and reroute of every signal wire, kept outside
+# the build and CI. It is flow/eco.tcl at commit abe8cb4, where make eco runs
+# it. From a6cd3cf the stage keeps the routed wires and only extracts them
+# (flow/eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set ::flow_dir [file dirname [info script]]

@@ -246,7 +246,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | eco/ | the class-change interrupt's RTL and testbench patches, its make targets and checks; eco/retired/ holds release 1.3's cell-adding change, outside the build and CI (it runs at 74124bb) |
 | model/ | Murphi models of the crossbar replay and the bank read-modify-write |
 | constraints/ | one SDC per mode: func, bist, shift, capture, and the files they source |
-| flow/ | ORFS configuration and the project's Tcl hooks, ECO stage, fill and hand-off |
+| flow/ | ORFS configuration and the project's Tcl hooks, ECO stage, fill and hand-off; flow/retired/ holds the ECO stage's full reroute of every signal wire, outside the build and CI (it runs at abe8cb4, as flow/eco.tcl) |
 | scripts/ | own checks and simulations, pinout and scan chain order |
 | signoff/ | sign-off configuration, the locked limits and the pending rows |
 | doc/ | specification, interface, integration notes, test procedures, protocol models, design review, release note |
