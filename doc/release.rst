@@ -129,9 +129,10 @@ Figures of release 1.5
      - none at any corner
      - none
    * - DRC, LVS, antennas, routing
-     - clean
-     - clean
-     - clean
+     - clean in sign-off; the strict antenna deck (``make check-antenna-strict``) reads 251 on one net
+       (Known limits)
+     - clean in sign-off; the strict antenna deck reads 251 on the same net
+     - clean in sign-off; the strict deck was not run
    * - bench, gate-level bench, coverage, mutants
      - 18 of 18, 24 of 24, 100% lines and 99.2% branches, 26 of 30 and 17 of 20
      - 18 of 18 (patched bench), 24 of 24, 100% and 99.2%, 27 of 30 and 20 of 20

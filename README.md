@@ -63,8 +63,9 @@ release14 rebuilt it with a byte-identical final DEF and netlist, the same GDS o
 sign-off figures.
 
 Releases 1.2 and 1.3 are rebuilt by `make signoff FLOW_CORES=8` on a clean checkout of 74124bb, release
-1.4 on a clean checkout of c98e495, and release 1.5 on a clean checkout of de29b07 or a later commit of
-main. The figures of release 1.5 below come from run release18 at those commits.
+1.4 on a clean checkout of c98e495, and release 1.5 on a clean checkout of de29b07, not of a later commit:
+from 53ddd2a the flow places the SRAM pin diodes and builds a different layout. The figures of release 1.5
+below come from run release18 at de29b07.
 
 No release is **signed off**. For releases 1.2 to 1.5 the one reason is the die-area goal, and with it the
 52% utilization and the die aspect, a target that three different attempts have missed (below), since each
@@ -219,7 +220,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the Murphi protocol models, outside CI (about six minutes) |
 | `make place` | synthesis, floorplan and placement (ORFS, results in build/flow/) |
-| `make signoff` | the chip from a clean checkout: flow with spare cells, ECO stage, sealed and filled GDS, the sign-off command, the own checks and simulations, and the hand-off views (the base), then `make class-change` on its result (at de29b07 and later: release 1.5, the base and the change by metal only; at c98e495: release 1.4; at 74124bb: release 1.2 and release 1.3) |
+| `make signoff` | the chip from a clean checkout: flow with spare cells, ECO stage, sealed and filled GDS, the sign-off command, the own checks and simulations, and the hand-off views (the base), then `make class-change` on its result (at de29b07: release 1.5, the base and the change by metal only; at c98e495: release 1.4; at 74124bb: release 1.2 and release 1.3) |
 | `make` | the flow, the ECO stage and the hand-off views in build/handoff/ |
 | `make handoff` | from the final database: GDS with seal ring and fill, LEF, Liberty and SPEF per corner, netlist, SDC per mode, and MANIFEST.txt listing each file with its run and commit |
 | `make pinout scan-order spare-groups` | the pinout, the scan chain order and the spare groups (band, centre, free cells by kind, scan group of each spare flop) from the final database, as csv in build/handoff/ |
