@@ -30,17 +30,16 @@ show. On the queue RAM's `B_BIST_ADDR[6]` (net `u_core/u_queue_ram/eco_macro_net
 touch-up buffer to the pin) the cumulative ratio is 251 on Metal3 against 200, read on a clean build of
 d95357b by the kit's antenna deck with a diode counted only from the metal that joins it. Sign-off's
 antenna item reads an SRAM only through its LEF, which leaves out the macro's own wire behind each pin.
-From commit 53ddd2a the flow places an antenna diode beside every SRAM input and every gate that an SRAM
-output drives (specification, Ports), and `make check-antenna-strict`, part of `make checks` and so of
+From commit 53ddd2a the flow gives every SRAM input and every gate that an SRAM output drives an antenna
+diode of its own, from a6cd3cf the SRAM inputs' diodes are placed at the tap step in the rows nearest
+their pins (specification, Ports), and `make check-antenna-strict`, part of `make checks` and so of
 `make signoff` at both levels, runs that deck on each level's sealed GDS and fails above a ratio of 220.
-No release has been laid out with the diodes yet. Runs release21 and release22 took release19's routed
-base (a clean checkout of 53ddd2a, with the diodes) through the ECO stage at 18728da and d1b8b4c. They are
-not runs of record, and they show a new miss: after the ECO stage's reroute of every signal wire, setup
-came to -1.877 ns, and the touch-up rounds left it at -1.510 ns, on paths from the event receiver
-through the queue over nets that the reroute made long; the cause was not traced. On that GDS the strict
-antenna deck read a worst gate of 220.4 on Metal3, the queue RAM's `B_ADDR[0]` behind a touch-up buffer,
-above the 220 that the check accepts, and seven more gates between 200 and 220 (run records, SRAM pin
-diodes).
+No layout with the diodes has been signed off, so release 1.5 stays the current release. The newest
+layout, run release25 (a clean checkout of 9f7345d, run records, Setup buffering in the touch-up
+rounds), met setup in the ECO stage (+0.237 ns after its second touch-up round, against -0.135 ns in
+run release23 at a6cd3cf), but one standard-cell gate in the event receiver kept a Metal2 antenna ratio
+of 229.66 in the flow's own check through every repair round, which sign-off's antenna item fails; its
+touch-up rounds were stopped by hand after the second, and the class change was not built on it.
 
 Release 1.4 is the base layers of a new layout of release 1.2's design with 47 groups of spare cells, and
 the metal layers with release 1.3's class-change interrupt made of those spares by metal only. Its run of
@@ -173,10 +172,11 @@ What stays open, beyond the die-area goal:
   check `make check-reset-clear`, and the crossings' function by the bench.
 - Some SRAM capture registers stand away from their pins, as in release 1.4: every output is within its
   limit, but the flow does not place those registers at their pins.
-- The ECO stage routes every signal wire again, and its new global route takes longer ways on many nets,
-  which the touch-up rounds then repair (run records, Release 1.4 run and Release 1.5 run). In release18
-  the routed database read -0.469 ns before the stage, -2.116 ns after its reroute and +0.248 ns (func,
-  slow) after four touch-up rounds.
+- Release 1.5's ECO stage routed every signal wire again, and its new global route took longer ways on
+  many nets, which the touch-up rounds then repaired (run records, Release 1.4 run and Release 1.5 run).
+  In release18 the routed database read -0.469 ns before the stage, -2.116 ns after its reroute and
+  +0.248 ns (func, slow) after four touch-up rounds. From a6cd3cf the stage keeps the routed wires; the
+  full reroute is kept in flow/retired/ and runs at abe8cb4.
 - The latest `scan_en` arrival at a scan-enable pin is 10.61 ns at the slow corner, later than the 10 ns
   pause before `test_clk` resumes for capture. The capture edge reaches a flop at least the divider lag
   (1.73 ns) after `test_clk`, so `scan_en` settles at least 1.1 ns, less the flop's setup time, before it.
@@ -186,13 +186,14 @@ What stays open, beyond the die-area goal:
 Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
   levels: the change keeps its base's outline, so `hearthstone_eco` has its own row for the goal.
-- Antennas in the GDS (row `antenna_gds`): release 1.5's 251 on Metal3 on one net (above). With the SRAM
-  pin diodes (run release22, not a run of record) the worst is 220.4 on Metal3 on the queue RAM's
-  `B_ADDR[0]`.
-- Setup with the SRAM pin diodes (row `setup_diodes`): -1.510 ns after the ECO stage and its touch-up rounds on release19's base
-  (runs release21 and release22, not runs of record), against +0.248 ns in release 1.5's sign-off. The
-  reroute's global route overflowed 363 gcells along macro edges; why the event receiver's nets came out
-  long was not traced.
+- Antennas in the GDS (row `antenna_gds`): release 1.5's 251 on Metal3 on one net (above). The layouts
+  with the SRAM pin diodes have not closed it yet: run release22 (not a run of record) read 220.4 on the
+  queue RAM's `B_ADDR[0]` in the strict deck, and run release25 (9f7345d) kept one event receiver gate at
+  229.66 on Metal2 in the flow's check, which sign-off's antenna item fails.
+- Setup with the SRAM pin diodes (row `setup_diodes`): run release23 (a6cd3cf) missed by 0.135 ns in
+  sign-off on the event receiver's head loop. From c454b3e the touch-up rounds buffer long wires behind
+  weak drivers on paths that miss setup, and run release25 (9f7345d) read +0.237 ns in the flow's
+  extraction after its second round; no layout with the diodes has a sign-off of record.
 
 Mutants: the draw catches 26 of 30 and 17 of 20 at the base level and 27 of 30 and 20 of 20 at the change's
 level (release18's sign-off), at the bar. The base's survivors (13, 17, 25, 27 and 98, 111, 112) and the
@@ -220,7 +221,7 @@ Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit with its SRAM and I/O libr
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the Murphi protocol models, outside CI (about six minutes) |
 | `make place` | synthesis, floorplan and placement (ORFS, results in build/flow/) |
-| `make signoff` | the chip from a clean checkout: flow with spare cells, ECO stage, sealed and filled GDS, the sign-off command, the own checks and simulations, and the hand-off views (the base), then `make class-change` on its result (at de29b07: release 1.5, the base and the change by metal only; at c98e495: release 1.4; at 74124bb: release 1.2 and release 1.3) |
+| `make signoff` | the chip from a clean checkout: flow with spare cells, ECO stage, sealed and filled GDS, the sign-off command, the own checks and simulations, and the hand-off views (the base), then `make class-change` on its result (at de29b07: release 1.5, the base and the change by metal only; at c98e495: release 1.4; at 74124bb: release 1.2 and release 1.3; from 53ddd2a on, a layout with the SRAM pin diodes that is not a release) |
 | `make` | the flow, the ECO stage and the hand-off views in build/handoff/ |
 | `make handoff` | from the final database: GDS with seal ring and fill, LEF, Liberty and SPEF per corner, netlist, SDC per mode, and MANIFEST.txt listing each file with its run and commit |
 | `make pinout scan-order spare-groups` | the pinout, the scan chain order and the spare groups (band, centre, free cells by kind, scan group of each spare flop) from the final database, as csv in build/handoff/ |
