@@ -35,11 +35,13 @@ diode of its own, from a6cd3cf the SRAM inputs' diodes are placed at the tap ste
 their pins (specification, Ports), and `make check-antenna-strict`, part of `make checks` and so of
 `make signoff` at both levels, runs that deck on each level's sealed GDS and fails above a ratio of 220.
 No layout with the diodes has been signed off, so release 1.5 stays the current release. The newest
-layout, run release25 (a clean checkout of 9f7345d, run records, Setup buffering in the touch-up
-rounds), met setup in the ECO stage (+0.237 ns after its second touch-up round, against -0.135 ns in
-run release23 at a6cd3cf), but one standard-cell gate in the event receiver kept a Metal2 antenna ratio
-of 229.66 in the flow's own check through every repair round, which sign-off's antenna item fails; its
-touch-up rounds were stopped by hand after the second, and the class change was not built on it.
+layout, run release25 (a clean checkout of 9f7345d; run records, Setup buffering in the touch-up rounds),
+passes the strict check: no SRAM gate is over 200, and the worst gates are two standard cells at 203.7
+and 200.4, under the 220 that may stand. Its base sign-off passed slack in every mode and corner (+0.237
+ns in func and bist at slow, hold +0.060 ns) and LVS, but failed two items: antenna, on one event
+receiver gate at the end of a 244 um Metal2 run (203.14 against 200), and electrical, one queue RAM
+output at 66.95 fF against 64. Its touch-up rounds were stopped by hand after the second, the DRC item
+and the class change were not finished in that session, and it is not a run of record.
 
 Release 1.4 is the base layers of a new layout of release 1.2's design with 47 groups of spare cells, and
 the metal layers with release 1.3's class-change interrupt made of those spares by metal only. Its run of
@@ -186,14 +188,14 @@ What stays open, beyond the die-area goal:
 Open (in signoff/pending with its figure and cause):
 - The die-area goal, utilization and the die aspect, a target missed by three attempts (above), at both
   levels: the change keeps its base's outline, so `hearthstone_eco` has its own row for the goal.
-- Antennas in the GDS (row `antenna_gds`): release 1.5's 251 on Metal3 on one net (above). The layouts
-  with the SRAM pin diodes have not closed it yet: run release22 (not a run of record) read 220.4 on the
-  queue RAM's `B_ADDR[0]` in the strict deck, and run release25 (9f7345d) kept one event receiver gate at
-  229.66 on Metal2 in the flow's check, which sign-off's antenna item fails.
+- Antennas in the GDS (row `antenna_gds`): release 1.5's 251 on Metal3 on one net (above). On run
+  release25's GDS (9f7345d, not a run of record) the strict check passes with no SRAM gate over 200, and
+  sign-off's antenna item fails on one standard-cell gate in the event receiver (203.14 on Metal2) that
+  the flow's diode and jumper rounds do not reach.
 - Setup with the SRAM pin diodes (row `setup_diodes`): run release23 (a6cd3cf) missed by 0.135 ns in
-  sign-off on the event receiver's head loop. From c454b3e the touch-up rounds buffer long wires behind
-  weak drivers on paths that miss setup, and run release25 (9f7345d) read +0.237 ns in the flow's
-  extraction after its second round; no layout with the diodes has a sign-off of record.
+  sign-off; from c454b3e the touch-up rounds buffer long wires behind weak drivers on failing paths, and
+  run release25's base sign-off passed every slack item (+0.237 ns). No layout with the diodes is a run
+  of record yet.
 
 Mutants: the draw catches 26 of 30 and 17 of 20 at the base level and 27 of 30 and 20 of 20 at the change's
 level (release18's sign-off), at the bar. The base's survivors (13, 17, 25, 27 and 98, 111, 112) and the
