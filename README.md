@@ -40,7 +40,8 @@ passes the strict check: no SRAM gate is over 200, and the worst gates are two s
 and 200.4, under the 220 that may stand. Its base sign-off passed slack in every mode and corner (+0.237
 ns in func and bist at slow, hold +0.060 ns) and LVS, but failed two items: antenna, on one event
 receiver gate at the end of a 244 um Metal2 run (203.14 against 200), and electrical, one queue RAM
-output at 66.95 fF against 64 (DRC passed; `SIGNOFF FAIL hearthstone (not signed off): 25 passed;
+output at 66.95 fF against 64 and, in capture mode, one hold buffer's output at 322.1 fF against 300
+(DRC passed; `SIGNOFF FAIL hearthstone (not signed off): 25 passed;
 failed: antenna, electrical, record; open: goals`, record against release 1.5's figures). Its touch-up
 rounds were stopped by hand after the second, the class change was not built on it, and it is not a run
 of record.
